@@ -92,6 +92,9 @@ Address     Name          Type  Fields
 ==========  ============  ====  ================================================
 0x000       ID            RO    0x50524143
 0x004       PARAMS        RO    7:0 carriers per lane, 15:8 carriers
+0x008       TURNAROUND    RC    15:0 largest number of core cycles from the
+                                transform's first read of an occasion to the
+                                acceptance of its 139th bin; a write clears it
 0x010       STATUS        W1C   3:0 lane FIFO drop, 7:4 merge queue overflow
 0x014       MISSED        W1C   one bit per carrier: occasion rejected or dropped
 0x018       ABORTED       W1C   one bit per carrier: occasion aborted by lane reset

@@ -21,6 +21,7 @@ package prach_pkg;
   // AHB register map, byte addresses
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_PARAMS = 12'h004;
+  localparam logic [11:0] REG_TURNAROUND = 12'h008;
   localparam logic [11:0] REG_STATUS = 12'h010;
   localparam logic [11:0] REG_MISSED = 12'h014;
   localparam logic [11:0] REG_ABORTED = 12'h018;
