@@ -1,0 +1,74 @@
+{
+  "top": "prach_lane",
+  "files": [
+    "rtl/prach_pkg.sv",
+    "rtl/prach_tables_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/lane/prach_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lane_clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "prach_tb",
+    "files": [
+      "rtl/top/prach_top.sv",
+      "tb/prach_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/prach_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/prach_lane/setup.tcl",
+    "sdc": [
+      "constraints/prach_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "An Effective Joint Implementation Design of Channel Equalizer and DDC for WDAR Receiver",
+      "Multicarrier Demodulator Architecture for Onboard Processing Satellites"
+    ]
+  }
+}
