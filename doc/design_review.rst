@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row below is a fault that was shown with a failing case, the fix
+that the specification now contains, and the test or run that covers it.
+Rows R1 to R11 come from the first review of the plan and rows R12 to R17
+from a second one. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With branch r holding x(8m - r) and forward-DFT phases, a tone at
+       +16.36 MHz came out on k = 7, and six of eight indices chose the
+       mirror channel. A model written from the same text agreed with the
+       RTL.
+     - One convention: h(8p + r) on x(8m - r), channel k at k x 15.36 MHz
+       with phases exp(+j 2 pi k r / 8), NCO turning the carrier down by its
+       word.
+     - run ``r1_tones``: expected bins computed in the bench from the tone
+   * - R2
+     - high
+     - Eight carriers on one strobe: the eighth bank was released 16,091
+       cycles after the end, so the next strobe found every carrier busy, or
+       banks were overwritten before stage 1 read them.
+     - Pending start, stage 1 overlapped with the unload (2,112 cycles an
+       occasion), parking of up to 128 samples in bits 63:48, drop with a
+       sticky bit and counter beyond that.
+     - runs ``workload`` and ``backpressure``; ``FIGURE
+       occasion_latency_cycles``
+   * - R3
+     - high
+     - Lane reset alone with both FIFO pointers at 13 popped stale samples
+       into a running filter bank. A core reset alone let the lane port write
+       into a FIFO whose reader was in reset.
+     - Each side's reset synchronized into the other domain, both pointers
+       held at zero until both sides are out of reset, DSP state flushed and
+       collecting carriers aborted.
+     - runs ``reset_core``, ``reset_lane``, ``reset_fabric``
+   * - R4
+     - high
+     - Core reset alone after programming: the core's settings returned to
+       reset values while AHB reads still returned the old map.
+     - Settings and status live in ``core``; every access crosses by a
+       four-phase handshake; ERROR while the core is in reset; a fabric reset
+       keeps the settings.
+     - runs ``reset_core`` and ``reset_fabric`` with read-back and an access
+       in the first cycle after release
+   * - R5
+     - medium
+     - A write of R in mid-occasion ended it after the wrong number of
+       symbols, and a channel or NCO change mixed two channels in one
+       occasion.
+     - Settings latched at the strobe that starts the occasion; HREADYOUT low
+       while a handshake is in flight.
+     - run ``r5_midwrite``
+   * - R6
+     - medium
+     - Lanes at one nominal rate delivered in the same cycle, and the arbiter
+       lost a sample per coincidence.
+     - A queue of ``CARRIERS_PER_LANE`` entries per lane ahead of the
+       round-robin, sticky overflow bit, dropped-sample counters.
+     - run ``r6_aligned``
+   * - R7
+     - medium
+     - A carrier 5 MHz from a channel centre had its image folded onto it,
+       and one 7.68 MHz away could not be extracted at all.
+     - Placement rule (centre within about 3.5 MHz of k x 15.36 MHz) and the
+       prototype's image rejection at its edge (56 dB at 9.78 MHz) stated.
+     - run ``r7_image``
+   * - R8
+     - medium
+     - The half-band MAC at three carriers needed 138 cycles against 130.2
+       per output.
+     - Only the 12 side taps are multiplied and the centre is a shift, 78
+       cycles at three carriers.
+     - synthesis and bench build at ``CARRIERS_PER_LANE`` = 3 (pending)
+   * - R9
+     - medium
+     - At three carriers per lane fourteen SRAMs needed 332 um in a 310 um
+       die.
+     - Macros placed by query from the parameter; outline derived for 1, 2
+       and 3 carriers.
+     - floorplan run at the chosen size; placement check at 3 (pending)
+   * - R10
+     - medium
+     - One offset per group could not hold within 20 ps at both corners.
+     - Each offset written for SS and FF with its reason, derived from the
+       placed design's worst paths.
+     - offset measurement on the routed design (pending)
+   * - R11
+     - medium
+     - With ``core_clk`` on the west edge the tree to the far bank came to
+       340 to 365 ps against 350 ps.
+     - ``core_clk`` at the north centre, trunk on M7, trial tree after the
+       first placement.
+     - trial clock tree run on the placed top
+   * - R12
+     - high
+     - A reset synchronizer asserting asynchronously changed occasion-control
+       and handshake registers that stay live inside their setup window, so
+       a lane or fabric reset could leave a carrier half-aborted or tear an
+       AHB write.
+     - Two plain flip-flops follow every reset synchronizer and drive every
+       synchronous reset and abort, so both reset edges are synchronous.
+     - four-state reset simulation; runs ``reset_lane`` and
+       ``reset_fabric``; ``crossings`` in sign-off
+   * - R13
+     - high
+     - A pending start retuned the lane at its strobe, while the running
+       occasion was still collecting its last samples.
+     - Pending settings are kept in a second set and become active after the
+       running occasion's last sample; a 12-sample settling gap is specified.
+     - run ``pending_retune``
+   * - R14
+     - high
+     - Eight transform halvings and rounding to 16 bits sent an ordinary
+       -30 dBFS PRACH as all-zero bins.
+     - A per-carrier output shift of 0 to 8 bits before rounding, with
+       saturation, and its gain specified.
+     - run ``shift_sat``
+   * - R15
+     - high
+     - Samples 128 and later that arrived while parked samples were being
+       moved had nowhere to go, and a corrupt occasion went out unflagged.
+     - The bank counts as held until the move has caught up; samples below
+       128 park during the move; sample 128 drops the occasion with the
+       missed bit.
+     - run ``park_move``
+   * - R16
+     - medium
+     - A strobe in the middle of a longer occasion on another carrier had no
+       defined outcome.
+     - A strobe is rejected for a carrier if its first sample would precede
+       the running occasion's end or a start is already pending, recorded in
+       the missed bit and counter.
+     - run ``strobe_reject``
+   * - R17
+     - medium
+     - The top's IR-drop check carried no current for the four partitions.
+     - Each partition instance counts its measured workload power at the
+       top, on its M5 supply pins.
+     - IR drop in sign-off at the top (pending)
