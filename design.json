@@ -7,8 +7,27 @@
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sync_2ff.sv",
+    "rtl/lane/lane_crossing.sv",
+    "rtl/lane/lane_filter_bank.sv",
+    "rtl/lane/lane_halfband.sv",
+    "rtl/lane/lane_multiplier.sv",
+    "rtl/lane/lane_nco.sv",
+    "rtl/lane/lane_rotation.sv",
     "rtl/lane/prach_lane.sv",
-    "rtl/top/prach_top.sv"
+    "rtl/top/ahb_slave.sv",
+    "rtl/top/bank.sv",
+    "rtl/top/bank_port.sv",
+    "rtl/top/merge.sv",
+    "rtl/top/merge_queue.sv",
+    "rtl/top/occasion_carrier.sv",
+    "rtl/top/occasion_control.sv",
+    "rtl/top/occasion_queue.sv",
+    "rtl/top/prach_regs.sv",
+    "rtl/top/prach_top.sv",
+    "rtl/top/prach_transform.sv",
+    "rtl/top/regs_file.sv",
+    "rtl/top/transform_butterfly.sv",
+    "rtl/top/transform_unload.sv"
   ],
   "inc": [],
   "clocks": [
@@ -72,7 +91,7 @@
     {
       "port": "fabric_rst_n",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {

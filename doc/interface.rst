@@ -19,7 +19,7 @@ Port                   Dir  Clock      Function
 ``core_rst_n``         in   async      core reset, active low
 ``symbol_strobe``      in   core       one-cycle pulse that starts occasions
 ``fabric_clk``         in   fabric     250 MHz AHB-Lite clock
-``fabric_rst_n``       in   async      AHB-Lite reset, active low
+``fabric_rst_n``       in   fabric     AHB-Lite bus reset, active low
 ``ahb_hsel``           in   fabric     slave select
 ``ahb_haddr[11:0]``    in   fabric     byte address
 ``ahb_htrans[1:0]``    in   fabric     IDLE, BUSY, NONSEQ, SEQ
