@@ -105,13 +105,25 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_lane",
+      "+test=reset_fabric",
+      "+test=backpressure",
+      "+test=r1_tones",
+      "+test=r5_midwrite",
+      "+test=pending_retune",
+      "+test=shift_sat",
+      "+test=r6_aligned",
+      "+test=r7_image",
+      "+test=strobe_reject"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/prach_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "prach_lane"
   ],
   "platform": "asap7",
   "flow": {

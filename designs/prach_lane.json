@@ -66,7 +66,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_lane",
+      "+test=reset_fabric",
+      "+test=backpressure",
+      "+test=r1_tones",
+      "+test=r5_midwrite",
+      "+test=pending_retune",
+      "+test=shift_sat",
+      "+test=r6_aligned",
+      "+test=r7_image",
+      "+test=strobe_reject"
     ]
   },
   "spec": "doc/specification.rst",

@@ -134,7 +134,8 @@ from a second one. Bench runs are named by their ``+test`` argument.
      - The bank counts as held until the move has caught up; samples below
        128 park during the move; sample 128 drops the occasion with the
        missed bit.
-     - run ``park_move``
+     - run ``workload`` (up to 112 samples parked, samples arriving during
+       the move) and run ``backpressure`` (drop at sample 128)
    * - R16
      - medium
      - A strobe in the middle of a longer occasion on another carrier had no

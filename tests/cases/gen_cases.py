@@ -1,0 +1,1107 @@
+#!/usr/bin/env python3
+"""Write the case files that prach_tb reads, one per bench run.
+
+Usage: python3 tests/cases/gen_cases.py [CASE ...]   (from the project root)
+"""
+import math
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import prach_model  # noqa: E402
+
+OUT_DIR = os.path.join(ROOT, "tests", "cases")
+MAGIC = 0x50524143
+
+# case file layout, as in prach_tb
+LANE_BASE = 64
+LANE_STRIDE = 32
+PROGRAM_BASE = 256
+PROGRAM_STRIDE = 256
+EVENT_BASE = 2048
+EVENT_STRIDE = 16
+SLOT_BASE = 6144
+SLOT_STRIDE = 32
+BIN_BASE = 8192
+MAX_EVENTS = (SLOT_BASE - EVENT_BASE) // EVENT_STRIDE
+MAX_SLOTS = 64
+
+LANE_VALID_ON = 1
+LANE_VALID_OFF = 2
+LANE_RESET_LOW = 3
+LANE_RESET_HIGH = 4
+
+EVENT_STROBE = 1
+EVENT_WRITE = 2
+EVENT_READ = 3
+EVENT_CORE_RESET = 4
+EVENT_FABRIC_RESET = 5
+EVENT_READY = 6
+EVENT_END = 7
+EVENT_FIGURES = 8
+EVENT_FIRST_ACCESS_CHECK = 9
+EVENT_READ_EITHER = 10
+EVENT_WRONG_SIZE = 11
+EVENT_WRITE_READ = 12
+
+SLOT_EXACT = 1
+SLOT_TONE = 2
+
+READY_LOW = 0
+READY_HIGH = 1
+READY_RANDOM = 2
+
+TONE_QUARTER = 1
+TONE_REAL = 2
+TONE_SQUARE = 3
+
+# registers
+REG_ID = 0x000
+REG_PARAMS = 0x004
+REG_TURNAROUND = 0x008
+REG_STATUS = 0x010
+REG_MISSED = 0x014
+REG_ABORTED = 0x018
+REG_DROPPED = 0x020
+
+
+def reg_ctrl(carrier):
+    return 0x100 + 32 * carrier
+
+
+def reg_nco(carrier):
+    return 0x104 + 32 * carrier
+
+
+def reg_misscount(carrier):
+    return 0x108 + 32 * carrier
+
+
+def reg_sent(carrier):
+    return 0x10C + 32 * carrier
+
+
+CARRIERS_PER_LANE = 2
+LANES = 4
+CARRIERS = LANES * CARRIERS_PER_LANE
+SYMBOL = 256
+PARK_LIMIT = 128
+
+# Lane clocks within 123 ppm of 8.138 ns, each with its own phase.
+LANE_PERIOD_PS = [8137, 8138, 8139, 8138]
+LANE_PHASE_PS = [2000, 2300, 2600, 2900]
+CARRIER_SAMPLE_NS = 16 * 8.138
+CORE_RELEASE_NS = 40.0
+FIRST_VALID_EDGE = 24
+
+# Time from the lane edge that captures x(16j + 8) to carrier output o(j)
+# leaving the merge, measured on the RTL by moving the strobe across an output:
+# about 102 ns for a lane's first carrier and 28 ns more for its second, which
+# waits its turn on the half-band. Strobes are placed half an output period
+# away from these times, and windows one output either side are also accepted.
+PIPELINE_NS = 102.0
+CARRIER_STEP_NS = 28.0
+WINDOW_DELTAS = (-1, 0, 1)
+
+# transform timing from the specification, in core cycles
+STAGE_CYCLES = 264
+UNLOAD_CYCLES = 139 + 10
+AHB_STEP_NS = 250.0
+
+NCO_ONE_MHZ = 279620267
+NCO_600_KHZ = 167772160
+NCO_3500_KHZ = 978670933
+
+
+def signed32(value):
+    value &= 0xFFFFFFFF
+    return value - (1 << 32) if value & 0x80000000 else value
+
+
+def ctrl_word(enable, channel, repetitions, offset, shift):
+    assert 1 <= repetitions <= 16 and 0 <= offset <= 255 and 0 <= channel <= 7
+    return (int(enable) | channel << 4 | (repetitions - 1) << 8 | offset << 16 | shift << 24)
+
+
+class Lane:
+    """One lane's clock, stimulus and program of valid and reset changes."""
+
+    def __init__(self, index, period_ps, phase_ps):
+        self.index = index
+        self.period_ps = period_ps
+        self.phase_ps = phase_ps
+        self.seed = (0x9E3779B9 * (index + 1) + 0x1234567) & 0xFFFFFFFF
+        self.noise_shift = 31
+        self.tones = []
+        self.program = [(5, LANE_RESET_HIGH), (FIRST_VALID_EDGE, LANE_VALID_ON)]
+
+    def edge_ns(self, edge):
+        return (self.phase_ps + edge * self.period_ps) / 1000.0
+
+    def first_edge_after(self, time_ns):
+        edge = math.floor((time_ns * 1000.0 - self.phase_ps) / self.period_ps) + 1
+        return max(edge, 0)
+
+    def add(self, edge, action):
+        self.program.append((edge, action))
+        self.program.sort(key=lambda entry: entry[0])
+
+    def driven_samples(self, last_edge):
+        """Walk the program; return (edge, driven index, sample, reset low) for every valid edge."""
+        state = self.seed
+        valid = False
+        reset_low = True
+        entries = sorted(self.program, key=lambda entry: entry[0])
+        position = 0
+        result = []
+        for edge in range(last_edge + 1):
+            while position < len(entries) and entries[position][0] <= edge:
+                action = entries[position][1]
+                if action == LANE_VALID_ON:
+                    valid = True
+                elif action == LANE_VALID_OFF:
+                    valid = False
+                elif action == LANE_RESET_LOW:
+                    reset_low = True
+                elif action == LANE_RESET_HIGH:
+                    reset_low = False
+                position += 1
+            if not valid:
+                continue
+            state ^= (state << 13) & 0xFFFFFFFF
+            state ^= state >> 17
+            state ^= (state << 5) & 0xFFFFFFFF
+            index = len(result)
+            in_phase = 0
+            quadrature = 0
+            if self.noise_shift < 16:
+                in_phase = signed16(state >> 16) >> self.noise_shift
+                quadrature = signed16(state & 0xFFFF) >> self.noise_shift
+            for kind, frequency, amplitude in self.tones:
+                tone_i, tone_q = tone_value(kind, frequency, amplitude, index)
+                in_phase += tone_i
+                quadrature += tone_q
+            result.append((edge, index, (saturate(in_phase), saturate(quadrature)), reset_low))
+        return result
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def saturate(value):
+    return min(max(value, -32768), 32767)
+
+
+def tone_value(kind, frequency, amplitude, index):
+    if kind == TONE_SQUARE:
+        return (amplitude if (index // frequency) % 2 == 0 else -amplitude, 0)
+    if kind == TONE_QUARTER:
+        quarter = (frequency * (index % 4)) % 4
+        return ((amplitude, 0), (0, amplitude), (-amplitude, 0), (0, -amplitude))[quarter]
+    phase = 2.0 * math.pi * frequency * index / 122.88e6
+    return (math.floor(amplitude * math.cos(phase) + 0.5), math.floor(amplitude * math.sin(phase) + 0.5))
+
+
+class Epoch:
+    """Samples popped by one lane between resets, numbered x(0), x(1), ..."""
+
+    def __init__(self, lane, variants, start_ns):
+        self.lane = lane
+        self.variants = variants  # each a list of (edge, sample)
+        self.start_ns = start_ns
+        self.end_ns = float("inf")
+        self.channels = set()
+        self.cache = {}
+
+    def output_ns(self, j, index=0):
+        samples = self.variants[0]
+        n = 16 * j + 8
+        if n >= len(samples):
+            return float("inf")
+        return self.lane.edge_ns(samples[n][0]) + PIPELINE_NS + CARRIER_STEP_NS * index
+
+    def capture_ns(self, j, variant=0):
+        samples = self.variants[variant]
+        n = min(16 * j + 8, len(samples) - 1)
+        return self.lane.edge_ns(samples[n][0])
+
+    def count_before(self, time_ns, index=0):
+        low = 0
+        high = len(self.variants[0]) // 16 + 1
+        while low < high:
+            middle = (low + high) // 2
+            if self.output_ns(middle, index) < time_ns:
+                low = middle + 1
+            else:
+                high = middle
+        return low
+
+    def compute(self):
+        channels = sorted(self.channels)
+        if not channels:
+            return
+        for variant, entries in enumerate(self.variants):
+            samples = [sample for _, sample in entries]
+            outputs = prach_model.lane_outputs(samples, [(channel, 0) for channel in channels])
+            for channel, carrier_outputs in zip(channels, outputs):
+                self.cache[(variant, channel)] = carrier_outputs
+
+    def outputs(self, variant, channel):
+        return self.cache[(variant, channel)]
+
+
+def last_output_ns(occasion):
+    """Estimated time at which an occasion's last sample leaves the merge."""
+    return occasion["epoch"].output_ns(occasion["end"] - 1, occasion["carrier"] % CARRIERS_PER_LANE)
+
+
+class Case:
+    """One bench run: its lanes, timed events and the occasions they lead to."""
+
+    def __init__(self, name, periods=LANE_PERIOD_PS, phases=LANE_PHASE_PS):
+        self.name = name
+        self.lanes = [Lane(index, periods[index], phases[index]) for index in range(LANES)]
+        self.events = []
+        self.now = 400.0
+        self.registers = {}
+        self.log = []
+        self.figures = False
+        self.ready_changes = [(0.0, READY_HIGH, 256)]
+        self.core_resets = []
+        self.lane_resets = []
+        self.strobes = []
+        self.tone_limits = (30, 8, 4)
+        self.clears = []
+        self.all_tones = False
+        self.epochs = None
+
+    # scheduling
+    def at(self, time_ns):
+        assert time_ns >= self.now - 1e-6, (self.name, time_ns, self.now)
+        self.now = time_ns
+
+    def event(self, code, *args):
+        self.events.append([int(round(self.now)), code] + [int(value) & 0xFFFFFFFF for value in args])
+
+    def write(self, address, data, expect_error=False):
+        self.event(EVENT_WRITE, address, data, int(expect_error))
+        if not expect_error:
+            self.registers.setdefault(address, []).append((self.now, self.now + AHB_STEP_NS, data))
+        self.now += AHB_STEP_NS
+
+    def read(self, address, expected, mask=0xFFFFFFFF, expect_error=False):
+        self.event(EVENT_READ, address, expected, mask, int(expect_error))
+        self.now += AHB_STEP_NS
+
+    def wrong_size(self, address, data, write, size):
+        self.event(EVENT_WRONG_SIZE, address, data, int(write), size)
+        self.now += AHB_STEP_NS
+
+    def write_then_read(self, address, data):
+        self.event(EVENT_WRITE_READ, address, data)
+        self.registers.setdefault(address, []).append((self.now, self.now + 2 * AHB_STEP_NS, data))
+        self.now += 2 * AHB_STEP_NS
+
+    def read_either(self, address, first, second):
+        self.event(EVENT_READ_EITHER, address, first, second)
+        self.now += AHB_STEP_NS
+
+    def ready(self, mode, threshold=128):
+        self.event(EVENT_READY, mode, threshold)
+        self.ready_changes.append((self.now, mode, threshold))
+
+    def program(self, carrier, channel, repetitions, offset, shift, nco_word=0, enable=True):
+        self.write(reg_ctrl(carrier), ctrl_word(enable, channel, repetitions, offset, shift))
+        self.write(reg_nco(carrier), nco_word & 0xFFFFFFFF)
+
+    def setting(self, address, time_ns):
+        """Register value at time_ns; every register returns to zero at a core reset."""
+        value = 0
+        written = 0.0
+        for issued, landed, data in self.registers.get(address, []):
+            if issued < time_ns < landed:
+                raise ValueError(f"{self.name}: write to 0x{address:03x} may land after the strobe at {time_ns} ns")
+            if landed <= time_ns:
+                value = data
+                written = landed
+        for start, _ in self.core_resets:
+            if written < start <= time_ns:
+                value = 0
+        return value
+
+    def strobe(self, time_ns):
+        """Strobe at the time nearest after time_ns that lies between carrier outputs."""
+        strobe_ns, margin = self.best_strobe(time_ns)
+        if margin < 25.0:
+            raise ValueError(f"{self.name}: strobe near {time_ns} ns is only {margin:.0f} ns from an output")
+        if strobe_ns < self.now:
+            raise ValueError(f"{self.name}: strobe at {strobe_ns} ns collides with earlier bus traffic")
+        self.at(strobe_ns)
+        self.event(EVENT_STROBE)
+        self.strobes.append(self.now + 1.0)
+        self.now += 20.0
+        return self.strobes[-1]
+
+    def best_strobe(self, time_ns):
+        self.build_epochs(time_ns + 200000.0)
+        best = None
+        for step in range(0, 131):
+            candidate = float(math.ceil(time_ns) + step)
+            margin = min(self.output_margin(lane, candidate) for lane in range(LANES))
+            if best is None or margin > best[1]:
+                best = (candidate, margin)
+        return best
+
+    def output_margin(self, lane, time_ns):
+        epoch = self.epoch_at(lane, time_ns)
+        if epoch is None:
+            return 1e9
+        margin = 1e9
+        for index in range(CARRIERS_PER_LANE):
+            j = epoch.count_before(time_ns, index)
+            margin = min(margin, epoch.output_ns(j, index) - time_ns)
+            if j > 0:
+                margin = min(margin, time_ns - epoch.output_ns(j - 1, index))
+        return margin
+
+    def samples_left(self, carrier, time_ns):
+        """Carrier samples still to come in the occasion running at time_ns."""
+        self.build_epochs(time_ns + 200000.0)
+        carriers, _ = self.simulate(until_ns=time_ns)
+        running = carriers[carrier]["running"]
+        if running is None:
+            return 0
+        return running["end"] - running["epoch"].count_before(time_ns, carrier % CARRIERS_PER_LANE)
+
+    def end_of(self, carrier, occasion):
+        """Estimated time at which an occasion's last sample leaves the merge."""
+        self.build_epochs(self.now + 400000.0)
+        _, finished = self.simulate(until_ns=float("inf"))
+        entry = [entry for entry in finished if entry["carrier"] == carrier][occasion]
+        return last_output_ns(entry)
+
+    def strobe_point(self, time_ns):
+        """The strobe time that strobe() picks near time_ns."""
+        return self.best_strobe(time_ns)[0]
+
+    # resets
+    def lane_reset(self, lane_index, time_ns, hold_edges=10, pause_edges=40):
+        lane = self.lanes[lane_index]
+        edge = lane.first_edge_after(time_ns)
+        lane.add(edge, LANE_RESET_LOW)
+        lane.add(edge + hold_edges, LANE_RESET_HIGH)
+        lane.add(edge + hold_edges + 1, LANE_VALID_OFF)
+        lane.add(edge + hold_edges + 1 + pause_edges, LANE_VALID_ON)
+        self.lane_resets.append((lane_index, lane.edge_ns(edge), edge + hold_edges))
+
+    def core_reset(self, hold_ns, first_address, first_data, pause_ns=600.0):
+        """Core reset with traffic running; lanes pause around the release so that x(0) is known."""
+        self.event(EVENT_CORE_RESET, hold_ns, first_address, first_data)
+        start = math.floor(self.now) + 1.0
+        release = start + hold_ns + 6.0
+        self.core_resets.append((start, release))
+        for lane in self.lanes:
+            lane.add(lane.first_edge_after(release - 70.0), LANE_VALID_OFF)
+            lane.add(lane.first_edge_after(release + pause_ns), LANE_VALID_ON)
+        self.now = release + 300.0
+        return release
+
+    def fabric_reset(self, address, data, first_address, first_data, hold_cycles=8):
+        """Fabric reset with a write in flight, then a write in the first cycle after release."""
+        self.event(EVENT_FABRIC_RESET, 1, address, data, hold_cycles, first_address, first_data)
+        landed = self.now + 4.0 * (hold_cycles + 4) + AHB_STEP_NS
+        self.registers.setdefault(first_address, []).append((self.now, landed, first_data))
+        self.now = landed
+
+    # epochs
+    def build_epochs(self, end_ns):
+        key = (tuple(tuple(lane.program) for lane in self.lanes), tuple(self.core_resets), tuple(self.lane_resets))
+        if self.epochs is not None and self.epoch_key == key and self.epoch_end >= end_ns:
+            return
+        self.epoch_key = key
+        self.epoch_end = end_ns
+        self.epochs = []
+        for lane in self.lanes:
+            driven = lane.driven_samples(lane.first_edge_after(end_ns))
+
+            # each cut: (reset start, first accepted edge time, edge whose sample may or may not be taken)
+            cuts = [(0.0, CORE_RELEASE_NS, None)]
+            cuts += [(start, release, None) for start, release in self.core_resets]
+            cuts += [(start, lane.edge_ns(edge), edge) for index, start, edge in self.lane_resets
+                     if index == lane.index]
+            cuts.sort(key=lambda cut: cut[0])
+            epochs = []
+            for position, (_, begin, doubtful_edge) in enumerate(cuts):
+                stop = cuts[position + 1][0] if position + 1 < len(cuts) else float("inf")
+                chosen = [(edge, sample) for edge, _, sample, reset_low in driven
+                          if begin - 0.5 <= lane.edge_ns(edge) < stop and not reset_low]
+                variants = [chosen]
+                if doubtful_edge is not None and chosen and chosen[0][0] == doubtful_edge:
+                    variants.append(chosen[1:])
+                epoch = Epoch(lane, variants, begin)
+                epoch.end_ns = stop
+                epochs.append(epoch)
+            self.epochs.append(epochs)
+
+    def epoch_at(self, lane, time_ns):
+        for epoch in self.epochs[lane]:
+            if epoch.start_ns <= time_ns < epoch.end_ns:
+                return epoch
+        return None
+
+    # occasion control, as the specification states it
+    def simulate(self, until_ns):
+        carriers = [self.idle_state() for _ in range(CARRIERS)]
+        finished = []
+        happenings = [(time, "strobe", None) for time in self.strobes if time < until_ns]
+        happenings += [(start, "lane_reset", lane) for lane, start, _ in self.lane_resets if start < until_ns]
+        happenings += [(start, "core_reset", index) for index, (start, _) in enumerate(self.core_resets)
+                       if start < until_ns]
+        happenings.sort(key=lambda entry: entry[0])
+        happenings.append((until_ns, "stop", None))
+        core_epoch = 0
+        for time_ns, kind, argument in happenings:
+            for carrier in range(CARRIERS):
+                self.advance(carriers[carrier], time_ns, finished)
+            if kind == "strobe":
+                for carrier in range(CARRIERS):
+                    self.apply_strobe(carriers[carrier], carrier, time_ns, core_epoch)
+            elif kind == "lane_reset":
+                for carrier in range(argument * CARRIERS_PER_LANE, (argument + 1) * CARRIERS_PER_LANE):
+                    state = carriers[carrier]
+                    if state["running"] is not None:
+                        state["aborts"].append(time_ns)
+                        self.note(f"carrier {carrier} occasion aborted by the lane reset at {time_ns:.0f} ns")
+                    state["running"] = None
+                    state["pending"] = None
+                    state["active"] = None
+                    state["nco_used"] = False
+            elif kind == "core_reset":
+                core_epoch = argument + 1
+                for entry in finished:
+                    entry.setdefault("core_reset_ns", time_ns)
+                carriers = [self.idle_state() for _ in range(CARRIERS)]
+        return carriers, finished
+
+    @staticmethod
+    def idle_state():
+        return {"running": None, "pending": None, "misses": [], "aborts": [], "nco_used": False,
+                "changed_at": 0, "active": None}
+
+    def note(self, line):
+        if line not in self.log:
+            self.log.append(line)
+
+    def advance(self, state, time_ns, finished):
+        while state["running"] is not None:
+            running = state["running"]
+            if last_output_ns(running) >= time_ns:
+                return
+            finished.append(running)
+            pending = state["pending"]
+            state["pending"] = None
+            state["running"] = pending
+            if pending is not None:
+                running["follower"] = pending
+                self.activate(state, pending, running["end"])
+
+    @staticmethod
+    def activate(state, occasion, change_index):
+        settings = (occasion["channel"], occasion["nco"])
+        if state["active"] != settings:
+            state["changed_at"] = change_index
+        occasion["changed_at"] = state["changed_at"]
+        state["active"] = settings
+        if occasion["nco"] != 0:
+            state["nco_used"] = True
+        occasion["nco_used"] = state["nco_used"]
+
+    def apply_strobe(self, state, carrier, time_ns, core_epoch):
+        control = self.setting(reg_ctrl(carrier), time_ns)
+        if not control & 1:
+            return
+        epoch = self.epoch_at(carrier // CARRIERS_PER_LANE, time_ns)
+        count = epoch.count_before(time_ns, carrier % CARRIERS_PER_LANE)
+        offset = (control >> 16) & 0xFF
+        occasion = {"carrier": carrier, "epoch": epoch, "core_epoch": core_epoch,
+                    "channel": (control >> 4) & 7, "repetitions": ((control >> 8) & 15) + 1,
+                    "shift": min((control >> 24) & 15, 8), "nco": signed32(self.setting(reg_nco(carrier), time_ns)),
+                    "start": count + offset, "strobe_ns": time_ns}
+        occasion["end"] = occasion["start"] + SYMBOL * occasion["repetitions"]
+        if state["running"] is None:
+            state["running"] = occasion
+            self.activate(state, occasion, count)
+            return
+        if state["pending"] is None:
+            left = state["running"]["end"] - count
+            if abs(offset - left) < 3:
+                raise ValueError(f"{self.name}: carrier {carrier} strobe at {time_ns} ns is within 3 samples of "
+                                 f"the pending rule (offset {offset}, left {left})")
+            if offset >= left:
+                state["pending"] = occasion
+                return
+        state["misses"].append(time_ns)
+        self.note(f"carrier {carrier} strobe at {time_ns:.0f} ns rejected")
+
+    # transform timing, coarse
+    def ready_rate(self, time_ns):
+        mode, threshold = READY_HIGH, 256
+        for change, new_mode, new_threshold in self.ready_changes:
+            if change <= time_ns:
+                mode, threshold = new_mode, new_threshold
+        if mode == READY_LOW:
+            return 0.0
+        if mode == READY_RANDOM:
+            return threshold / 256.0
+        return 1.0
+
+    def unload_end(self, start_ns):
+        last_change = max(change for change, _, _ in self.ready_changes)
+        time_ns = start_ns
+        sent = 0.0
+        while sent < UNLOAD_CYCLES:
+            rate = self.ready_rate(time_ns)
+            if rate == 0.0 and time_ns > last_change:
+                return float("inf")
+            sent += rate
+            time_ns += 1.0
+        return time_ns
+
+    def schedule(self, finished):
+        """Pass finished occasions through the transform, oldest first; mark drops and losses."""
+        queue = sorted(finished, key=lambda entry: (last_output_ns(entry), entry["carrier"]))
+        stage1_free = 0.0
+        unload_done = 0.0
+        core_epoch = 0
+        sent = []
+        for entry in queue:
+            if entry["core_epoch"] != core_epoch:
+                core_epoch = entry["core_epoch"]
+                stage1_free = 0.0
+                unload_done = 0.0
+            if entry.get("dropped"):
+                continue
+            end_ns = last_output_ns(entry) + 20.0
+            stage1 = max(end_ns, stage1_free)
+            release = stage1 + STAGE_CYCLES
+            stage2 = max(release, unload_done)
+            stage8_done = stage2 + 7 * STAGE_CYCLES
+            unload_done = self.unload_end(stage8_done)
+            stage1_free = stage8_done
+            entry["last_bin_ns"] = unload_done
+            reset_ns = entry.get("core_reset_ns")
+            if reset_ns is not None and unload_done > reset_ns - 500.0:
+                if unload_done < reset_ns + 500.0:
+                    raise ValueError(f"{self.name}: carrier {entry['carrier']} unloads across the core reset")
+                self.note(f"carrier {entry['carrier']} occasion lost in the core reset")
+                continue
+            follower = entry.get("follower")
+            if follower is not None:
+                epoch = follower["epoch"]
+                index = follower["carrier"] % CARRIERS_PER_LANE
+                park_end = epoch.output_ns(follower["start"] + PARK_LIMIT, index)
+                parked = max(0, epoch.count_before(release, index) - follower["start"])
+                margin = park_end - (release + 3.2 * parked)
+                if abs(margin) < 800.0:
+                    raise ValueError(f"{self.name}: carrier {entry['carrier']} bank release is {margin:.0f} ns "
+                                     "from the park limit")
+                if margin < 0:
+                    follower["dropped"] = park_end
+                    self.note(f"carrier {follower['carrier']} occasion dropped, bank held {-margin:.0f} ns "
+                              "past sample 128")
+                elif parked > 0:
+                    self.note(f"carrier {entry['carrier']} parks {parked} samples")
+            sent.append(entry)
+        return sent
+
+    # output
+    def lane_words(self, words, checked_ns):
+        for lane in self.lanes:
+            base = LANE_BASE + LANE_STRIDE * lane.index
+            words[base] = lane.period_ps
+            words[base + 1] = lane.phase_ps
+            words[base + 2] = lane.seed
+            words[base + 3] = lane.noise_shift
+            for position, (kind, frequency, amplitude) in enumerate(lane.tones):
+                words[base + 4 + 3 * position] = kind
+                words[base + 5 + 3 * position] = frequency & 0xFFFFFFFF
+                words[base + 6 + 3 * position] = amplitude
+            program = sorted(lane.program, key=lambda entry: entry[0])
+            assert len(program) < 127
+            words[base + 10] = len(program)
+            for position, (edge, action) in enumerate(program):
+                words[PROGRAM_BASE + PROGRAM_STRIDE * lane.index + 1 + 2 * position] = edge
+                words[PROGRAM_BASE + PROGRAM_STRIDE * lane.index + 2 + 2 * position] = action
+            driven = lane.driven_samples(lane.first_edge_after(checked_ns))
+            driven = [entry for entry in driven if lane.edge_ns(entry[0]) < checked_ns]
+            checksum = 0
+            for _, index, (in_phase, quadrature), _ in driven:
+                value = ((in_phase & 0xFFFF) << 16) | (quadrature & 0xFFFF)
+                checksum = (checksum + (value ^ index)) & 0xFFFFFFFF
+            words[base + 11] = len(driven)
+            words[base + 12] = checksum
+
+    def last_clear(self, address, bit=None):
+        times = [time for time, cleared, mask in self.clears if cleared == address and (bit is None or mask >> bit & 1)]
+        return max(times, default=-1.0)
+
+    def final_checks(self, carriers, finished, sent):
+        """Read back counters and status; W1C and RC clears made by the case are taken into account."""
+        core_epoch = len(self.core_resets)
+        missed_bits = 0
+        aborted_bits = 0
+        for carrier in range(CARRIERS):
+            state = carriers[carrier]
+            misses = list(state["misses"])
+            misses += [entry["dropped"] for entry in finished if entry["carrier"] == carrier and
+                       entry.get("dropped") and entry["core_epoch"] == core_epoch]
+            count = len([entry for entry in sent if entry["carrier"] == carrier and entry["core_epoch"] == core_epoch])
+            counted = [time for time in misses if time > self.last_clear(reg_misscount(carrier))]
+            self.read(reg_sent(carrier), count, 0xFFFF)
+            self.read(reg_misscount(carrier), len(counted), 0xFFFF)
+            if any(time > self.last_clear(REG_MISSED, carrier) for time in misses):
+                missed_bits |= 1 << carrier
+            if any(time > self.last_clear(REG_ABORTED, carrier) for time in state["aborts"]):
+                aborted_bits |= 1 << carrier
+        self.read(REG_MISSED, missed_bits)
+        self.read(REG_ABORTED, aborted_bits)
+        self.read(REG_STATUS, 0)
+        for lane in range(LANES):
+            self.read(REG_DROPPED + 4 * lane, 0, 0xFFFF)
+
+    def clear(self, address, mask=0xFFFFFFFF):
+        self.clears.append((self.now + AHB_STEP_NS / 2, address, mask))
+        self.write(address, mask)
+
+    def write_file(self):
+        self.build_epochs(self.now + 200000.0)
+        carriers, finished = self.simulate(until_ns=float("inf"))
+        sent = self.schedule(finished)
+        self.at(max([self.now] + [entry["last_bin_ns"] + 2000.0 for entry in sent]))
+        if self.figures:
+            self.event(EVENT_FIGURES)
+            self.now += 6 * AHB_STEP_NS
+        checked_ns = self.now
+        self.final_checks(carriers, finished, sent)
+        self.event(EVENT_END)
+        end_ns = self.now + 1000.0
+        words = {0: MAGIC, 1: 1, 4: int(end_ns), 5: int(PIPELINE_NS)}
+        self.lane_words(words, checked_ns)
+
+        # events
+        self.events.sort(key=lambda entry: entry[0])
+        assert len(self.events) <= MAX_EVENTS
+        words[2] = len(self.events)
+        for position, entry in enumerate(self.events):
+            for offset, value in enumerate(entry):
+                words[EVENT_BASE + EVENT_STRIDE * position + offset] = value & 0xFFFFFFFF
+
+        # model outputs, one call per lane epoch
+        for entry in sent:
+            entry["epoch"].channels.add(entry["channel"])
+        for lanes in self.epochs:
+            for epoch in lanes:
+                epoch.compute()
+
+        # occasions in the order they end
+        slots = sorted(sent, key=lambda entry: (last_output_ns(entry), entry["carrier"]))
+        assert len(slots) <= MAX_SLOTS
+        words[3] = len(slots)
+        sequence = {}
+        groups = {}
+        next_bin = BIN_BASE
+        for slot, entry in enumerate(slots):
+            carrier = entry["carrier"]
+            seq = sequence.get(carrier, 0)
+            sequence[carrier] = seq + 1
+            epoch = entry["epoch"]
+            group = groups.setdefault((carrier, id(epoch)), len(groups))
+            exact = not entry["nco_used"] and entry["start"] - entry["changed_at"] >= 14 and not self.all_tones
+            kind = SLOT_EXACT if exact else SLOT_TONE
+            tones = self.lanes[carrier // CARRIERS_PER_LANE].tones
+            if kind == SLOT_TONE and (not tones or any(tone[0] == TONE_SQUARE for tone in tones)):
+                raise ValueError(f"{self.name}: carrier {carrier} occasion {seq} can be checked neither exactly "
+                                 "nor by a tone")
+            base = SLOT_BASE + SLOT_STRIDE * slot
+            words[base + 0] = carrier
+            words[base + 1] = seq
+            words[base + 2] = kind
+            words[base + 3] = group
+            words[base + 4] = entry["start"]
+            words[base + 5] = entry["repetitions"]
+            words[base + 6] = entry["shift"]
+            words[base + 7] = entry["channel"]
+            words[base + 8] = entry["nco"] & 0xFFFFFFFF
+            words[base + 10] = next_bin
+            words[base + 11] = int(last_output_ns(entry))
+            words[base + 12], words[base + 13], words[base + 14] = self.tone_limits
+            candidates = [(variant, delta) for variant in range(len(epoch.variants)) for delta in WINDOW_DELTAS]
+            if kind == SLOT_TONE:
+                candidates = [(0, 0)]
+            words[base + 9] = len(candidates)
+            for position, (variant, delta) in enumerate(candidates):
+                first = entry["start"] + delta
+                last = first + SYMBOL * entry["repetitions"] - 1
+                words[base + 16 + position] = int(epoch.capture_ns(last, variant))
+                if kind == SLOT_TONE:
+                    continue
+                outputs = epoch.outputs(variant, entry["channel"])
+                if first < 0 or last >= len(outputs):
+                    raise ValueError(f"{self.name}: window of carrier {carrier} runs past the samples")
+                bins = prach_model.occasion_bins(outputs, first, entry["repetitions"], entry["shift"])
+                for index, (in_phase, quadrature) in enumerate(bins):
+                    words[next_bin + index] = ((in_phase & 0xFFFF) << 16) | (quadrature & 0xFFFF)
+                if position == len(candidates) // 2:
+                    entry["bins"] = bins
+                next_bin += 139
+            self.note(f"carrier {carrier} occasion {seq}: {'exact' if exact else 'tone'}, start {entry['start']}, "
+                      f"R {entry['repetitions']}, S {entry['shift']}, k {entry['channel']}, W {entry['nco']}")
+        self.sent = slots
+
+        path = os.path.join(OUT_DIR, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write(f"// Generated by tests/cases/gen_cases.py for the {self.name} run; do not edit.\n")
+            previous = None
+            for address in sorted(words):
+                if previous is None or address != previous + 1:
+                    handle.write(f"@{address:x}\n")
+                handle.write(f"{words[address] & 0xFFFFFFFF:08x}\n")
+                previous = address
+        print(f"{self.name}: {len(slots)} occasions, {end_ns / 1000.0:.1f} us")
+        for line in self.log:
+            print("  " + line)
+
+
+def program_all(case, settings):
+    for carrier, (channel, repetitions, offset, shift, nco_word) in enumerate(settings):
+        if channel is not None:
+            case.program(carrier, channel, repetitions, offset, shift, nco_word)
+
+
+def noise_lanes(case, shift):
+    for lane in case.lanes:
+        lane.noise_shift = shift
+
+
+def strobe_again(case, before_end, gap, settings, reference=0, occasion=0):
+    """Strobe before_end samples ahead of an occasion's end; each new window starts gap samples after the old."""
+    time_ns = case.strobe_point(case.end_of(reference, occasion) - before_end * CARRIER_SAMPLE_NS)
+    case.at(time_ns - len(settings) * AHB_STEP_NS - 300.0)
+    for carrier, (channel, repetitions, shift) in settings.items():
+        offset = case.samples_left(carrier, time_ns + 1.0) + gap
+        case.write(reg_ctrl(carrier), ctrl_word(True, channel, repetitions, offset, shift))
+    case.strobe(time_ns)
+
+
+CHANNELS = [0, 2, 1, 6, 3, 5, 4, 7]
+
+
+def standard_case(name, **lane_clocks):
+    case = Case(name, **lane_clocks)
+    noise_lanes(case, 1)
+    case.lanes[0].tones = [(TONE_QUARTER, 1, 4000)]
+    case.lanes[2].tones = [(TONE_QUARTER, 3, 3000)]
+    return case
+
+
+def case_workload():
+    case = standard_case("workload")
+    case.figures = True
+    program_all(case, [(channel, 1, 16, 8, 0) for channel in CHANNELS])
+    case.read(REG_ID, MAGIC)
+    case.read(REG_PARAMS, CARRIERS_PER_LANE | CARRIERS << 8)
+    case.strobe(case.now + 500.0)
+    settings = {carrier: (CHANNELS[carrier], 1, 8) for carrier in range(CARRIERS)}
+    strobe_again(case, 4, 3, settings, occasion=0)
+    strobe_again(case, 4, 3, settings, occasion=1)
+    case.write_file()
+
+
+def case_reset_core():
+    case = standard_case("reset_core")
+    program_all(case, [(channel, 1, 16, 8, 0) for channel in CHANNELS])
+    case.strobe(case.now + 500.0)
+    settings = {carrier: (CHANNELS[carrier], 1, 8) for carrier in range(CARRIERS)}
+    strobe_again(case, 4, 3, settings, occasion=0)
+
+    # hold the formatter so that the first occasion sits on the port when the reset comes
+    end = case.end_of(0, 0)
+    case.ready(READY_LOW)
+    case.at(end + 4000.0)
+    release = case.core_reset(400, reg_ctrl(3), ctrl_word(True, 6, 1, 20, 7))
+    case.ready(READY_HIGH)
+
+    # settings and status are back to zero
+    case.at(release + 1000.0)
+    case.event(EVENT_FIRST_ACCESS_CHECK)
+    case.now += AHB_STEP_NS
+    for address in (reg_ctrl(0), reg_nco(1), reg_ctrl(7), reg_sent(0), reg_misscount(0), REG_MISSED,
+                    REG_TURNAROUND, REG_STATUS):
+        case.read(address, 0)
+    case.read(REG_ID, MAGIC)
+
+    # a fresh start after the reset
+    program_all(case, [(channel, 1, 16, 8, 0) for channel in CHANNELS])
+    case.strobe(case.now + 500.0)
+    case.write_file()
+
+
+def case_reset_lane():
+    case = standard_case("reset_lane")
+    program_all(case, [(channel, 1, 16, 8, 0) for channel in CHANNELS])
+    case.strobe(case.now + 500.0)
+    settings = {carrier: (CHANNELS[carrier], 1, 8) for carrier in range(CARRIERS)}
+    strobe_again(case, 4, 3, settings, occasion=0)
+
+    # lane 2 resets while its first banks wait for the transform and its next occasions collect
+    end = case.end_of(0, 0)
+    case.lane_reset(2, end + 2000.0)
+    case.at(end + 3000.0)
+    case.read(REG_ABORTED, 0x30)
+    case.clear(REG_ABORTED, 0x10)
+    case.read(REG_ABORTED, 0x20)
+
+    # the next strobe starts only the carriers of lane 2
+    for carrier in range(CARRIERS):
+        enable = carrier // CARRIERS_PER_LANE == 2
+        case.write(reg_ctrl(carrier), ctrl_word(enable, CHANNELS[carrier], 1, 16, 8))
+    case.strobe(case.now + 300.0)
+    case.write_file()
+
+
+def case_reset_fabric():
+    case = standard_case("reset_fabric")
+    program_all(case, [(channel, 1, 16, 8, 0) for channel in CHANNELS[:7]] + [(None, 0, 0, 0, 0)])
+    start = case.strobe(case.now + 500.0)
+
+    # an NCO write is in flight when the reset comes; carrier 7 is set up in the first cycle after it
+    case.at(start + 5000.0)
+    first = ctrl_word(True, CHANNELS[7], 1, 16, 8)
+    case.fabric_reset(reg_nco(5), 0x00AB_CDEF, reg_ctrl(7), first)
+    case.read_either(reg_nco(5), 0, 0x00AB_CDEF)
+    case.read(reg_ctrl(7), first)
+    for carrier in range(7):
+        case.read(reg_ctrl(carrier), ctrl_word(True, CHANNELS[carrier], 1, 16, 8))
+    case.write(reg_nco(5), 0)
+
+    # sizes other than a word get ERROR and change nothing; unlisted and read-only addresses ignore writes
+    case.wrong_size(reg_ctrl(6), 0, True, 0)
+    case.wrong_size(reg_ctrl(6), 0, True, 1)
+    case.wrong_size(reg_ctrl(6), 0, False, 1)
+    case.read(reg_ctrl(6), ctrl_word(True, CHANNELS[6], 1, 16, 8))
+    case.write(0x00C, 0xFFFFFFFF)
+    case.read(0x00C, 0)
+    case.write(REG_ID, 0)
+    case.read(REG_ID, MAGIC)
+    case.write(REG_PARAMS, 0)
+    case.read(REG_PARAMS, CARRIERS_PER_LANE | CARRIERS << 8)
+    case.write_then_read(reg_nco(6), 0x1357_9BDF)
+    case.write_then_read(reg_nco(6), 0)
+
+    # carriers 0 to 6 are collecting, so only carrier 7 starts
+    case.strobe(case.now + 300.0)
+    case.write_file()
+
+
+def case_backpressure():
+    case = standard_case("backpressure")
+    program_all(case, [(channel, 1, 16 + 8 * carrier, 8, 0) for carrier, channel in enumerate(CHANNELS)])
+    case.ready(READY_RANDOM, 128)
+    case.strobe(case.now + 500.0)
+    settings = {carrier: (CHANNELS[carrier], 1, 8) for carrier in range(CARRIERS)}
+    strobe_again(case, 4, 3, settings, occasion=0)
+
+    # a stall of 25 us holds the banks past sample 128 of the next occasions
+    end = case.end_of(0, 0)
+    case.at(end + 1000.0)
+    case.ready(READY_LOW)
+    case.at(end + 26000.0)
+    case.ready(READY_RANDOM, 128)
+    strobe_again(case, 4, 3, settings, occasion=1)
+    case.write_file()
+
+
+def case_r1_tones():
+    case = Case("r1_tones")
+    case.all_tones = True
+    case.tone_limits = (30, 8, 4)
+    case.lanes[0].tones = [(TONE_REAL, 16_360_000, 16000)]
+    case.lanes[1].tones = [(TONE_REAL, -16_360_000, 16000)]
+    case.lanes[2].tones = [(TONE_REAL, 16_260_000, 12000)]
+    case.lanes[3].tones = [(TONE_REAL, -16_260_000, 12000)]
+    program_all(case, [
+        (1, 1, 32, 8, NCO_ONE_MHZ),
+        (7, 1, 32, 8, -NCO_ONE_MHZ),
+        (7, 2, 32, 7, -NCO_ONE_MHZ),
+        (1, 1, 32, 8, NCO_ONE_MHZ),
+        (1, 1, 32, 8, NCO_600_KHZ),
+        (1, 1, 32, 8, 0),
+        (7, 2, 32, 6, -NCO_600_KHZ),
+        (7, 1, 32, 8, 0),
+    ])
+    case.strobe(case.now + 500.0)
+    case.write_file()
+
+
+def tone_lanes(case):
+    case.tone_limits = (30, 50, 40)
+    for lane in case.lanes:
+        lane.noise_shift = 5
+        lane.tones = [(TONE_QUARTER, 1, 18000), (TONE_QUARTER, 3, 10000)]
+
+
+def case_r5_midwrite():
+    case = Case("r5_midwrite")
+    tone_lanes(case)
+    program_all(case, [(2, 1, 16, 7, 0), (6, 1, 16, 8, 0), (2, 1, 16, 7, 0), (6, 1, 16, 8, 0),
+                       (2, 2, 16, 6, 0), (6, 1, 16, 8, 0), (0, 1, 16, 8, 0), (2, 2, 16, 6, 0)])
+    start = case.strobe(case.now + 500.0)
+
+    # R, channel and NCO word rewritten halfway through the occasion
+    case.at(start + 17000.0)
+    program_all(case, [(6, 1, 16, 8, 0), (2, 1, 16, 8, 0), (2, 1, 16, 8, NCO_600_KHZ), (6, 1, 16, 8, -NCO_600_KHZ),
+                       (2, 1, 16, 7, 0), (6, 2, 16, 7, 0), (0, 1, 16, 8, 0), (2, 1, 16, 7, 0)])
+
+    # the next strobe, after the end, starts occasions with the new settings
+    case.strobe(case.end_of(4, 0) + 1000.0)
+    case.write_file()
+
+
+def case_pending_retune():
+    case = Case("pending_retune")
+    tone_lanes(case)
+    program_all(case, [(2, 1, 16, 8, 0), (6, 1, 16, 8, 0), (2, 1, 16, 7, 0), (6, 1, 16, 8, 0),
+                       (2, 1, 16, 7, 0), (6, 1, 16, 8, 0), (0, 1, 16, 8, 0), (2, 1, 16, 7, 0)])
+    case.strobe(case.now + 500.0)
+
+    # new channel and NCO words, then a strobe 100 samples before the end leaves a start pending
+    after = [(6, 1, 8, 0), (2, 1, 8, 0), (2, 1, 8, NCO_600_KHZ), (6, 1, 8, -NCO_600_KHZ),
+             (6, 1, 6, 0), (2, 1, 7, 0), (2, 1, 7, 0), (0, 1, 8, 0)]
+    time_ns = case.strobe_point(case.end_of(0, 0) - 100 * CARRIER_SAMPLE_NS)
+    case.at(time_ns - 2 * CARRIERS * AHB_STEP_NS - 300.0)
+    for carrier, (channel, repetitions, shift, nco_word) in enumerate(after):
+        offset = case.samples_left(carrier, time_ns + 1.0) + 16
+        case.program(carrier, channel, repetitions, offset, shift, nco_word)
+    case.strobe(time_ns)
+
+    # writes after the strobe belong to no occasion here
+    for carrier in range(CARRIERS):
+        case.program(carrier, 3, 16, 255, 0, 12345)
+    case.write_file()
+
+
+def case_shift_sat():
+    case = Case("shift_sat")
+    tone_lanes(case)
+
+    # R = 2 doubles the 18000 tone on channel 2, so shifts of 8 and above saturate
+    program_all(case, [(2, 2, 16, 8, 0), (6, 2, 16, 7, 0), (2, 2, 16, 6, 0), (6, 2, 16, 5, 0),
+                       (2, 2, 16, 4, 0), (6, 2, 16, 3, 0), (2, 2, 16, 7, 0), (2, 2, 16, 15, 0)])
+    case.strobe(case.now + 500.0)
+    settings = {0: (2, 1, 0), 1: (6, 1, 1), 2: (2, 1, 2), 3: (6, 1, 8), 4: (2, 1, 1), 5: (6, 1, 0),
+                6: (2, 1, 5), 7: (2, 1, 9)}
+    strobe_again(case, 4, 3, settings, occasion=0)
+    case.write_file()
+    saturated = [value for entry in case.sent if entry["carrier"] in (0, 7) and entry["repetitions"] == 2
+                 for pair in entry["bins"] for value in pair if value in (32767, -32768)]
+    assert saturated, "shift_sat: no saturated bin"
+
+
+def case_r6_aligned():
+    case = standard_case("r6_aligned", periods=[8138] * 4, phases=[2000] * 4)
+
+    # the filter overshoot on a full-scale square wave saturates the half-band output of carrier 0
+    case.lanes[0].noise_shift = 6
+    case.lanes[0].tones = [(TONE_SQUARE, 32, 30000)]
+    program_all(case, [(channel, 1, 16, 8, 0) for channel in CHANNELS])
+    case.strobe(case.now + 500.0)
+    case.write_file()
+
+
+def case_r7_image():
+    case = Case("r7_image")
+    case.all_tones = True
+    case.tone_limits = (30, 4, 3)
+    edge = 3_500_000
+    centre = 30_720_000
+    band_edge = 69 * 30_000
+
+    # interferers on the images of the carrier centre (bin 0) and of its outer band edge (bin 69 or 187)
+    case.lanes[0].tones = [(TONE_REAL, centre + edge, 16000)]
+    case.lanes[1].tones = [(TONE_REAL, centre + edge - 15_360_000, 16000),
+                           (TONE_REAL, centre + edge + band_edge - 15_360_000, 16000)]
+    case.lanes[2].tones = [(TONE_REAL, -centre - edge, 16000)]
+    case.lanes[3].tones = [(TONE_REAL, -centre - edge + 15_360_000, 16000),
+                           (TONE_REAL, -centre - edge - band_edge + 15_360_000, 16000)]
+    program_all(case, [
+        (2, 1, 16, 8, NCO_3500_KHZ),
+        (1, 1, 16, 8, NCO_3500_KHZ),
+        (2, 1, 16, 8, NCO_3500_KHZ),
+        (1, 1, 16, 8, NCO_3500_KHZ),
+        (6, 1, 16, 8, -NCO_3500_KHZ),
+        (7, 1, 16, 8, -NCO_3500_KHZ),
+        (6, 1, 16, 8, -NCO_3500_KHZ),
+        (7, 1, 16, 8, -NCO_3500_KHZ),
+    ])
+    case.strobe(case.now + 500.0)
+    case.write_file()
+
+
+def case_strobe_reject():
+    case = standard_case("strobe_reject")
+    program_all(case, [(channel, 1, 16, 8, 0) for channel in CHANNELS])
+    case.strobe(case.now + 500.0)
+    end = case.end_of(0, 0)
+
+    # 40 samples before the end: offsets of 20 are rejected, 60 leave a start pending
+    time_ns = case.strobe_point(end - 40 * CARRIER_SAMPLE_NS)
+    case.at(time_ns - CARRIERS * AHB_STEP_NS - 300.0)
+    for carrier in range(CARRIERS):
+        case.write(reg_ctrl(carrier), ctrl_word(True, CHANNELS[carrier], 1, 20 if carrier < 4 else 60, 8))
+    case.strobe(time_ns)
+
+    # 20 samples before the end: carriers 0 and 1 now fit, 2 and 3 still do not, 4 to 7 have a start pending
+    time_ns = case.strobe_point(end - 20 * CARRIER_SAMPLE_NS)
+    case.at(time_ns - 4 * AHB_STEP_NS - 300.0)
+    for carrier in range(4):
+        case.write(reg_ctrl(carrier), ctrl_word(True, CHANNELS[carrier], 1, 30 if carrier < 2 else 10, 8))
+    case.strobe(time_ns)
+    case.clear(reg_misscount(0))
+    case.read(REG_MISSED, 0xFF)
+    case.clear(REG_MISSED, 0x01)
+    case.read(REG_MISSED, 0xFE)
+
+    # after the end: 2 and 3 are idle and start, 7 ignores the strobe, the rest are rejected again
+    case.write(reg_ctrl(2), ctrl_word(True, CHANNELS[2], 1, 16, 8))
+    case.write(reg_ctrl(3), ctrl_word(True, CHANNELS[3], 1, 16, 8))
+    case.write(reg_ctrl(7), ctrl_word(False, CHANNELS[7], 1, 60, 8))
+    case.strobe(max(case.now, end + 1000.0))
+    case.write_file()
+
+
+def main():
+    builders = {
+        "workload": case_workload,
+        "reset_core": case_reset_core,
+        "reset_lane": case_reset_lane,
+        "reset_fabric": case_reset_fabric,
+        "backpressure": case_backpressure,
+        "r1_tones": case_r1_tones,
+        "r5_midwrite": case_r5_midwrite,
+        "pending_retune": case_pending_retune,
+        "shift_sat": case_shift_sat,
+        "r6_aligned": case_r6_aligned,
+        "r7_image": case_r7_image,
+        "strobe_reject": case_strobe_reject,
+    }
+    names = sys.argv[1:] or list(builders)
+    for name in names:
+        builders[name]()
+
+
+if __name__ == "__main__":
+    main()
