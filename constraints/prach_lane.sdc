@@ -1,0 +1,116 @@
+# prach_lane constraints for the func and shift modes, in ps and fF
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::flow_mode]} {
+  set mode $::flow_mode
+}
+
+source /opt/signoff/sdc.tcl
+
+# clocks
+if {$mode eq "shift"} {
+  set core_period 10000
+  set lane_period 10000
+} else {
+  set core_period 1000
+  set lane_period 8138
+}
+create_clock -name core -period $core_period [get_ports core_clk]
+create_clock -name lane -period $lane_period [get_ports lane_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# scan control
+# The flow leaves scan_en and test_mode free (scan_pins_free) so that the
+# shift paths get hold repair. Otherwise they are held by case analysis, low in
+# func and high in shift.
+if {!([info exists ::scan_pins_free] && $::scan_pins_free)} {
+  set scan_value [expr {$mode eq "shift" ? 1 : 0}]
+  # scan_en selects the functional or the shift path of every scan flop
+  set_case_analysis $scan_value [get_ports scan_en]
+  # test_mode holds every clock gate open during shift
+  set_case_analysis $scan_value [get_ports test_mode]
+} else {
+  # Free in the flow, scan_en and test_mode still change only at the shift
+  # period, so their fan-out trees are bounded by 10 ns and not by the core.
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+}
+
+# outside drivers and loads
+# A view written for the top leaves the drivers out, because
+# write_timing_model would count the clock port's driver into every arc.
+if {!([info exists ::abstract_view] && $::abstract_view)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# port budgets, from the mean clock arrival
+# The partition's budgets follow from the top's. Partition and top registers
+# land within 100 ps of each other, so a core path between the levels allows
+# 100 ps of clock offset. A top flop launches the settings (45 ps
+# clock-to-output at SS) over up to 150 um of top wire (150 ps with its
+# repeaters), 300 ps with the offset. We give the top 350 ps, and the
+# partition keeps 620 ps for the NCO accumulators that add the settings
+# straight from its pins. The carrier
+# samples and status go over up to 100 um of top wire (100 ps) into a top flop
+# (30 ps setup), 230 ps with the offset. They leave registers at the
+# partition pins, which need about 100 ps, so the top gets 600 ps and both
+# sides keep a margin.
+set core_ref [at_mean_arrival core]
+set lane_ref [at_mean_arrival lane]
+
+# lane inputs: the top's 3.7 ns plus 100 ps for its pin buffer and the wire
+# up to the partition edge
+set lane_inputs [get_ports {lane_iq[*] lane_valid}]
+set_input_delay {*}$lane_ref -max 3800 $lane_inputs
+set_input_delay {*}$lane_ref -min 0 $lane_inputs
+
+# carrier settings
+set cfg_inputs [get_ports {cfg_enable[*] cfg_channel[*] cfg_nco_word[*]}]
+set_input_delay {*}$core_ref -max 350 $cfg_inputs
+set_input_delay {*}$core_ref -min 0 $cfg_inputs
+
+# carrier samples and status
+set core_outputs [get_ports {car_data[*] car_valid car_index[*] sts_*}]
+set_output_delay {*}$core_ref -max 600 $core_outputs
+set_output_delay {*}$core_ref -min 0 $core_outputs
+
+# scan ports
+# The top's 300 ps at its east pins plus up to 300 um of top wire (300 ps).
+# Chains 0 to 2 run in core and chain 3 in lane.
+set_input_delay {*}$core_ref -max 600 [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core_ref -min 0 [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$lane_ref -max 600 [get_ports {scan_in[3]}]
+set_input_delay {*}$lane_ref -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$core_ref -max 600 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_ref -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$lane_ref -max 600 [get_ports {scan_out[3]}]
+set_output_delay {*}$lane_ref -min 0 [get_ports {scan_out[3]}]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# resets
+# The resets are asynchronous and reach only reset synchronizers, so they
+# get a bound of one core period instead of a budget, and no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}]
+# The synchronizers release the reset on their own clock, so hold at the
+# asynchronous pin means nothing.
+set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
+
+# lane and core crossings
+# Samples and FIFO pointers cross between the asynchronous lane and core
+# clocks through synchronizers, so each path is bounded by the shorter period
+# instead of being timed against a clock edge.
+set crossing [expr {min($core_period, $lane_period)}]
+set_max_delay $crossing -ignore_clock_latency -from [get_clocks lane] -to [get_clocks core]
+set_max_delay $crossing -ignore_clock_latency -from [get_clocks core] -to [get_clocks lane]
+# Hold between unrelated edges is meaningless across these synchronizers.
+set_false_path -hold -from [get_clocks lane] -to [get_clocks core]
+set_false_path -hold -from [get_clocks core] -to [get_clocks lane]

@@ -1,0 +1,19 @@
+# Floorplan stage: netlist, scan flops, outline, pins, macros, taps and grid
+
+source [file dirname [info script]]/lib/flow.tcl
+source $root/flow/lib/scan.tcl
+
+read_physical
+read_timing SS
+read_verilog $build/synth.v
+link_design $block
+read_constraints
+
+# Scan flops go in first, so that the outline counts their area.
+replace_scan_flops
+
+source $root/flow/$block/floorplan.tcl
+
+global_connect
+save_stage floorplan
+report_stage floorplan

@@ -1,0 +1,188 @@
+# prach_top outline, partitions, SRAM row, pins, taps and grid
+
+set db [ord::get_db]
+set chip_block [ord::get_db_block]
+set um [$chip_block getDbUnitsPerMicron]
+
+proc master_size {name} {
+  global db
+  set master [$db findMaster $name]
+  return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# macros by query
+# The working pair sits inside u_transform. Every other SRAM is an occasion
+# bank, numbered by the carrier index in its instance name.
+set partitions [instances_of prach_lane]
+set working {}
+set banks [dict create]
+foreach sram [instances_of fakeram_256x64] {
+  set name [$sram getName]
+  if {[string match *u_transform* $name]} {
+    lappend working $sram
+  } elseif {[regexp {\[(\d+)\\?\]} $name -> carrier]} {
+    dict set banks $carrier $sram
+  } else {
+    error "SRAM $name is neither in u_transform nor numbered by carrier"
+  }
+}
+set carriers [dict size $banks]
+set carriers_per_lane [expr {$carriers / 4}]
+if {[llength $partitions] != 4 || [llength $working] != 2 || $carriers != 4 * $carriers_per_lane} {
+  error "expected four partitions, two working SRAMs and 4 x C banks, found [llength $partitions], [llength $working] and $carriers"
+}
+
+# outline
+# The die is 1.5:1. Its width is the largest of three: the utilization target
+# over the top's cells, SRAMs and partitions, the partition row, and the SRAM
+# row. At one and two carriers a lane the partition row sets it; at three the
+# fourteen SRAMs need 362 um in one row, so the die is widened for them rather
+# than given a second row, which would push banks into the middle band.
+lassign [master_size prach_lane] lane_width lane_height
+lassign [master_size fakeram_256x64] sram_width sram_height
+set pairs [expr {[dict size $banks] / 2 + 1}]
+set pair_width [expr {2 * $sram_width + $sram_channel}]
+set sram_row [expr {$pairs * $pair_width + ($pairs - 1) * $sram_pair_gap}]
+set partition_row [expr {4 * $lane_width + 3 * $partition_channel}]
+
+set cell_area 0.0
+foreach inst [$chip_block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($um * $um)}]
+}
+set core_area [expr {100.0 * $cell_area / $utilization}]
+set utilization_width [expr {sqrt($core_area / $aspect_ratio)}]
+set edge_room [expr {2 * ($core_margin + $sram_pair_gap)}]
+set die_width [expr {max($utilization_width + 2 * $core_margin, $partition_row + $edge_room, $sram_row + $edge_room)}]
+set die_width [expr {ceil($die_width / 0.216) * 0.216}]
+set die_height [expr {ceil($die_width * $aspect_ratio / 0.27) * 0.27}]
+puts [format "outline: %d carriers a lane, SRAM row %.1f um, partition row %.1f um, utilization width %.1f um, die %.2f x %.2f um" \
+  $carriers_per_lane $sram_row $partition_row $utilization_width $die_width $die_height]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# partitions
+# A row along the south edge, lane 0 at the west, lifted so that the lane pins
+# and their buffers fit below each partition.
+set core [$chip_block getCoreArea]
+set core_left [expr {[$core xMin] / double($um)}]
+set core_right [expr {[$core xMax] / double($um)}]
+set core_top [expr {[$core yMax] / double($um)}]
+set centre [expr {$die_width / 2.0}]
+set x [expr {$centre - $partition_row / 2.0}]
+foreach partition $partitions {
+  regexp {(\d+)$} [$partition getName] -> lane
+  set lane_x($lane) $x
+  set lane_inst($lane) $partition
+  set x [expr {$x + $lane_width + $partition_channel}]
+}
+foreach lane {0 1 2 3} {
+  place_macro -macro_name [$lane_inst($lane) getName] -location [list $lane_x($lane) $partition_lift] -orientation R0
+}
+
+# SRAM row
+# Flush with the north core edge in mirrored pairs: the west SRAM of a pair
+# is flipped (MY) so that both pin edges face the shared channel. Lanes 0 and
+# 1 take the west pairs, the working pair the middle, lanes 2 and 3 the east.
+set order {}
+for {set carrier 0} {$carrier < 2 * $carriers_per_lane} {incr carrier} {
+  lappend order [dict get $banks $carrier]
+}
+lappend order {*}$working
+for {set carrier [expr {2 * $carriers_per_lane}]} {$carrier < $carriers} {incr carrier} {
+  lappend order [dict get $banks $carrier]
+}
+set x [expr {$centre - $sram_row / 2.0}]
+set y [expr {$core_top - $sram_height}]
+foreach {west east} $order {
+  place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
+  place_macro -macro_name [$east getName] -location [list [expr {$x + $sram_width + $sram_channel}] $y] -orientation R0
+  set x [expr {$x + $pair_width + $sram_pair_gap}]
+}
+
+# keep-outs
+foreach macro [concat $partitions $order] {
+  set box [$macro getBBox]
+  set halo [expr {round($macro_halo * $um)}]
+  odb::dbBlockage_create $chip_block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# pins
+# Lane ports enter under their partition. core_clk, core_rst_n and the
+# formatter sit at the north centre above the working pair, AHB-Lite and the
+# strobe on the west edge, scan on the east edge.
+set die_units [expr {round($die_width * $um)}]
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+foreach lane {0 1 2 3} {
+  set from [expr {$lane_x($lane) + 2.0}]
+  set to [expr {$lane_x($lane) + $lane_width - 2.0}]
+  set_io_pin_constraint -pin_names [port_names lane${lane}_*] -region bottom:$from-$to
+}
+set north_half [expr {$pair_width / 2.0}]
+set_io_pin_constraint -pin_names [concat [port_names core_*] [port_names fmt_*]] \
+  -region top:[expr {$centre - $north_half}]-[expr {$centre + $north_half}]
+set_io_pin_constraint -pin_names [concat [port_names ahb_*] [port_names fabric_*] [port_names symbol_strobe]] -region left:*
+set_io_pin_constraint -pin_names [concat [port_names scan_*] [port_names test_mode]] -region right:*
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# power grid
+# Rails on M1 and M2, M5 and M6 straps over the standard cells, and M7 straps
+# as the top's supply pins. Over a partition the M6 straps land on its M5
+# strap pins. Over an SRAM the M5 straps land on its M4 pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default V6 array puts cuts 34 nm apart, under the deck's spacing.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells prach_lane -halo {0 0 0 0}
+add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x64 \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
+pdngen
