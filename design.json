@@ -10,6 +10,7 @@
     "rtl/lane/lane_crossing.sv",
     "rtl/lane/lane_filter_bank.sv",
     "rtl/lane/lane_halfband.sv",
+    "rtl/lane/lane_halfband_history.sv",
     "rtl/lane/lane_multiplier.sv",
     "rtl/lane/lane_nco.sv",
     "rtl/lane/lane_rotation.sv",

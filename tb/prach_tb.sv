@@ -39,6 +39,7 @@ module prach_tb;
   localparam int EVENT_READ_EITHER = 10;
   localparam int EVENT_WRONG_SIZE = 11;
   localparam int EVENT_WRITE_READ = 12;
+  localparam int EVENT_READ_RANGE = 13;
 
   // slot kinds
   localparam int SLOT_EXACT = 1;
@@ -982,6 +983,14 @@ module prach_tb;
             fail($sformatf("AHB read 0x%03h got %s", word(base + 2), error ? "ERROR" : "OKAY"));
           end else if (!error && ((data ^ case_words[base + 3]) & case_words[base + 4]) != 0) begin
             fail($sformatf("AHB read 0x%03h returned %08h, expected %08h (mask %08h)", word(base + 2), data,
+                           case_words[base + 3], case_words[base + 4]));
+          end
+        end
+        EVENT_READ_RANGE: begin
+          ahb_read(12'(word(base + 2)), data, error);
+          data &= case_words[base + 5];
+          if (error || data < case_words[base + 3] || data > case_words[base + 4]) begin
+            fail($sformatf("AHB read 0x%03h returned %0d, expected %0d to %0d", word(base + 2), data,
                            case_words[base + 3], case_words[base + 4]));
           end
         end

@@ -45,6 +45,7 @@ EVENT_FIRST_ACCESS_CHECK = 9
 EVENT_READ_EITHER = 10
 EVENT_WRONG_SIZE = 11
 EVENT_WRITE_READ = 12
+EVENT_READ_RANGE = 13
 
 SLOT_EXACT = 1
 SLOT_TONE = 2
@@ -96,6 +97,11 @@ CARRIER_SAMPLE_NS = 16 * 8.138
 CORE_RELEASE_NS = 40.0
 FIRST_VALID_EDGE = 24
 
+# The first samples come in bursts of 3 and 8 with gaps of 4 edges, so that
+# each FIFO restarts from an empty state with its write pointer at 3 and at 11.
+START_BURSTS = [(FIRST_VALID_EDGE, LANE_VALID_ON), (27, LANE_VALID_OFF), (31, LANE_VALID_ON),
+                (39, LANE_VALID_OFF), (43, LANE_VALID_ON)]
+
 # Time from the lane edge that captures x(16j + 8) to carrier output o(j)
 # leaving the merge, measured on the RTL by moving the strobe across an output:
 # about 102 ns for a lane's first carrier and 28 ns more for its second, which
@@ -108,6 +114,12 @@ WINDOW_DELTAS = (-1, 0, 1)
 # transform timing from the specification, in core cycles
 STAGE_CYCLES = 264
 UNLOAD_CYCLES = 139 + 10
+TURNAROUND_CYCLES = 8 * STAGE_CYCLES + UNLOAD_CYCLES
+
+# TURNAROUND may fall short of the prediction by the 10 cycles of unload
+# overhead, or exceed it by stage 1 stalls for the bank's own writes.
+TURNAROUND_BELOW = 10
+TURNAROUND_ABOVE = 20
 AHB_STEP_NS = 250.0
 
 NCO_ONE_MHZ = 279620267
@@ -135,7 +147,7 @@ class Lane:
         self.seed = (0x9E3779B9 * (index + 1) + 0x1234567) & 0xFFFFFFFF
         self.noise_shift = 31
         self.tones = []
-        self.program = [(5, LANE_RESET_HIGH), (FIRST_VALID_EDGE, LANE_VALID_ON)]
+        self.program = [(5, LANE_RESET_HIGH)] + START_BURSTS
 
     def edge_ns(self, edge):
         return (self.phase_ps + edge * self.period_ps) / 1000.0
@@ -305,6 +317,10 @@ class Case:
         self.event(EVENT_WRITE_READ, address, data)
         self.registers.setdefault(address, []).append((self.now, self.now + 2 * AHB_STEP_NS, data))
         self.now += 2 * AHB_STEP_NS
+
+    def read_range(self, address, low, high, mask=0xFFFF):
+        self.event(EVENT_READ_RANGE, address, low, high, mask)
+        self.now += AHB_STEP_NS
 
     def read_either(self, address, first, second):
         self.event(EVENT_READ_EITHER, address, first, second)
@@ -593,6 +609,7 @@ class Case:
             unload_done = self.unload_end(stage8_done)
             stage1_free = stage8_done
             entry["last_bin_ns"] = unload_done
+            entry["stage1_ns"] = stage1
             reset_ns = entry.get("core_reset_ns")
             if reset_ns is not None and unload_done > reset_ns - 500.0:
                 if unload_done < reset_ns + 500.0:
@@ -672,6 +689,38 @@ class Case:
         self.read(REG_STATUS, 0)
         for lane in range(LANES):
             self.read(REG_DROPPED + 4 * lane, 0, 0xFFFF)
+        self.turnaround_checks(sent, core_epoch)
+
+        # counters read zero after a clearing write
+        for carrier in range(CARRIERS):
+            self.write(reg_sent(carrier), 0)
+            self.write(reg_misscount(carrier), 0)
+        for carrier in range(CARRIERS):
+            self.read(reg_sent(carrier), 0)
+            self.read(reg_misscount(carrier), 0)
+
+    def turnaround_checks(self, sent, core_epoch):
+        """TURNAROUND against the transform timing of the occasions since the last core reset, then its clear."""
+        steady = []
+        stalled = False
+        for entry in sent:
+            if entry["core_epoch"] != core_epoch:
+                continue
+            start = entry["stage1_ns"]
+            changes = [change for change, _, _ in self.ready_changes
+                       if start - 1000.0 <= change <= entry["last_bin_ns"]]
+            if self.ready_rate(start) == 1.0 and not changes:
+                steady.append(entry["last_bin_ns"] - start)
+            else:
+                stalled = True
+        if steady:
+            expected = round(max(steady))
+            assert expected >= TURNAROUND_CYCLES, (self.name, expected)
+            high = 0xFFFF if stalled else expected + TURNAROUND_ABOVE
+            self.read_range(REG_TURNAROUND, expected - TURNAROUND_BELOW, high)
+            self.note(f"TURNAROUND expected {expected - TURNAROUND_BELOW} to {high}")
+        self.write(REG_TURNAROUND, 0)
+        self.read(REG_TURNAROUND, 0)
 
     def clear(self, address, mask=0xFFFFFFFF):
         self.clears.append((self.now + AHB_STEP_NS / 2, address, mask))
@@ -681,6 +730,7 @@ class Case:
         self.build_epochs(self.now + 200000.0)
         carriers, finished = self.simulate(until_ns=float("inf"))
         sent = self.schedule(finished)
+        self.finished = finished
         self.at(max([self.now] + [entry["last_bin_ns"] + 2000.0 for entry in sent]))
         if self.figures:
             self.event(EVENT_FIGURES)
@@ -831,7 +881,13 @@ def case_reset_core():
     # hold the formatter so that the first occasion sits on the port when the reset comes
     end = case.end_of(0, 0)
     case.ready(READY_LOW)
-    case.at(end + 4000.0)
+
+    # NCO words written now belong to no occasion, and the reset must clear them
+    for carrier in range(CARRIERS):
+        case.write(reg_nco(carrier), 0x1111_1111 * (carrier + 1) ^ 0x8000_0001)
+    for carrier in range(CARRIERS):
+        case.read(reg_nco(carrier), 0x1111_1111 * (carrier + 1) ^ 0x8000_0001)
+    case.at(max(case.now, end + 4000.0))
     release = case.core_reset(400, reg_ctrl(3), ctrl_word(True, 6, 1, 20, 7))
     case.ready(READY_HIGH)
 
@@ -839,8 +895,11 @@ def case_reset_core():
     case.at(release + 1000.0)
     case.event(EVENT_FIRST_ACCESS_CHECK)
     case.now += AHB_STEP_NS
-    for address in (reg_ctrl(0), reg_nco(1), reg_ctrl(7), reg_sent(0), reg_misscount(0), REG_MISSED,
-                    REG_TURNAROUND, REG_STATUS):
+    for carrier in range(CARRIERS):
+        if carrier != 3:
+            case.read(reg_ctrl(carrier), 0)
+        case.read(reg_nco(carrier), 0)
+    for address in (reg_sent(0), reg_misscount(0), REG_MISSED, REG_TURNAROUND, REG_STATUS):
         case.read(address, 0)
     case.read(REG_ID, MAGIC)
 
@@ -857,17 +916,18 @@ def case_reset_lane():
     settings = {carrier: (CHANNELS[carrier], 1, 8) for carrier in range(CARRIERS)}
     strobe_again(case, 4, 3, settings, occasion=0)
 
-    # lane 2 resets while its first banks wait for the transform and its next occasions collect
+    # each lane resets in turn while its first banks wait for the transform and its next occasions collect
     end = case.end_of(0, 0)
-    case.lane_reset(2, end + 2000.0)
-    case.at(end + 3000.0)
-    case.read(REG_ABORTED, 0x30)
+    for position, lane in enumerate((2, 0, 1, 3)):
+        case.lane_reset(lane, end + 2000.0 + 400.0 * position)
+    case.at(end + 4000.0)
+    case.read(REG_ABORTED, 0xFF)
     case.clear(REG_ABORTED, 0x10)
-    case.read(REG_ABORTED, 0x20)
+    case.read(REG_ABORTED, 0xEF)
 
-    # the next strobe starts only the carriers of lane 2
+    # the next strobe starts every carrier but those of lane 3
     for carrier in range(CARRIERS):
-        enable = carrier // CARRIERS_PER_LANE == 2
+        enable = carrier // CARRIERS_PER_LANE != 3
         case.write(reg_ctrl(carrier), ctrl_word(enable, CHANNELS[carrier], 1, 16, 8))
     case.strobe(case.now + 300.0)
     case.write_file()
@@ -915,14 +975,18 @@ def case_backpressure():
     settings = {carrier: (CHANNELS[carrier], 1, 8) for carrier in range(CARRIERS)}
     strobe_again(case, 4, 3, settings, occasion=0)
 
-    # a stall of 25 us holds the banks past sample 128 of the next occasions
+    # A stall of 40 us, with the third strobe inside it, holds the banks of carriers 2 to 7 past sample 128
+    # of their next occasions. Carriers 0 and 1 pass stage 1 before the stall, but their next banks then wait
+    # behind the others long enough to drop the occasion after that, so every carrier drops one.
     end = case.end_of(0, 0)
     case.at(end + 1000.0)
     case.ready(READY_LOW)
-    case.at(end + 26000.0)
-    case.ready(READY_RANDOM, 128)
     strobe_again(case, 4, 3, settings, occasion=1)
+    case.at(end + 41000.0)
+    case.ready(READY_RANDOM, 128)
     case.write_file()
+    dropped = {entry["carrier"] for entry in case.finished if entry.get("dropped")}
+    assert dropped == set(range(CARRIERS)), f"backpressure: drops only on carriers {sorted(dropped)}"
 
 
 def case_r1_tones():
@@ -978,9 +1042,9 @@ def case_pending_retune():
                        (2, 1, 16, 7, 0), (6, 1, 16, 8, 0), (0, 1, 16, 8, 0), (2, 1, 16, 7, 0)])
     case.strobe(case.now + 500.0)
 
-    # new channel and NCO words, then a strobe 100 samples before the end leaves a start pending
-    after = [(6, 1, 8, 0), (2, 1, 8, 0), (2, 1, 8, NCO_600_KHZ), (6, 1, 8, -NCO_600_KHZ),
-             (6, 1, 6, 0), (2, 1, 7, 0), (2, 1, 7, 0), (0, 1, 8, 0)]
+    # new channel, NCO words and R of 3 or 4, then a strobe 100 samples before the end leaves a start pending
+    after = [(6, 3, 6, 0), (2, 4, 6, 0), (2, 3, 6, NCO_600_KHZ), (6, 4, 6, -NCO_600_KHZ),
+             (6, 3, 4, 0), (2, 4, 5, 0), (2, 3, 5, 0), (0, 4, 6, 0)]
     time_ns = case.strobe_point(case.end_of(0, 0) - 100 * CARRIER_SAMPLE_NS)
     case.at(time_ns - 2 * CARRIERS * AHB_STEP_NS - 300.0)
     for carrier, (channel, repetitions, shift, nco_word) in enumerate(after):
