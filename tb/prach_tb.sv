@@ -709,8 +709,8 @@ module prach_tb;
     re = 0.0;
     im = 0.0;
     for (int i = 0; i < 96; i++) begin
-      re += real'(PFB_COEFF[i]) * $cos(2.0 * PI * frequency * real'(i) / LANE_RATE_HZ);
-      im -= real'(PFB_COEFF[i]) * $sin(2.0 * PI * frequency * real'(i) / LANE_RATE_HZ);
+      re += real'(pfb_coeff(7'(i))) * $cos(2.0 * PI * frequency * real'(i) / LANE_RATE_HZ);
+      im -= real'(pfb_coeff(7'(i))) * $sin(2.0 * PI * frequency * real'(i) / LANE_RATE_HZ);
     end
     return $sqrt(re * re + im * im) / 32768.0;
   endfunction
@@ -722,7 +722,7 @@ module prach_tb;
     re = 0.0;
     im = 0.0;
     for (int i = 0; i < 23; i++) begin
-      tap = (i == 11) ? 16384.0 : ((i % 2 == 0) ? real'(HB_SIDE_COEFF[i / 2]) : 0.0);
+      tap = (i == 11) ? 16384.0 : ((i % 2 == 0) ? real'(hb_side_coeff(4'(i / 2))) : 0.0);
       re += tap * $cos(2.0 * PI * frequency * real'(i) / CHANNEL_RATE_HZ);
       im -= tap * $sin(2.0 * PI * frequency * real'(i) / CHANNEL_RATE_HZ);
     end

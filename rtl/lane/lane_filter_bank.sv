@@ -176,8 +176,8 @@ module lane_filter_bank
     end else begin
       tap_far <= '0;
     end
-    coeff_near <= PFB_COEFF[coeff_index];
-    coeff_far <= PFB_COEFF[coeff_index + 7'(HALF)];
+    coeff_near <= pfb_coeff(coeff_index);
+    coeff_far <= pfb_coeff(coeff_index + 7'(HALF));
   end
 
   always_ff @(posedge clk) begin

@@ -153,7 +153,7 @@ module lane_halfband
       coefficient = CENTRE_COEFF;
     end else begin
       operand_filled = odd_filled[side_tap];
-      coefficient = HB_SIDE_COEFF[side_tap];
+      coefficient = hb_side_coeff(side_tap);
     end
   end
 

@@ -169,7 +169,7 @@ module lane_nco
   end
 
   always_ff @(posedge clk) begin
-    table_magnitude <= NCO_QUARTER_SINE[table_address];
+    table_magnitude <= nco_quarter_sine(table_address);
     magnitude_negative <= table_negative;
   end
 

@@ -57,8 +57,8 @@ module transform_butterfly
       sum_q <= sum_wide_q[24:1];
       cos_operand <= 26'(a_i) - 26'(b_i);
       sin_operand <= 26'(a_q) - 26'(b_q);
-      cos_value <= TWIDDLE_COS[twiddle_index];
-      sin_value <= TWIDDLE_SIN[twiddle_index];
+      cos_value <= twiddle_cos(twiddle_index);
+      sin_value <= twiddle_sin(twiddle_index);
     end else if (multiply_real) begin
       cos_operand <= sin_operand;
       sin_operand <= -cos_operand;

@@ -49,13 +49,15 @@ module xcheck_tb;
   always #4.071 lane_clk[3] = ~lane_clk[3];
 
   // control outputs after reset
+  // Icarus reports $isunknown on a concatenation falsely, so the checks use
+  // the reduction XOR, which is unknown when any bit is.
   always @(posedge core_clk) begin
     if (cycles > 0) begin
-      if ($isunknown({fmt_valid, fmt_first, fmt_last, fmt_carrier})) begin
+      if ((^{fmt_valid, fmt_first, fmt_last, fmt_carrier}) === 1'bx) begin
         errors = errors + 1;
         if (errors < 10) $display("unknown formatter control at %0t: %b %b %b %b", $time, fmt_valid, fmt_first, fmt_last, fmt_carrier);
       end
-      if ($isunknown(scan_out)) begin
+      if ((^scan_out) === 1'bx) begin
         errors = errors + 1;
         if (errors < 10) $display("unknown scan_out at %0t: %b", $time, scan_out);
       end
@@ -64,7 +66,7 @@ module xcheck_tb;
 
   always @(posedge fabric_clk) begin
     if (cycles > 0) begin
-      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+      if ((^{ahb_hreadyout, ahb_hresp}) === 1'bx) begin
         errors = errors + 1;
         if (errors < 10) $display("unknown AHB control at %0t: %b %b", $time, ahb_hreadyout, ahb_hresp);
       end
