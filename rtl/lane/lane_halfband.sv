@@ -97,14 +97,15 @@ module lane_halfband
   // histories
   for (genvar carrier = 0; carrier < CARRIERS_PER_LANE; carrier++) begin : g_history
     localparam int BASE = 19 * carrier;
+    localparam logic [INDEX_BITS-1:0] NUMBER = INDEX_BITS'(carrier);
 
     logic signed [18:0] history_operand;
 
     lane_halfband_history u_history (
       .clk       (clk),
       .test_mode (test_mode),
-      .push_odd  (mix_valid && mix_carrier == carrier && frame_odd),
-      .push_even (mix_valid && mix_carrier == carrier && !frame_odd),
+      .push_odd  (mix_valid && mix_carrier == NUMBER && frame_odd),
+      .push_even (mix_valid && mix_carrier == NUMBER && !frame_odd),
       .mix_i     (mix_i),
       .mix_q     (mix_q),
       .tap       (pass_tap),
