@@ -15,3 +15,29 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["constraints/prach_lane.sdc"]
 vars = { MODE = "shift" }
+
+# partition port budgets, derived from the top's in the specification
+[[timing.port]]
+name = ["lane_iq*", "lane_valid"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["cfg_*"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["car_*", "sts_*"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
