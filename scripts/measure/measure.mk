@@ -1,0 +1,117 @@
+# Project measurements of the routed design, for inclusion in the Makefile.
+# Each target prints its MEASURE lines and fails when a figure fails.
+
+MEASURE_OUT ?= build/measure
+MEASURE_LANE_DB ?= build/flow/prach_lane/final.odb
+MEASURE_TOP_DB ?= build/flow/prach_top/final.odb
+MEASURE_LANE_VIEWS ?= build/flow/prach_lane/views
+MEASURE_LANE_NETLIST ?= build/signoff/prach_lane/layout/final.v
+MEASURE_TOP_NETLIST ?= build/signoff/prach_top/layout/final.v
+MEASURE_LANE_PARASITICS ?= build/signoff/prach_lane/parasitics
+MEASURE_TOP_PARASITICS ?= build/signoff/prach_top/parasitics
+SKEW_SCHEDULE ?= signoff/skew_schedule.tsv
+
+# SS parasitics of the clock measurements; set both empty to estimate them
+# from placement before routing
+MEASURE_LANE_SPEF ?= $(MEASURE_LANE_PARASITICS)/SS.spef
+MEASURE_TOP_SPEF ?= $(MEASURE_TOP_PARASITICS)/SS.spef
+
+MEASURE_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+MEASURE_STA := sta -no_init -no_splash -threads 4 -exit
+
+# $(call measure_run,LOG,COMMAND): the command's log goes to LOG, its
+# MEASURE lines to the terminal, and its status to make
+measure_run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; status=$$?; grep -h '^MEASURE' $(1); exit $$status; }
+
+.PHONY: measure measure-utilization measure-slvt measure-clock measure-offsets measure-hold-buffers \
+	measure-channels measure-flat-timing measure-bad-cases
+
+measure: measure-utilization measure-slvt measure-clock measure-offsets measure-hold-buffers \
+	measure-channels measure-flat-timing
+
+measure-utilization:
+	@$(call measure_run,$(MEASURE_OUT)/utilization_prach_lane.log,BLOCK=prach_lane DB=$(MEASURE_LANE_DB) \
+	  $(MEASURE_OPENROAD) scripts/measure/utilization.tcl)
+	@$(call measure_run,$(MEASURE_OUT)/utilization_prach_top.log,BLOCK=prach_top DB=$(MEASURE_TOP_DB) \
+	  $(MEASURE_OPENROAD) scripts/measure/utilization.tcl)
+
+measure-slvt:
+	@$(call measure_run,$(MEASURE_OUT)/slvt_prach_lane.log,BLOCK=prach_lane DB=$(MEASURE_LANE_DB) \
+	  $(MEASURE_OPENROAD) scripts/measure/slvt_share.tcl)
+	@$(call measure_run,$(MEASURE_OUT)/slvt_prach_top.log,BLOCK=prach_top DB=$(MEASURE_TOP_DB) \
+	  $(MEASURE_OPENROAD) scripts/measure/slvt_share.tcl)
+
+measure-clock:
+	@$(call measure_run,$(MEASURE_OUT)/partition_clock.log,DB=$(MEASURE_LANE_DB) SPEF=$(MEASURE_LANE_SPEF) \
+	  OUTPUT=$(MEASURE_OUT)/partition_clock.tsv $(MEASURE_OPENROAD) scripts/measure/partition_clock.tcl)
+	@$(call measure_run,$(MEASURE_OUT)/clock_tree.log,DB=$(MEASURE_TOP_DB) SPEF=$(MEASURE_TOP_SPEF) \
+	  VIEWS=$(MEASURE_LANE_VIEWS) PARTITION_CLOCK=$(MEASURE_OUT)/partition_clock.tsv \
+	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) $(MEASURE_OPENROAD) scripts/measure/clock_tree.tcl)
+
+measure-offsets:
+	@$(call measure_run,$(MEASURE_OUT)/skew_offsets.log,DB=$(MEASURE_TOP_DB) SPEF=$(MEASURE_TOP_SPEF) \
+	  VIEWS=$(MEASURE_LANE_VIEWS) SKEW_SCHEDULE=$(SKEW_SCHEDULE) CORNER=SS \
+	  $(MEASURE_OPENROAD) scripts/measure/skew_offsets.tcl)
+
+measure-hold-buffers:
+	@$(call measure_run,$(MEASURE_OUT)/hold_buffers_prach_lane.log,BLOCK=prach_lane DB=$(MEASURE_LANE_DB) \
+	  $(MEASURE_OPENROAD) scripts/measure/hold_buffers.tcl)
+	@$(call measure_run,$(MEASURE_OUT)/hold_buffers_prach_top.log,BLOCK=prach_top DB=$(MEASURE_TOP_DB) \
+	  $(MEASURE_OPENROAD) scripts/measure/hold_buffers.tcl)
+
+measure-channels:
+	@$(call measure_run,$(MEASURE_OUT)/channels.log,DB=$(MEASURE_TOP_DB) \
+	  $(MEASURE_OPENROAD) scripts/measure/channels.tcl)
+
+# every mode and corner is run, and the target fails if any of them failed
+measure-flat-timing:
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    ( $(call measure_run,$(MEASURE_OUT)/flat_timing_$${mode}_$${corner}.log,MODE=$$mode CORNER=$$corner \
+	      TOP_NETLIST=$(MEASURE_TOP_NETLIST) LANE_NETLIST=$(MEASURE_LANE_NETLIST) \
+	      TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) LANE_PARASITICS=$(MEASURE_LANE_PARASITICS) \
+	      $(MEASURE_STA) scripts/measure/flat_timing.tcl) ) || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# Each script must fail on its spoiled input. The databases are spoiled
+# copies of the ones above, written under MEASURE_OUT/cases.
+MEASURE_CASES := $(MEASURE_OUT)/cases
+
+# $(call measure_bad_case,NAME,COMMAND): passes only when COMMAND fails with
+# a FAIL or ERROR line
+measure_bad_case = { $(2) > $(MEASURE_CASES)/$(1).log 2>&1 && { echo "$(1): a bad input passed"; exit 1; }; \
+	grep -E '^MEASURE .*(FAIL$$|ERROR)' $(MEASURE_CASES)/$(1).log | sed 's/^/$(1): /' | grep . || exit 1; }
+
+measure_spoil = CASE=$(1) DB=$(2) OUT=$(MEASURE_CASES)/$(1).odb $(MEASURE_OPENROAD) tests/cases/measure_bad_databases.tcl \
+	> $(MEASURE_CASES)/spoil_$(1).log 2>&1 || { tail -5 $(MEASURE_CASES)/spoil_$(1).log; exit 1; }
+
+measure-bad-cases:
+	@mkdir -p $(MEASURE_CASES)
+	@$(call measure_spoil,channel,$(MEASURE_TOP_DB))
+	@$(call measure_spoil,partition_missing,$(MEASURE_TOP_DB))
+	@$(call measure_spoil,partition_clock,$(MEASURE_TOP_DB))
+	@$(call measure_spoil,slvt,$(MEASURE_LANE_DB))
+	@$(call measure_spoil,hold,$(MEASURE_LANE_DB))
+	@$(call measure_bad_case,utilization,BLOCK=prach_top DB=$(MEASURE_CASES)/partition_missing.odb \
+	  $(MEASURE_OPENROAD) scripts/measure/utilization.tcl)
+	@$(call measure_bad_case,slvt,BLOCK=prach_lane DB=$(MEASURE_CASES)/slvt.odb \
+	  $(MEASURE_OPENROAD) scripts/measure/slvt_share.tcl)
+	@$(call measure_run,$(MEASURE_CASES)/partition_clock_good.log,DB=$(MEASURE_LANE_DB) SPEF=$(MEASURE_LANE_SPEF) \
+	  OUTPUT=$(MEASURE_CASES)/partition_clock.tsv $(MEASURE_OPENROAD) scripts/measure/partition_clock.tcl)
+	@$(call measure_bad_case,clock,DB=$(MEASURE_CASES)/partition_clock.odb SPEF=$(MEASURE_TOP_SPEF) \
+	  VIEWS=$(MEASURE_LANE_VIEWS) PARTITION_CLOCK=$(MEASURE_CASES)/partition_clock.tsv \
+	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) $(MEASURE_OPENROAD) scripts/measure/clock_tree.tcl)
+	@$(call measure_bad_case,offsets_missing,DB=$(MEASURE_TOP_DB) SPEF=$(MEASURE_TOP_SPEF) VIEWS=$(MEASURE_LANE_VIEWS) \
+	  SKEW_SCHEDULE=$(MEASURE_CASES)/no_schedule.tsv $(MEASURE_OPENROAD) scripts/measure/skew_offsets.tcl)
+	@$(call measure_bad_case,offsets,DB=$(MEASURE_TOP_DB) SPEF=$(MEASURE_TOP_SPEF) VIEWS=$(MEASURE_LANE_VIEWS) \
+	  SKEW_SCHEDULE=tests/cases/skew_schedule_bad.tsv $(MEASURE_OPENROAD) scripts/measure/skew_offsets.tcl)
+	@$(call measure_bad_case,hold_buffers,BLOCK=prach_lane DB=$(MEASURE_CASES)/hold.odb \
+	  $(MEASURE_OPENROAD) scripts/measure/hold_buffers.tcl)
+	@$(call measure_bad_case,channels,DB=$(MEASURE_CASES)/channel.odb \
+	  $(MEASURE_OPENROAD) scripts/measure/channels.tcl)
+	@$(call measure_bad_case,flat_timing,MODE=func CORNER=SS TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
+	  LANE_NETLIST=$(MEASURE_LANE_NETLIST) TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) \
+	  LANE_PARASITICS=$(MEASURE_CASES)/no_parasitics $(MEASURE_STA) scripts/measure/flat_timing.tcl)

@@ -1,0 +1,36 @@
+# The partition's own core clock insertion, for the top's clock figures, in openroad
+
+source [file dirname [info script]]/measure.tcl
+
+measure_main {
+  measure_read_liberty SS
+  set chip_block [measure_open_db DB]
+  measure_read_sdc prach_lane func
+  puts "parasitics: [measure_parasitics SPEF]"
+
+  # The SDC drives core_clk through a buffer, so the pin's own arrival is
+  # taken off to leave the partition's tree alone.
+  set port_arrival [measure_arrival [sta::find_pin core_clk] core]
+  if {$port_arrival eq ""} {
+    error "no core arrival at core_clk"
+  }
+  set times {}
+  foreach entry [measure_clock_pins core] {
+    lassign $entry pin name master is_macro
+    set time [measure_arrival $pin core]
+    if {$time ne ""} {
+      lappend times [expr {$time - $port_arrival}]
+    }
+  }
+  if {![llength $times]} {
+    error "no core register in the partition"
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts [format "partition core tree: %d registers, %.1f to %.1f ps from core_clk" [llength $times] $low $high]
+
+  set output [open [measure_setting OUTPUT] w]
+  puts $output "registers\tmin_ps\tmax_ps"
+  puts $output [format "%d\t%.1f\t%.1f" [llength $times] $low $high]
+  close $output
+}
