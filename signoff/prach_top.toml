@@ -60,3 +60,9 @@ input_ns = [0.0, 0.65]
 name = ["fmt_*"]
 modes = ["shift"]
 output_ns = [0.0, 0.65]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains on scan_out[19:16] are stitched after global placement and the partition chains pass through"
