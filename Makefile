@@ -23,6 +23,8 @@ OPENROAD = BLOCK=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) openroad -no_init -no_s
 
 all: place-lane place-top
 
+.DELETE_ON_ERROR:
+
 # Each stage's .sum holds the hashes of its inputs and is rewritten only when
 # they change, so a stage reruns on a change of content and never on a touch.
 define stamp
@@ -43,7 +45,7 @@ $(LANE)/synth.sum: $(LANE_RTL) flow/synth.tcl flow/lib/asap7.tcl flow/prach_lane
 
 $(LANE)/synth.v: $(LANE)/synth.sum
 	BLOCK=prach_lane BUILD_DIR=$(abspath $(LANE)) RTL_FILES="$(abspath $(LANE_RTL))" \
-	  yosys -q -l $(LANE)/synth.log -c flow/synth.tcl > /dev/null
+	  yosys -q -l $(LANE)/synth.log -c flow/synth.tcl > /dev/null 2>&1 || (tail -5 $(LANE)/synth.log; exit 1)
 
 $(LANE)/floorplan.sum: $(LANE)/synth.sum flow/floorplan.tcl flow/lib/scan.tcl flow/prach_lane/floorplan.tcl \
 	constraints/prach_lane.sdc $(FLOW_LIB) FORCE
@@ -98,7 +100,7 @@ $(TOP)/synth.sum: $(TOP_RTL) flow/synth.tcl flow/lib/asap7.tcl flow/prach_top/se
 
 $(TOP)/synth.v: $(TOP)/synth.sum
 	BLOCK=prach_top BUILD_DIR=$(abspath $(TOP)) RTL_FILES="$(abspath $(TOP_RTL))" \
-	  yosys -q -l $(TOP)/synth.log -c flow/synth.tcl > /dev/null
+	  yosys -q -l $(TOP)/synth.log -c flow/synth.tcl > /dev/null 2>&1 || (tail -5 $(TOP)/synth.log; exit 1)
 
 $(TOP)/floorplan.sum: $(TOP)/synth.sum $(LANE)/abstract.sum flow/floorplan.tcl flow/lib/scan.tcl \
 	flow/prach_top/floorplan.tcl constraints/prach_top.sdc $(FLOW_LIB) FORCE

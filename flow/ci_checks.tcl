@@ -13,8 +13,8 @@ set failures {}
 # no clock, unconstrained endpoints, loops, generated clocks
 foreach problem [sta::check_timing_cmd 0 0 0 1 1 1 0] {
   lappend failures [lindex $problem 0]
-  foreach object [lrange $problem 1 10] {
-    puts "  [sta::get_full_name $object]"
+  foreach name [lrange $problem 1 10] {
+    puts "  $name"
   }
 }
 

@@ -48,7 +48,7 @@ dfflibmap -liberty [lindex $libraries 0] {*}$dont_use_args
 opt
 setundef -zero
 
-# Mapping for delay, with the kit's buffer as the port driver.
+# Mapping for delay. The port load is four BUFx1 inputs, as the platform sets it.
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell BUFx4_ASAP7_75t_$primary_flavour"
 puts $constraints "set_load 3.898"

@@ -130,7 +130,6 @@ if {$block eq "prach_lane"} {
     pin_rule $pattern top
   }
 } else {
-  set partitions {}
   foreach inst [$chip_block getInsts] {
     if {[[$inst getMaster] getName] eq "prach_lane"} {
       regexp {(\d+)$} [$inst getName] -> lane

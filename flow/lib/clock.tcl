@@ -27,7 +27,7 @@ proc insertion_line {label times} {
 # register clock pins of one clock, sorted by the master of their instance
 proc clock_pins_by_master {clock} {
   set groups [dict create]
-  foreach pin [sta::all_registers -clock_pins -clocks [get_clocks $clock]] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
     set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
     dict lappend groups $master $pin
   }

@@ -40,7 +40,7 @@ proc read_timing {corner} {
 }
 
 # A name in the SDC that matches nothing stops the run: while the SDC is
-# read, each get_ command that comes back empty raises an error.
+# read, each pattern given to a get_ command must find something.
 set strict_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
 proc strict_queries {on} {
@@ -49,11 +49,16 @@ proc strict_queries {on} {
     if {$on} {
       rename ::$command ::loose_$command
       proc ::$command {args} [string map [list COMMAND $command] {
-        set found [::loose_COMMAND {*}$args]
-        if {![llength $found] && "-quiet" ni $args} {
-          error "COMMAND $args matches nothing"
+        set patterns [lindex $args end]
+        set options [lrange $args 0 end-1]
+        if {[llength $args] && ![string match -* $patterns] && "-of_objects" ni $options} {
+          foreach pattern $patterns {
+            if {![llength [::loose_COMMAND {*}$options $pattern]]} {
+              error "COMMAND $pattern matches nothing"
+            }
+          }
         }
-        return $found
+        return [::loose_COMMAND {*}$args]
       }]
     } else {
       rename ::$command {}

@@ -12,18 +12,15 @@ set block_lefs {}
 set block_libs {}
 
 # floorplan
-# 26,000 cells of about 3,550 um2 at 58% give a core of about 6,100 um2. The
-# partitions stand side by side in the top's south band, so the outline is
-# tall and narrow (66 x 95 um planned, height over width 1.44).
+# The partitions stand side by side in the top's south band, so the outline
+# is tall and narrow (height over width 1.44).
 set utilization 58
 set aspect_ratio 1.44
 set core_margin 1.08
 set min_layer M2
 set max_layer M5
 set clock_layer M5
-set pin_layers {M4 M5}
 
 # placement
 set place_density 0.70
-set port_buffer_ports all
 set setup_margin_ps 0

@@ -5,9 +5,9 @@ set chip_block [ord::get_db_block]
 set um [$chip_block getDbUnitsPerMicron]
 
 proc master_size {name} {
-  global db
+  global db um
   set master [$db findMaster $name]
-  return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+  return [list [expr {[$master getWidth] / double($um)}] [expr {[$master getHeight] / double($um)}]]
 }
 
 proc instances_of {master_name} {
@@ -45,9 +45,9 @@ if {[llength $partitions] != 4 || [llength $working] != 2 || $carriers != 4 * $c
 # outline
 # The die is 1.5:1. Its width is the largest of three: the utilization target
 # over the top's cells, SRAMs and partitions, the partition row, and the SRAM
-# row. At one and two carriers a lane the partition row sets it; at three the
-# fourteen SRAMs need 362 um in one row, so the die is widened for them rather
-# than given a second row, which would push banks into the middle band.
+# row. At three carriers a lane the fourteen SRAMs need 362 um in one row, and
+# the die is widened for them rather than given a second row, which would push
+# banks into the middle band.
 lassign [master_size prach_lane] lane_width lane_height
 lassign [master_size fakeram_256x64] sram_width sram_height
 set pairs [expr {[dict size $banks] / 2 + 1}]
@@ -78,17 +78,17 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 # partitions
 # A row along the south edge, lane 0 at the west, lifted so that the lane pins
 # and their buffers fit below each partition.
-set core [$chip_block getCoreArea]
-set core_left [expr {[$core xMin] / double($um)}]
-set core_right [expr {[$core xMax] / double($um)}]
-set core_top [expr {[$core yMax] / double($um)}]
+# Positions sit on a 0.432 um grid, common to the sites and the M5 tracks,
+# so that place_macro moves nothing and the channels stay at most 12 um.
 set centre [expr {$die_width / 2.0}]
-set x [expr {$centre - $partition_row / 2.0}]
+set grid 0.432
+set pitch [expr {floor(($lane_width + $partition_channel) / $grid) * $grid}]
+set x [expr {round(($centre - $partition_row / 2.0) / $grid) * $grid}]
 foreach partition $partitions {
   regexp {(\d+)$} [$partition getName] -> lane
   set lane_x($lane) $x
   set lane_inst($lane) $partition
-  set x [expr {$x + $lane_width + $partition_channel}]
+  set x [expr {$x + $pitch}]
 }
 foreach lane {0 1 2 3} {
   place_macro -macro_name [$lane_inst($lane) getName] -location [list $lane_x($lane) $partition_lift] -orientation R0
@@ -106,8 +106,9 @@ lappend order {*}$working
 for {set carrier [expr {2 * $carriers_per_lane}]} {$carrier < $carriers} {incr carrier} {
   lappend order [dict get $banks $carrier]
 }
+set core_top [expr {[[$chip_block getCoreArea] yMax] / double($um)}]
 set x [expr {$centre - $sram_row / 2.0}]
-set y [expr {$core_top - $sram_height}]
+set y [expr {floor(($core_top - $sram_height) / $grid) * $grid}]
 foreach {west east} $order {
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
   place_macro -macro_name [$east getName] -location [list [expr {$x + $sram_width + $sram_channel}] $y] -orientation R0
@@ -115,9 +116,9 @@ foreach {west east} $order {
 }
 
 # keep-outs
+set halo [expr {round($macro_halo * $um)}]
 foreach macro [concat $partitions $order] {
   set box [$macro getBBox]
-  set halo [expr {round($macro_halo * $um)}]
   odb::dbBlockage_create $chip_block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
@@ -126,7 +127,6 @@ foreach macro [concat $partitions $order] {
 # Lane ports enter under their partition. core_clk, core_rst_n and the
 # formatter sit at the north centre above the working pair, AHB-Lite and the
 # strobe on the west edge, scan on the east edge.
-set die_units [expr {round($die_width * $um)}]
 proc port_names {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -155,7 +155,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # power grid
 # Rails on M1 and M2, M5 and M6 straps over the standard cells, and M7 straps
 # as the top's supply pins. Over a partition the M6 straps land on its M5
-# strap pins. Over an SRAM the M5 straps land on its M4 pins.
+# strap pins, and over an SRAM the M5 straps land on its M4 pins.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -172,11 +172,10 @@ add_pdn_connect -grid top -layers {M5 M6}
 # The default V6 array puts cuts 34 nm apart, under the deck's spacing.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 
+# The top's M6 straps run on over the partitions, so their grid needs only
+# the vias down to the partition's M5 strap pins.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells prach_lane -halo {0 0 0 0}
-add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid partitions -layers {M5 M6}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x64 \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
