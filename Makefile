@@ -14,7 +14,7 @@ PACKAGES := rtl/prach_pkg.sv rtl/prach_tables_pkg.sv
 LANE_RTL ?= $(PACKAGES) $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv)
 TOP_RTL ?= $(PACKAGES) $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/lane/*.sv)
 
-FLOW_LIB := flow/lib/asap7.tcl flow/lib/flow.tcl
+FLOW_LIB := flow/lib/asap7.tcl flow/lib/flow.tcl flow/lib/scan_stitch.tcl
 OPENROAD = BLOCK=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) openroad -no_init -no_splash -exit \
 	  flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -5 $(BUILD)/$(1)/$(2).log; exit 1)
 
@@ -152,3 +152,11 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# the test command of the README and of CI
+.PHONY: ci xcheck
+ci:
+	scripts/ci.sh
+
+xcheck:
+	scripts/xcheck.sh

@@ -14,6 +14,11 @@ global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
+# scan chains by location, legalized by the next detailed placement
+source $root/flow/lib/scan_stitch.tcl
+stitch_scan_chains $scan_chains $build/scan_chains.txt
+estimate_parasitics -placement
+
 global_connect
 save_stage global_place
 report_stage global_place

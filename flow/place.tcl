@@ -18,6 +18,7 @@ estimate_parasitics -placement
 
 global_connect
 save_stage place
+write_verilog $build/stitched.v
 report_stage place
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $build/place_paths.rpt

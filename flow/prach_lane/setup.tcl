@@ -22,5 +22,7 @@ set max_layer M5
 set clock_layer M5
 
 # placement
+# scan chains of each clock port, by scan_in bit
+set scan_chains {core_clk {0 1 2} lane_clk {3}}
 set place_density 0.70
 set setup_margin_ps 0

@@ -26,5 +26,7 @@ set max_layer M7
 set clock_layer M5
 
 # placement
+# scan chains of each clock port, by scan_in bit
+set scan_chains {core_clk {16 17 18} fabric_clk {19}}
 set place_density 0.70
 set setup_margin_ps 0
