@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS (0.63 V, 100 C)
+with 5% OCV and 30 ps setup uncertainty, with ideal clocks before the tree and
+estimated wires until routing. Area is standard-cell area over core area.
+
+=====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
+Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)             Record
+=====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
+01     both        synthesis        n/a       n/a         n/a        n/a       n/a    5,203 and 4,827        r01_first_synthesis
+02     prach_lane  placement        -5.6      -53.1       n/a        n/a       n/a    6,050 / 9,815          r02_placement
+03     prach_top   placement        -4.9      -27.5       n/a        n/a       n/a    5,871 / 98,369         r02_placement
+04     prach_lane  clock tree       -36.9     n/a         -2.8       n/a       n/a    6,050 / 9,815          r03_clock_trees
+05     prach_top   trial tree       -152.2    n/a         -63.9      n/a       n/a    5,871 / 98,369         r03_clock_trees
+06     prach_top   bench, mutants   n/a       n/a         n/a        n/a       n/a    n/a                    r04_bench_and_mutants
+=====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
+
+The top's area counts its own cells only; its core also holds the ten SRAMs
+and the four partitions.

@@ -1,0 +1,35 @@
+Run 06: bench, coverage and mutants on the RTL
+==============================================
+
+``signoff run signoff/prach_top.toml --only lock,design,bench,coverage,mutants``
+on the RTL.
+
+=========================  ============  ===========  ===============
+Figure                     First run     Final run    Goal
+=========================  ============  ===========  ===============
+Bench runs passing         12 of 12      12 of 12     all
+turnaround_cycles          2,263         2,263        at most 2,500
+lane_dropped_samples       0             0            0
+occasion_latency_cycles    17,090        17,090       recorded
+Coverage, lines/branches   pass          pass         90%
+Mutants caught, all        24 of 30      30 of 30     26 of 30
+Mutants caught, control    16 of 20      19 of 20     14 of 20
+=========================  ============  ===========  ===============
+
+The first mutant run left six survivors in the general draw and four in the
+control draw. Each was answered with a better test, never by a change to the
+design: bursts of samples at start-up that restart each crossing FIFO with
+its write pointer at 3 and 11, a predicted TURNAROUND value (8 x 264 + 149
+cycles, within 10 below and 20 above) instead of loose bounds, clearing
+writes to SENT and MISSCOUNT read back as zero, every lane reset once in the
+lane-reset run, a stall long enough that every carrier drops an occasion, and
+pending starts with R of 3 and 4.
+
+One control mutant still survives: the core reset of the transform's
+turnaround counter stuck inactive. It cannot be seen at the ports, because
+after a core reset the transform is idle and the next occasion clears the
+counter before it is used. The bars are met, so no open item stands for it.
+
+Not covered: a lane clock fast enough to overflow a crossing FIFO in the
+bench, so the STATUS drop bits and nonzero DROPPED counts are never seen set
+at the top (the partition's own overflow was exercised in a unit test only).
