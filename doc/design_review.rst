@@ -82,27 +82,30 @@ from a second one. Bench runs are named by their ``+test`` argument.
        per output.
      - Only the 12 side taps are multiplied and the centre is a shift, 78
        cycles at three carriers.
-     - synthesis and bench build at ``CARRIERS_PER_LANE`` = 3 (pending)
+     - synthesis at ``CARRIERS_PER_LANE`` = 3 (run 01); the bench builds at 3
+       but its cases are written for 2, so a bench run at 3 is still open
    * - R9
      - medium
      - At three carriers per lane fourteen SRAMs needed 332 um in a 310 um
        die.
      - Macros placed by query from the parameter; outline derived for 1, 2
        and 3 carriers.
-     - floorplan run at the chosen size; placement check at 3 (pending)
+     - floorplan and placement at 2 (runs 02 and 03); the outline at 3 is
+       derived by the floorplan script but not placed (open)
    * - R10
      - medium
      - One offset per group could not hold within 20 ps at both corners.
      - Each offset written for SS and FF with its reason, derived from the
        placed design's worst paths.
-     - offset measurement on the routed design (pending)
+     - offset measurement on the routed design (open: no schedule yet)
    * - R11
      - medium
      - With ``core_clk`` on the west edge the tree to the far bank came to
        340 to 365 ps against 350 ps.
      - ``core_clk`` at the north centre, trunk on M7, trial tree after the
        first placement.
-     - trial clock tree run on the placed top
+     - trial clock tree on the placed top (run 05): 423 ps at the slowest
+       top registers, so the target is still open
    * - R12
      - high
      - A reset synchronizer asserting asynchronously changed occasion-control
@@ -149,4 +152,5 @@ from a second one. Bench runs are named by their ``+test`` argument.
      - The top's IR-drop check carried no current for the four partitions.
      - Each partition instance counts its measured workload power at the
        top, on its M5 supply pins.
-     - IR drop in sign-off at the top (pending)
+     - IR drop in sign-off at the top, with each partition's own run's
+       power (open: no routed grid yet)

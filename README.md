@@ -13,14 +13,59 @@ a symbol strobe starts occasions.
 
 The design is **not signed off**. It is placed at both levels with a trial
 clock tree at the top; routing, GDS and the full sign-off run are still open.
+`signoff` is the sign-off command this project needs; only its SIGNOFF PASS
+counts as signed off.
 
 ## Targets and results
 
-FIGURES_TABLE
+Slack is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
+Figures before routing use estimated wires. The SRAM timing is the kit's
+typical-only estimate, so every timing figure that involves an SRAM is an
+estimate too.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, placed, lane partition | WNS at least -50 ps | -6.8 ps (TNS -63 ps) | CI placement, run 02 |
+| Core clock, placed, top | WNS at least -50 ps | -4.7 ps (TNS -16 ps) | CI placement, run 03 |
+| Transform turnaround | at most 2,500 cycles | 2,263 cycles | bench `workload`, run 06 |
+| Lane samples dropped | 0 | 0 | bench `workload`, run 06 |
+| Occasion latency | recorded | 17,090 cycles | bench `workload`, run 06 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | CI, run 06 |
+| Line and branch coverage | 90% | passed | CI, run 06 |
+| Utilization, partition | 58% at start | 58.5% floorplan, 61.7% placed | run 02 |
+| Utilization, top | 54% at start | 54.5% floorplan, 54.9% placed | run 03 |
+| SLVT share | at most 35% | 0.2% partition, 0.0% top | runs 02, 03 |
+| Channels between partitions | at most 12 um | 11.99 um | own script on run 05 |
+| Core insertion, top registers | at most 350 ps | 423 ps (trial tree, unrepaired) | run 05 |
+| Core insertion, partition registers | at most 595 ps | 579 ps (trial tree) | run 05 |
+| Skew outside the schedule | at most 100 ps | 315 ps (no schedule yet) | run 05 |
+| Scheduled offsets | within 20 ps, none over 150 ps | not measured | |
+| Hold buffers | under 8% of cell area | not measured (no hold repair yet) | |
+| Static IR drop | 1.4% top, 0.5% partition | not measured | |
+| Cells | about 121,000 planned | 198,746 at synthesis (40,087 a partition, 38,398 top) | run 01 |
+
+The figures come from commit `COMMIT_ID` and the runs recorded in `runs/`.
 
 ## What is closed and what is open
 
-STATUS_LIST
+Closed:
+
+- specification, interface, design review and integration notes in `doc/`
+- bit-accurate reference model with its own check against floating point
+- the whole RTL at two carriers per lane (ten SRAMs), elaborating at one and three
+- the testbench: twelve runs, all passing, 30 of 30 and 18 of 20 mutants caught, coverage over 90%
+- constraints for both levels and both modes, held by `signoff run --early` at every landing
+- the flow through placement at both levels, within 7 ps of the period at SS, with scan flops stitched by location
+- a trial core tree on the placed top
+- the four-state reset check, the scan shift simulation (run by hand, not in CI) and the project's own measurement scripts
+
+Open (each miss is a row in `signoff/pending`):
+
+- the top's clock tree misses the insertion and skew targets, and no skew schedule is written yet
+- hold repair, routing, GDS, the routed hand-off views and the full sign-off run of both levels
+- IR drop, hold-buffer area and flat timing on a routed design
+- the partition at three carriers per lane is synthesized but not placed
+- the measured size is 64% above the plan's estimate at two carriers per lane (run 01)
 
 ## Layout of the repository
 
