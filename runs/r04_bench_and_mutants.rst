@@ -25,8 +25,14 @@ writes to SENT and MISSCOUNT read back as zero, every lane reset once in the
 lane-reset run, a stall long enough that every carrier drops an occasion, and
 pending starts with R of 3 and 4.
 
-One control mutant still survives: the core reset of the transform's
-turnaround counter stuck inactive. It cannot be seen at the ports, because
+The CI run from a clean checkout (20 minutes 26 seconds for the whole CI)
+then caught 30 of 30 and 18 of 20 with the same bench: one control mutant is
+new in that draw because the partition's RTL had moved on. It keeps the NCO's
+second-carrier select of the lane's first partition always taken
+(``lane_nco.sv``, ``turn_active && !turn_second``).
+
+The other control survivor is the core reset of the transform's turnaround
+counter stuck inactive. It cannot be seen at the ports, because
 after a core reset the transform is idle and the next occasion clears the
 counter before it is used. The bars are met, so no open item stands for it.
 
