@@ -32,9 +32,22 @@ second-carrier select of the lane's first partition always taken
 (``lane_nco.sv``, ``turn_active && !turn_second``).
 
 The other control survivor is the core reset of the transform's turnaround
-counter stuck inactive. It cannot be seen at the ports, because
-after a core reset the transform is idle and the next occasion clears the
-counter before it is used. The bars are met, so no open item stands for it.
+counter stuck inactive.
+
+We read both survivors against the RTL and found them equivalent at the
+ports, so no test can catch them:
+
+- The NCO select reloads the same value in the second cycle of a carrier's
+  turn, because the rotation sums cannot change until at least seven cycles
+  after the turn starts, and in idle cycles it loads a value that the
+  multipliers never take. A scratch copy with the mutated NCO beside the real
+  one in every lane compared about 178,000 NCO outputs over the twelve runs
+  with no difference.
+- The turnaround counter can tick at most once during a reset. Its only
+  reader captures it at the hand-off to the unload, which only a new job can
+  start, and taking a job clears the counter first.
+
+The bars are met, so no open item stands for them.
 
 Not covered: a lane clock fast enough to overflow a crossing FIFO in the
 bench, so the STATUS drop bits and nonzero DROPPED counts are never seen set
