@@ -1,4 +1,4 @@
-# Trial core clock tree on the placed top, to measure insertion delay and skew
+# Core clock tree of the placed top
 
 source [file dirname [info script]]/../lib/flow.tcl
 source $root/flow/lib/clock.tcl
@@ -7,56 +7,212 @@ set_parasitic_layers
 set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_SL
 set chip_block [ord::get_db_block]
+set units [$chip_block getDbUnitsPerMicron]
 
-# SRAM clock pins off the tree
-# Left on, the tree builder balances the SRAMs on a macro tree of their own,
-# apart from the registers that talk to them.
-set sram_clocks [dict create]
-set root_nets {}
+# SRAM and partition clock pins off the tree
+# Left on, the tree builder balances the SRAMs and partitions on a macro tree
+# of their own. The partitions get their own early branch below instead.
+set sram_clocks {}
+set partition_clocks {}
 foreach inst [$chip_block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    set iterm [$inst findITerm clk]
-    dict set sram_clocks $inst [$iterm getNet]
-    lappend root_nets [[$iterm getNet] getName]
-    $iterm disconnect
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 {
+      set iterm [$inst findITerm clk]
+      lappend sram_clocks $iterm
+      $iterm disconnect
+    }
+    prach_lane {
+      set iterm [$inst findITerm core_clk]
+      lappend partition_clocks $iterm
+      $iterm disconnect
+    }
   }
 }
+set root_net [$chip_block findNet core_clk]
 
-# Only registers on the same ungated net as the SRAMs may lend them a leaf.
-set registers {}
-foreach inst [$chip_block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [[[$inst findITerm CLK] getNet] getName] in $root_nets} {
-    lappend registers $inst
-  }
-}
-
-# tree
-# The trunk is meant for M7; the tree builder estimates it with the M5 wire
-# figures set above, and the clock nets may use M4 to M7.
+# register tree
+# The trunk is meant for M7. The tree builder estimates every clock wire with
+# the M5 figures set above and cannot assign a layer by level, so the clock
+# nets may use M4 to M7 and the router places them.
 set_routing_layers -signal $min_layer-$max_layer -clock M4-M7
-# No delay buffers on the partition branch: the top drives the partition
-# clock pins early, by about the partitions' own 200 ps tree.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L -sink_clustering_enable -delay_buffer_derate 0 -no_insertion_delay
-detailed_placement
+estimate_parasitics -placement
 
-# SRAM clock pins join the leaf net of the nearest ungated register, so that
-# they are clocked with the registers on both sides of them.
-dict for {sram net} $sram_clocks {
-  set pin [[$sram findITerm clk] getBBox]
+# arrivals of the core registers behind a clock gate, and of the free ones
+proc register_arrivals {} {
+  set gated {}
+  set free {}
+  foreach pin [all_registers -clock core -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set group free
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    while {$driver ne "NULL"} {
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        set group gated
+        break
+      }
+      if {![string match BUF* $master]} break
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    lappend $group $pin
+  }
+  return [list [clock_arrivals core $gated] [clock_arrivals core $free]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# clock gates moved up the tree
+# The builder hangs each gate on a leaf and then builds the gated tree below
+# it, so the gated registers land one whole subtree late (about 140 ps). Each
+# gate is fed instead from the tree net that brings its registers closest to
+# the mean of the free registers, through a buffer beside that net's driver.
+set gates {}
+foreach inst [$chip_block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set tree_drivers {}
+foreach inst [$chip_block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_* $name] && [string match *core_clk $name] && ![string match clkbuf_leaf_* $name]} {
+    lappend tree_drivers $inst
+  }
+}
+set gate_search_radius 100.0
+set gate_index 0
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  lassign [register_arrivals] gated free
+  set free_mean [mean $free]
+  set best_net [$clock_pin getNet]
+  set best_error [expr {abs([mean $gated] - $free_mean)}]
+  set gate_delay [expr {[mean $gated] - [lindex [clock_arrivals core [get_pins [$gate getName]/CLK]] 0]}]
+  set tap_target [expr {$free_mean - $gate_delay}]
+  lassign [$gate getLocation] gate_x gate_y
+  set candidates {}
+  foreach driver $tree_drivers {
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($units)}]
+    set arrival [lindex [clock_arrivals core [get_pins [$driver getName]/Y]] 0]
+    if {$distance < $gate_search_radius && $arrival > $tap_target - 60 && $arrival < $tap_target} {
+      lappend candidates $driver
+    }
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
+    -buffer_name gate_feed_$gate_index -net_name gate_feed_net_$gate_index
+  set feed [[[$clock_pin getNet] getFirstOutput] getInst]
+  set best_location [$feed getLocation]
+  foreach driver $candidates {
+    set tap [[$driver findITerm Y] getNet]
+    [$feed findITerm A] disconnect
+    [$feed findITerm A] connect $tap
+    $feed setLocation {*}[$driver getLocation]
+    estimate_parasitics -placement
+    lassign [register_arrivals] gated free
+    set error [expr {abs([mean $gated] - [mean $free])}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_net $tap
+      set best_location [$driver getLocation]
+    }
+  }
+  [$feed findITerm A] disconnect
+  [$feed findITerm A] connect $best_net
+  $feed setLocation {*}$best_location
+  puts [format "%s fed from %s, gated mean %.0f ps off the free registers" \
+    [$gate getName] [$best_net getName] $best_error]
+  incr gate_index
+}
+
+# early partition branch
+# The partitions' own trees are about as long as the top's, so their pins are
+# driven straight from the clock port by a repeated trunk down to the row and
+# one repeated branch to each pin, with no balancing against the registers.
+set repeater BUFx12f_ASAP7_75t_L
+set repeater_spacing 130.0
+foreach iterm $partition_clocks {
+  $iterm connect $root_net
+}
+estimate_parasitics -placement
+set port_box [[$chip_block findBTerm core_clk] getBBox]
+set port_x [expr {double([$port_box xCenter]) / $units}]
+set port_y [expr {double([$port_box yCenter]) / $units}]
+set partition_pins {}
+set row_y 0.0
+foreach iterm $partition_clocks {
+  lappend partition_pins [get_pins [[$iterm getInst] getName]/core_clk]
+  set row_y [expr {max($row_y, double([[$iterm getBBox] yMax]) / $units)}]
+}
+set hub_y [expr {$row_y + 3.0}]
+
+# Each insert_buffer puts one more buffer between the port and the given
+# pins, so a chain is built from the port outwards.
+set repeater_index 0
+proc repeat_towards {pins x0 y0 x1 y1 last} {
+  global repeater repeater_spacing repeater_index
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $repeater_spacing)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    if {$step == $steps && !$last} break
+    set fraction [expr {double($step) / $steps}]
+    set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+    set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+    insert_buffer -buffer_cell $repeater -load_pins $pins -location [list $x $y] \
+      -buffer_name partition_clock_$repeater_index -net_name partition_clock_net_$repeater_index
+    incr repeater_index
+  }
+}
+
+insert_buffer -buffer_cell $repeater -load_pins $partition_pins -location [list $port_x [expr {$port_y - 2.0}]] \
+  -buffer_name partition_clock_root -net_name partition_clock_net_root
+repeat_towards $partition_pins $port_x $port_y $port_x $hub_y 1
+foreach iterm $partition_clocks pin $partition_pins {
+  set pin_x [expr {double([[$iterm getBBox] xCenter]) / $units}]
+  repeat_towards [list $pin] $port_x $hub_y $pin_x $hub_y 1
+}
+
+# SRAM clocks
+# Each SRAM pin (25 fF) gets a buffer of its own, fed from the net ahead of
+# the leaf buffer of the nearest free register, so that it is clocked with
+# the registers beside it without loading their leaf.
+set free_registers {}
+foreach inst [$chip_block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$leaf ne "NULL" && [string match clkbuf_leaf_* [[$leaf getInst] getName]]} {
+      lappend free_registers $inst
+    }
+  }
+}
+set sram_index 0
+foreach iterm $sram_clocks {
+  set pin [$iterm getBBox]
   set best ""
   set best_distance 1e12
-  foreach register $registers {
-    set clock_net [[$register findITerm CLK] getNet]
+  foreach register $free_registers {
     lassign [$register getLocation] x y
     set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $clock_net
+      set best $register
     }
   }
-  [$sram findITerm clk] connect $best
+  set leaf [[[$best findITerm CLK] getNet] getFirstOutput]
+  $iterm connect [[[$leaf getInst] findITerm A] getNet]
+  estimate_parasitics -placement
+  set sram_name [[$iterm getInst] getName]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $sram_name/clk] \
+    -location [list [expr {double([$pin xCenter]) / $units - 2.0}] [expr {double([$pin yCenter]) / $units}]] \
+    -buffer_name sram_clock_$sram_index -net_name sram_clock_net_$sram_index
+  incr sram_index
 }
+detailed_placement
 
 # Reading the SDC again with the tree built moves the port budgets onto the
 # mean arrival.
@@ -78,8 +234,10 @@ dict for {master pins} $groups {
     default { lappend register_pins {*}$pins }
   }
 }
+lassign [register_arrivals] gated free
 set report [open $build/cts.rpt w]
 puts $report [insertion_line "top registers" [clock_arrivals core $register_pins]]
+puts $report [insertion_line "gated top registers" $gated]
 puts $report [insertion_line "SRAM clock pins" [clock_arrivals core $sram_pins]]
 puts $report [insertion_line "partition core_clk pins" [clock_arrivals core $partition_pins]]
 puts $report [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
