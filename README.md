@@ -36,9 +36,9 @@ estimate too.
 | Utilization, top | 54% at start | 54.5% floorplan, 54.9% placed | run 03 |
 | SLVT share | at most 35% | 0.2% partition, 0.0% top | runs 02, 03 |
 | Channels between partitions | at most 12 um | 11.99 um | own script on run 05 |
-| Core insertion, top registers | at most 350 ps | 423 ps (trial tree, unrepaired) | run 05 |
-| Core insertion, partition registers | at most 595 ps | 579 ps (trial tree) | run 05 |
-| Skew outside the schedule | at most 100 ps | 315 ps (no schedule yet) | run 05 |
+| Core insertion, top registers | at most 350 ps | 314 ps (second trial tree, unrepaired) | run 07 |
+| Core insertion, partition registers | at most 595 ps | 550 ps (second trial tree) | run 07 |
+| Skew outside the schedule | at most 100 ps | 273 ps (no schedule yet) | run 07 |
 | Scheduled offsets | within 20 ps, none over 150 ps | not measured | |
 | Hold buffers | under 8% of cell area | not measured (no hold repair yet) | |
 | Static IR drop | 1.4% top, 0.5% partition | not measured | |
@@ -61,7 +61,7 @@ Closed:
 
 Open (each miss is a row in `signoff/pending`):
 
-- the top's clock tree misses the insertion and skew targets, and no skew schedule is written yet
+- the top's clock tree misses the skew target (partition registers land late), and no skew schedule is written yet
 - hold repair, routing, GDS, the routed hand-off views and the full sign-off run of both levels
 - IR drop, hold-buffer area and flat timing on a routed design
 - the partition at three carriers per lane is synthesized but not placed
