@@ -13,8 +13,8 @@ Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  D
 03     prach_top   placement        -4.9      -27.5       n/a        n/a       n/a    5,871 / 98,369         r02_placement
 04     prach_lane  clock tree       -36.9     n/a         -2.8       n/a       n/a    6,050 / 9,815          r03_clock_trees
 05     prach_top   trial tree       -152.2    n/a         -63.9      n/a       n/a    5,871 / 98,369         r03_clock_trees
-07     prach_top   second trial     -220.6    n/a         -157.9     n/a       n/a    5,871 / 98,369         r03_clock_trees
 06     prach_top   bench, mutants   n/a       n/a         n/a        n/a       n/a    n/a                    r04_bench_and_mutants
+07     prach_top   second trial     -220.6    n/a         -157.9     n/a       n/a    5,871 / 98,369         r03_clock_trees
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs
