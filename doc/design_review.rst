@@ -152,5 +152,5 @@ from a second one. Bench runs are named by their ``+test`` argument.
      - The top's IR-drop check carried no current for the four partitions.
      - Each partition instance counts its measured workload power at the
        top, on its M5 supply pins.
-     - IR drop in sign-off at the top, with each partition's own run's
-       power (open: no routed grid yet)
+     - the partition's own run gives 12.3 mW, entered as its load in the
+       top's configuration; IR drop at the top is open (no routed grid yet)

@@ -47,3 +47,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement; the RTL ties scan_out low until then"
+
+# the top's SRAMs, which the partition's bench (the top's) instantiates
+[[macro]]
+name = "fakeram_256x64"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.drop_toggle", "u_crossing.read_gray", "u_crossing.u_write_sync.d"]
+reason = "the FIFO's Gray-coded pointers and the drop toggle cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+reason = "the asynchronous lane reset reaches only reset synchronizers, in the lane and core domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "the asynchronous core reset reaches only reset synchronizers, in the core and lane domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_crossing.lane_hold"]
+reason = "the lane side's pointer hold is carried into core by a reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.entry"]
+to = ["u_filter_bank.held_sample"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"

@@ -66,3 +66,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains on scan_out[19:16] are stitched after global placement and the partition chains pass through"
+
+# each partition draws its own measured workload power at the top
+[power]
+macro_mw.prach_lane = 12.3
