@@ -83,7 +83,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/prach_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/prach_lane/setup.tcl",

@@ -31,7 +31,7 @@ lane = {"top": "prach_lane", "files": lane_rtl, "inc": [],
         "more_resets": [{"port": "lane_rst_n", "active": "low", "sync": False}],
         "bench": {"top": "prach_tb", "files": top_only + bench_files, "inc": [], "data": ["tests/cases"], "seconds": 40,
                   "instance": "dut.u_lane0", "plusargs": plus},
-        "spec": "doc/specification.rst", "model": "model/prach_model.py", "macros": [], "platform": "asap7",
+        "spec": "doc/specification.rst", "model": "model/prach_model.py", "macros": ["fakeram_256x64"], "platform": "asap7",
         "flow": {"config": "flow/prach_lane/setup.tcl", "sdc": ["constraints/prach_lane.sdc"]},
         "goal": {"figure": None, "claimed": None}, "lineage": d["lineage"]}
 os.makedirs('designs', exist_ok=True)
