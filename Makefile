@@ -18,7 +18,8 @@ FLOW_LIB := flow/lib/asap7.tcl flow/lib/flow.tcl flow/lib/scan_stitch.tcl
 OPENROAD = BLOCK=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) openroad -no_init -no_splash -exit \
 	  flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -5 $(BUILD)/$(1)/$(2).log; exit 1)
 
-.PHONY: all synth-lane floorplan-lane place-lane cts-lane abstract-lane synth-top floorplan-top place-top \
+.PHONY: all synth-lane floorplan-lane place-lane cts-lane cts-repair-lane global-route-lane route-lane \
+	fill-lane final-lane gds-lane abstract-lane synth-top floorplan-top place-top \
 	cts-trial-top ci-flow check-floorplan clean-flow FORCE
 
 all: place-lane place-top
@@ -38,6 +39,12 @@ synth-lane: $(LANE)/synth.v
 floorplan-lane: $(LANE)/floorplan.odb
 place-lane: $(LANE)/place.odb
 cts-lane: $(LANE)/cts.odb
+cts-repair-lane: $(LANE)/cts_repair.odb
+global-route-lane: $(LANE)/global_route.odb
+route-lane: $(LANE)/route.odb
+fill-lane: $(LANE)/fill.odb
+final-lane: $(LANE)/final.odb
+gds-lane: $(LANE)/final.gds
 abstract-lane: $(LANE)/views/prach_lane.lef
 
 $(LANE)/synth.sum: $(LANE_RTL) flow/synth.tcl flow/lib/asap7.tcl flow/prach_lane/setup.tcl FORCE
@@ -79,14 +86,67 @@ $(LANE)/cts.odb: $(LANE)/cts.sum $(LANE)/place.odb
 	BLOCK=prach_lane BUILD_DIR=$(abspath $(LANE)) openroad -no_init -no_splash -exit \
 	  flow/prach_lane/clock.tcl > $(LANE)/cts.log 2>&1 || (tail -5 $(LANE)/cts.log; exit 1)
 
-$(LANE)/abstract.sum: $(LANE)/cts.sum flow/abstract.tcl FORCE
+# after the tree: repair at SS and FF, routing, fill and the final database
+ROUTE_LIB := flow/lib/finish.tcl flow/prach_lane/route.tcl
+
+$(LANE)/cts_repair.sum: $(LANE)/cts.sum flow/cts_repair.tcl $(ROUTE_LIB) FORCE
 	$(stamp)
 
-# one corner a session, so that each view keeps its own clock-to-output
-$(LANE)/views/prach_lane.lef: $(LANE)/abstract.sum $(LANE)/cts.odb
-	for corner in FF TT SS; do \
-	  CORNER=$$corner BLOCK=prach_lane BUILD_DIR=$(abspath $(LANE)) openroad -no_init -no_splash -exit \
-	    flow/abstract.tcl > $(LANE)/abstract_$$corner.log 2>&1 || (tail -5 $(LANE)/abstract_$$corner.log; exit 1); \
+$(LANE)/cts_repair.odb: $(LANE)/cts_repair.sum $(LANE)/cts.odb
+	$(call OPENROAD,prach_lane,cts_repair)
+
+$(LANE)/global_route.sum: $(LANE)/cts_repair.sum flow/global_route.tcl FORCE
+	$(stamp)
+
+$(LANE)/global_route.odb: $(LANE)/global_route.sum $(LANE)/cts_repair.odb
+	$(call OPENROAD,prach_lane,global_route)
+
+$(LANE)/route.sum: $(LANE)/global_route.sum flow/detail_route.tcl FORCE
+	$(stamp)
+
+$(LANE)/route.odb: $(LANE)/route.sum $(LANE)/global_route.odb
+	$(call OPENROAD,prach_lane,detail_route)
+
+$(LANE)/fill.sum: $(LANE)/route.sum flow/fill.tcl FORCE
+	$(stamp)
+
+$(LANE)/fill.odb: $(LANE)/fill.sum $(LANE)/route.odb
+	$(call OPENROAD,prach_lane,fill)
+
+$(LANE)/final.sum: $(LANE)/fill.sum flow/final.tcl FORCE
+	$(stamp)
+
+# final.tcl also writes final.def, final.v and final.spef beside the database
+$(LANE)/final.odb: $(LANE)/final.sum $(LANE)/fill.odb
+	$(call OPENROAD,prach_lane,final)
+
+# The layer properties are generated next to the DEF, because KLayout reads
+# their LEF paths from the DEF's folder and drops vias when they miss.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach flavour,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(LANE)/final.gds: $(LANE)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(LANE)/klayout.lyt --reference-dir $(LANE) --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavour,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+	klayout -zz -rd design_name=prach_lane -rd in_def=$(LANE)/final.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(LANE)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/gds.log 2>&1 || (tail -5 $(LANE)/gds.log; exit 1)
+	mv $(@:.gds=.partial.gds) $@
+
+# Views for the top, one session each, so that every Liberty keeps its own
+# corner's clock-to-output. LANE_VIEW_STAGE=cts gives early views from the
+# unrouted tree, so that the top can be placed before the lane is routed.
+LANE_VIEW_STAGE ?= final
+
+$(LANE)/abstract.sum: $(LANE)/$(LANE_VIEW_STAGE).sum flow/abstract.tcl FORCE
+	$(stamp)
+
+$(LANE)/views/prach_lane.lef: $(LANE)/abstract.sum $(LANE)/$(LANE_VIEW_STAGE).odb
+	for view in netlist lef ss tt ff; do \
+	  VIEW=$$view VIEW_STAGE=$(LANE_VIEW_STAGE) BLOCK=prach_lane BUILD_DIR=$(abspath $(LANE)) \
+	    openroad -no_init -no_splash -exit flow/abstract.tcl > $(LANE)/abstract_$$view.log 2>&1 \
+	    || (tail -5 $(LANE)/abstract_$$view.log; exit 1) || exit 1; \
 	done
 
 # top

@@ -1,19 +1,28 @@
-# Abstract of the clocked partition for the top: LEF and one corner's Liberty
+# Hand-off views of the partition for the top: netlist, LEF, or one corner's Liberty
 
 source [file dirname [info script]]/lib/flow.tcl
-set corner $::env(CORNER)
+set view $::env(VIEW)
+set stage $::env(VIEW_STAGE)
+set corner [expr {$view in {netlist lef} ? "SS" : [string toupper $view]}]
 
 # No outside drivers in a view: write_timing_model would count the clock
 # port's driver into every arc.
 set ::abstract_view 1
 set ::clock_tree_built 1
-open_stage cts $corner
+open_stage $stage $corner
 set_parasitic_layers
-estimate_parasitics -placement
+if {[file exists $build/$stage.spef]} {
+  read_spef $build/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $build/views
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name prach_lane_[string tolower $corner] $build/views/prach_lane_[string tolower $corner].lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/prach_lane.lef
+if {$view eq "netlist"} {
+  write_verilog $build/views/$block.v
+} elseif {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$block.lef
+} else {
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name ${block}_$view $build/views/${block}_$view.lib
 }

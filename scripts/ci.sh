@@ -45,11 +45,11 @@ function_checks() {
 
 implementation_checks() {
   step flow_lane_global_place make ci-flow
-  step flow_place_both make -j 3 place-lane place-top
+  step flow_place_both make -j 3 place-lane place-top LANE_VIEW_STAGE=cts
   step early_lane signoff run signoff/prach_lane.toml --early build/flow/prach_lane/place.odb --out build/signoff/ci_lane_early
   step early_top signoff run signoff/prach_top.toml --early build/flow/prach_top/synth.v --out build/signoff/ci_top_early
-  step check_floorplan make check-floorplan
-  step_fails check_floorplan_bad_input make check-floorplan FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl
+  step check_floorplan make check-floorplan LANE_VIEW_STAGE=cts
+  step_fails check_floorplan_bad_input make check-floorplan LANE_VIEW_STAGE=cts FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl
 }
 
 function_checks &
