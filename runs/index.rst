@@ -15,6 +15,7 @@ Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  D
 05     prach_top   trial tree       -152.2    n/a         -63.9      n/a       n/a    5,871 / 98,369         r03_clock_trees
 06     prach_top   bench, mutants   n/a       n/a         n/a        n/a       n/a    n/a                    r04_bench_and_mutants
 07     prach_top   second trial     -220.6    n/a         -157.9     n/a       n/a    5,871 / 98,369         r03_clock_trees
+08     prach_lane  sign-off         +3.7      0.0         +0.47      0         0      6,335 / 9,815          r05_lane_route_signoff
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs

@@ -9,10 +9,12 @@ carrier, transforms each occasion with one shared 256-point FFT and sends 139
 bins per occasion to the fronthaul formatter. AHB-Lite sets the carriers, and
 a symbol strobe starts occasions.
 
-![prach_top after placement](runs/pictures/prach_top_place.png)
+![prach_top after placement, with the four partitions along the south edge and the ten SRAMs along the north](runs/pictures/prach_top_place.png)
 
-The design is **not signed off**. It is placed at both levels with a trial
-clock tree at the top; routing, GDS and the full sign-off run are still open.
+The design is **not signed off**. The lane partition is routed and streamed
+to GDS, and its full sign-off run in both modes gives SIGNOFF PASS (run 08). The top
+is placed with a trial clock tree; its routing, GDS and full sign-off run are
+still open.
 `signoff` is the sign-off command this project needs; only its SIGNOFF PASS
 counts as signed off.
 
@@ -25,6 +27,7 @@ estimate too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Core clock, routed lane partition | slack at least 0 | setup +3.7 ps, hold +0.47 ps (FF) | sign-off, run 08 |
 | Core clock, placed, lane partition | WNS at least -50 ps | -6.8 ps (TNS -63 ps) | CI placement, run 02 |
 | Core clock, placed, top | WNS at least -50 ps | -4.7 ps (TNS -16 ps) | CI placement, run 03 |
 | Transform turnaround | at most 2,500 cycles | 2,263 cycles | bench `workload`, run 06 |
@@ -39,9 +42,10 @@ estimate too.
 | Core insertion, top registers | at most 350 ps | 314 ps (second trial tree, unrepaired) | run 07 |
 | Core insertion, partition registers | at most 595 ps | 550 ps (second trial tree) | run 07 |
 | Skew outside the schedule | at most 100 ps | 273 ps (no schedule yet) | run 07 |
-| Scheduled offsets | within 20 ps, none over 150 ps | not measured | |
-| Hold buffers | under 8% of cell area | not measured (no hold repair yet) | |
-| Static IR drop | 1.4% top, 0.5% partition | not measured | |
+| Scheduled offsets | within 20 ps, none over 150 ps | partition NCO group 34 ps SS, 23 ps FF as routed; top not measured | run 08 |
+| Hold buffers | under 8% of cell area | 1.18% in the partition; top not measured | run 08 |
+| Static IR drop | 1.4% top, 0.5% partition | 0.118% in the partition; top not measured | sign-off, run 08 |
+| Partition power (workload) | counted at the top | 12.3 mW | sign-off, run 08 |
 | Cells | about 121,000 planned | 198,746 at synthesis (40,087 a partition, 38,398 top) | run 01 |
 
 The figures come from commit `COMMIT_ID` and the runs recorded in `runs/`.
@@ -56,14 +60,16 @@ Closed:
 - the testbench: twelve runs, all passing, 30 of 30 and 18 of 20 mutants caught, coverage over 90%
 - constraints for both levels and both modes, held by `signoff run --early` at every landing
 - the flow through placement at both levels, within 7 ps of the period at SS, with scan flops stitched by location
+- the lane partition routed with no overflow and no router or DRC violation, streamed to GDS, with its views written one corner a session
 - a trial core tree on the placed top
 - the four-state reset check, the scan shift simulation (run by hand, not in CI) and the project's own measurement scripts
 
 Open (each miss is a row in `signoff/pending`):
 
 - the top's clock tree misses the skew target (partition registers land late), and no skew schedule is written yet
-- hold repair, routing, GDS, the routed hand-off views and the full sign-off run of both levels
-- IR drop, hold-buffer area and flat timing on a routed design
+- the top's hold repair, routing, GDS, views and full sign-off run
+- IR drop, hold-buffer area and flat timing on the routed top
+- RTL freeze is not declared yet, so coverage runs in CI as part of the function checks but the freeze rule does not apply
 - the partition at three carriers per lane is synthesized but not placed
 - the measured size is 64% above the plan's estimate at two carriers per lane (run 01)
 
@@ -94,6 +100,9 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants through `signoff`, the four-state reset check, the model's self-check, the partition flow through global placement with its checks, the floorplan and scan check, and `signoff run --early` on both levels |
 | `make place-lane`, `make place-top` | the flow through detailed placement |
 | `make cts-trial-top` | the trial core clock tree on the placed top |
+| `make gds-lane` | the partition through post-tree repair, routing, fill and GDS |
+| `make abstract-lane` | the partition's LEF, Liberty at SS, TT and FF, and netlist from the routed database (`LANE_VIEW_STAGE=cts` takes the clock-tree database, as CI does, so that the top can be placed without routing the partition) |
+| `signoff run signoff/prach_lane.toml` | the partition's full sign-off, after `make gds-lane` |
 | `make xcheck` | the four-state reset check in Icarus |
 
 Every stage writes its database under `build/flow/BLOCK/` and reruns only
