@@ -46,6 +46,10 @@ utilization targets.
 .. image:: pictures/prach_lane_place.png
    :width: 300
 
+With the scan chains stitched by location after global placement, the CI
+run of commit ``8bfc53c`` from a clean clone gave -6.8 ps (TNS -63 ps) for the
+partition and -4.7 ps (TNS -16 ps) for the top, the same in every rebuild.
+
 Not checked in these runs: routing, hold (ideal clocks), and the partition at
 three carriers per lane, whose outline the floorplan script derives but which
 was not placed.

@@ -48,7 +48,7 @@ estimate too.
 | Partition power (workload) | counted at the top | 12.3 mW | sign-off, run 08 |
 | Cells | about 121,000 planned | 198,746 at synthesis (40,087 a partition, 38,398 top) | run 01 |
 
-The figures come from commit `COMMIT_ID` and the runs recorded in `runs/`.
+The figures come from the runs recorded in `runs/`. The RTL last changed in commit `5a09203`, the partition's routing and sign-off ran on the flow of commit `4008110`, and the placement figures come from the CI run of commit `8bfc53c` from a clean clone (21 min 53 s for the whole CI).
 
 ## What is closed and what is open
 
