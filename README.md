@@ -78,7 +78,7 @@ Open (each miss is a row in `signoff/pending`):
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `prach_pkg`, generated tables, common wrappers, `lane/` (partition), `top/` |
-| `tb/` | the top-level testbench (`prach_tb`), simulation models of kit cells, open bench items in `tb/pending` |
+| `tb/` | the top-level testbench (`prach_tb`) and simulation models of kit cells |
 | `model/` | the bit-accurate reference model and its self-check; `tables.py` generates `rtl/prach_tables_pkg.sv` |
 | `tests/` | generated bench cases (`tests/cases/gen_cases.py`), the four-state reset check, the scan shift bench |
 | `constraints/` | SDC of both levels, both modes |
