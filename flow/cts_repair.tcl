@@ -28,10 +28,7 @@ dict for {net pins} $leaves {
 }
 estimate_parasitics -placement
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 \
-  -max_buffer_percent $hold_buffer_percent
+repair_setup_and_hold
 estimate_parasitics -placement
 
 detailed_placement

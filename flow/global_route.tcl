@@ -15,10 +15,7 @@ global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # repair on routed estimates, then route what moved
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 \
-  -max_buffer_percent $hold_buffer_percent
+repair_setup_and_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt

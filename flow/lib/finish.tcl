@@ -26,6 +26,15 @@ proc open_routing_stage {stage {corners {SS FF}}} {
   read_constraints
 }
 
+# design rules, then setup, then hold within its buffer budget
+proc repair_setup_and_hold {} {
+  global setup_margin_ps hold_margin_ps hold_buffer_percent
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin_ps
+  repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 \
+    -max_buffer_percent $hold_buffer_percent
+}
+
 # instances that repair_timing -hold inserted, by its own naming
 proc hold_buffer_area {} {
   set area 0.0
