@@ -65,7 +65,7 @@ $(2)/cts.odb: $(2)/cts.sum $(2)/place.odb
 $(call stage,$(1),$(2),cts_repair,cts,flow/cts_repair.tcl flow/lib/finish.tcl flow/$(1)/route.tcl)
 $(call stage,$(1),$(2),global_route,cts_repair,flow/global_route.tcl)
 $(call stage,$(1),$(2),route,global_route,flow/detail_route.tcl,detail_route)
-$(call stage,$(1),$(2),eco,route,flow/eco.tcl)
+$(call stage,$(1),$(2),eco,route,flow/eco.tcl flow/extract.tcl)
 $(call stage,$(1),$(2),fill,eco,flow/fill.tcl)
 $(call stage,$(1),$(2),final,fill,flow/final.tcl)
 

@@ -93,7 +93,8 @@ proc endpoint_hold {pin} {
 if {[lsearch -glob $failing setup_*] < 0 && [llength $failing]} {
   # Without -corner the worst hold is FF's. With -corner FF the search
   # crashed on the top (signal 11).
-  set ends [find_timing_paths -path_delay min -slack_max [expr {$swap_target_ps / 1000.0}] \
+  # -slack_max is in the SDC's time unit, ps here.
+  set ends [find_timing_paths -path_delay min -slack_max $swap_target_ps \
     -group_path_count 1000 -endpoint_path_count 1]
   # Paths are read out by name before any swap, because a swap frees the
   # timing graph's edges that the path objects point to.
@@ -103,20 +104,22 @@ if {[lsearch -glob $failing setup_*] < 0 && [llength $failing]} {
     set cells {}
     foreach pin [[$end path] pins] {
       set inst [$pin instance]
+      set db_inst [sta::sta_to_db_inst $inst]
       # a top-level port: the data path starts here
-      if {[sta::sta_to_db_inst $inst] eq "NULL"} break
+      if {$db_inst eq "NULL"} break
+      set inst_name [get_full_name $inst]
       if {[string match */CLK [get_full_name $pin]] || [string match */GCLK [get_full_name $pin]]} {
-        lappend cells [get_full_name $inst]
+        lappend cells $inst_name
         break
       }
       # a partition: past its input the path is its own, past its output
       # pin the path is its clock
-      if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+      if {[[$db_inst getMaster] isBlock]} {
         if {$pin ne $endpoint} break
         continue
       }
-      if {[lsearch $cells [get_full_name $inst]] < 0} {
-        lappend cells [get_full_name $inst]
+      if {[lsearch $cells $inst_name] < 0} {
+        lappend cells $inst_name
       }
     }
     lappend repairs [list [get_full_name $endpoint] $cells]
