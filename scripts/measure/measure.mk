@@ -48,10 +48,20 @@ measure-clock:
 	  VIEWS=$(MEASURE_LANE_VIEWS) PARTITION_CLOCK=$(MEASURE_OUT)/partition_clock.tsv \
 	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) $(MEASURE_OPENROAD) scripts/measure/clock_tree.tcl)
 
+# The schedule's groups inside the partition are measured on the partition's
+# database, the top's own on the top's; each at SS and FF on that corner's
+# sign-off parasitics. The target fails if any of the four failed.
 measure-offsets:
-	@$(call measure_run,$(MEASURE_OUT)/skew_offsets.log,DB=$(MEASURE_TOP_DB) SPEF=$(MEASURE_TOP_SPEF) \
-	  VIEWS=$(MEASURE_LANE_VIEWS) SKEW_SCHEDULE=$(SKEW_SCHEDULE) CORNER=SS \
-	  $(MEASURE_OPENROAD) scripts/measure/skew_offsets.tcl)
+	@failed=0; \
+	for corner in SS FF; do \
+	  ( $(call measure_run,$(MEASURE_OUT)/skew_offsets_prach_lane_$${corner}.log,LEVEL=prach_lane \
+	    DB=$(MEASURE_LANE_DB) SPEF=$(MEASURE_LANE_PARASITICS)/$${corner}.spef SKEW_SCHEDULE=$(SKEW_SCHEDULE) \
+	    CORNER=$$corner $(MEASURE_OPENROAD) scripts/measure/skew_offsets.tcl) ) || failed=1; \
+	  ( $(call measure_run,$(MEASURE_OUT)/skew_offsets_prach_top_$${corner}.log,LEVEL=prach_top \
+	    DB=$(MEASURE_TOP_DB) SPEF=$(MEASURE_TOP_PARASITICS)/$${corner}.spef VIEWS=$(MEASURE_LANE_VIEWS) \
+	    SKEW_SCHEDULE=$(SKEW_SCHEDULE) CORNER=$$corner $(MEASURE_OPENROAD) scripts/measure/skew_offsets.tcl) ) || failed=1; \
+	done; \
+	exit $$failed
 
 measure-hold-buffers:
 	@$(call measure_run,$(MEASURE_OUT)/hold_buffers_prach_lane.log,BLOCK=prach_lane DB=$(MEASURE_LANE_DB) \
@@ -108,6 +118,8 @@ measure-bad-cases:
 	  SKEW_SCHEDULE=$(MEASURE_CASES)/no_schedule.tsv $(MEASURE_OPENROAD) scripts/measure/skew_offsets.tcl)
 	@$(call measure_bad_case,offsets,DB=$(MEASURE_TOP_DB) SPEF=$(MEASURE_TOP_SPEF) VIEWS=$(MEASURE_LANE_VIEWS) \
 	  SKEW_SCHEDULE=tests/cases/skew_schedule_bad.tsv $(MEASURE_OPENROAD) scripts/measure/skew_offsets.tcl)
+	@$(call measure_bad_case,offsets_partition,LEVEL=prach_lane DB=$(MEASURE_LANE_DB) SPEF=$(MEASURE_LANE_SPEF) \
+	  SKEW_SCHEDULE=tests/cases/skew_schedule_bad_partition.tsv $(MEASURE_OPENROAD) scripts/measure/skew_offsets.tcl)
 	@$(call measure_bad_case,hold_buffers,BLOCK=prach_lane DB=$(MEASURE_CASES)/hold.odb \
 	  $(MEASURE_OPENROAD) scripts/measure/hold_buffers.tcl)
 	@$(call measure_bad_case,channels,DB=$(MEASURE_CASES)/channel.odb \

@@ -1,40 +1,73 @@
-# Achieved clock offsets at the top against the skew schedule, in openroad
+# Achieved clock offsets against the skew schedule, in openroad, at one level
+#
+# LEVEL=prach_top measures the groups of the top's own registers, on the
+# top's database with the partition's views. LEVEL=prach_lane measures the
+# groups inside the partition, whose patterns start with u_lane*/, on the
+# partition's database with that prefix taken off, because the top holds the
+# partition as a macro. Each level counts offsets from the mean arrival of
+# its own core registers that no group names.
 
 source [file dirname [info script]]/measure.tcl
 
-measure_main {
-  set schedule [measure_read_schedule [measure_file SKEW_SCHEDULE]]
-  set corner [measure_setting CORNER SS]
-  set column [dict get {SS 1 FF 2} $corner]
-  measure_read_liberty $corner [measure_setting VIEWS]
-  set chip_block [measure_open_db DB]
-  measure_read_sdc prach_top func
-  puts "parasitics: [measure_parasitics SPEF]"
+set partition_prefix "u_lane*/"
 
-  # formatter port flops, which must keep the tree's own arrival
-  set formatter_outputs [get_ports {fmt_data[*] fmt_valid fmt_first fmt_last fmt_carrier[*]}]
-  set registers {}
-  foreach inst [all_registers -cells] {
-    dict set registers [get_full_name $inst] 1
+measure_main {
+  set level [measure_setting LEVEL prach_top]
+  if {$level ni {prach_top prach_lane}} {
+    error "LEVEL is $level, expected prach_top or prach_lane"
   }
-  # Each search frees the paths of the last, so each list is read at once.
-  set formatter {}
-  foreach {side search} [list \
-      startpoint [list -to $formatter_outputs -endpoint_path_count 10 -unique_paths_to_endpoint] \
-      endpoint [list -from [get_ports fmt_ready] -endpoint_path_count 1]] {
-    foreach path_end [find_timing_paths {*}$search -group_path_count 1000] {
-      set name [get_full_name [[get_property $path_end $side] instance]]
-      if {[dict exists $registers $name]} {
-        dict set formatter $name 1
-      }
+  set written [measure_read_schedule [measure_file SKEW_SCHEDULE]]
+  set schedule {}
+  set elsewhere 0
+  foreach row $written {
+    set inside [expr {[string first $partition_prefix [lindex $row 0]] == 0}]
+    if {$level eq "prach_lane" && $inside} {
+      lset row 0 [string range [lindex $row 0] [string length $partition_prefix] end]
+      lappend schedule $row
+    } elseif {$level eq "prach_top" && !$inside} {
+      lappend schedule $row
+    } else {
+      incr elsewhere
     }
   }
-  if {[dict size $formatter] < 38} {
-    error "found [dict size $formatter] formatter port flops, expected at least 38"
+  puts "$level: [llength $schedule] schedule groups here, $elsewhere at the other level"
+  set corner [measure_setting CORNER SS]
+  set column [dict get {SS 1 FF 2} $corner]
+  if {$level eq "prach_top"} {
+    measure_read_liberty $corner [measure_setting VIEWS]
+  } else {
+    measure_read_liberty $corner
   }
-  puts "[dict size $formatter] formatter port flops"
+  set chip_block [measure_open_db DB]
+  measure_read_sdc $level func
+  puts "parasitics: [measure_parasitics SPEF]"
 
-  # An offset counts from the mean arrival of the top registers that no
+  # formatter port flops at the top, which must keep the tree's own arrival
+  set formatter {}
+  if {$level eq "prach_top"} {
+    set formatter_outputs [get_ports {fmt_data[*] fmt_valid fmt_first fmt_last fmt_carrier[*]}]
+    set registers {}
+    foreach inst [all_registers -cells] {
+      dict set registers [get_full_name $inst] 1
+    }
+    # Each search frees the paths of the last, so each list is read at once.
+    foreach {side search} [list \
+        startpoint [list -to $formatter_outputs -endpoint_path_count 10 -unique_paths_to_endpoint] \
+        endpoint [list -from [get_ports fmt_ready] -endpoint_path_count 1]] {
+      foreach path_end [find_timing_paths {*}$search -group_path_count 1000] {
+        set name [get_full_name [[get_property $path_end $side] instance]]
+        if {[dict exists $registers $name]} {
+          dict set formatter $name 1
+        }
+      }
+    }
+    if {[dict size $formatter] < 38} {
+      error "found [dict size $formatter] formatter port flops, expected at least 38"
+    }
+    puts "[dict size $formatter] formatter port flops"
+  }
+
+  # An offset counts from the mean arrival of the level's registers that no
   # group names. SRAM clock pins may form a group; partition pins may not.
   set arrivals {}
   set reference {}
@@ -49,7 +82,7 @@ measure_main {
     }
   }
   if {![llength $reference]} {
-    error "no unscheduled core register at the top"
+    error "no unscheduled core register in $level"
   }
   set zero [measure_mean $reference]
   puts [format "reference: %d registers, mean %.1f ps at %s" [llength $reference] $zero $corner]
@@ -79,7 +112,7 @@ measure_main {
     set largest [expr {max($largest, abs($achieved), abs($planned))}]
   }
   if {![llength $schedule]} {
-    puts "the schedule lists no offset"
+    puts "the schedule lists no offset in $level"
   }
 
   measure_report skew_offset_error_ps [format %.1f $worst_error] 20
