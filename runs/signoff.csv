@@ -7,10 +7,10 @@ prach_lane,core_area_um2,9815.26
 prach_lane,die_area_um2,10270.2
 prach_lane,excepted_endpoints,240
 prach_lane,exceptions,8
-prach_lane,hold_slack_ns,0.000374
+prach_lane,hold_slack_ns,0.002854
 prach_lane,max_delays_ns,11
 prach_lane,period_ns,1
-prach_lane,power_mw,12.9548
+prach_lane,power_mw,12.9547
 prach_lane,setup_slack_ns,0.008482
 prach_lane,synth_cells,40087
 prach_lane,timed_endpoints,27456
