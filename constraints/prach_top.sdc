@@ -25,7 +25,9 @@ foreach lane {0 1 2 3} {
 }
 create_clock -name fabric -period $fabric_period [get_ports fabric_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 10 [all_clocks]
+# The flow reads hold_uncertainty_ps to add its own margin at chosen pins.
+set hold_uncertainty_ps 10
+set_clock_uncertainty -hold $hold_uncertainty_ps [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

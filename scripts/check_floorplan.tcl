@@ -204,6 +204,31 @@ if {$block eq "prach_top"} {
     expect {[$west_box yMax] == $row && [$east_box yMax] == $row} "pair [$west getName] and [$east getName] is out of the row"
   }
   expect {[near [expr {([$core yMax] - $row) / $um}] 0 0.3]} "the SRAM row is not at the north edge"
+
+  # Every SRAM lies under at least two M7 straps of each supply, wholly over
+  # it and running its full height, so that its current reaches M7 without
+  # crossing the M6 straps sideways.
+  foreach net {VDD VSS} {
+    set straps {}
+    foreach swire [[$chip_block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+          lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+    foreach sram $srams {
+      set box [$sram getBBox]
+      set over 0
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 <= [$box yMin] && $y1 >= [$box yMax]} {
+          incr over
+        }
+      }
+      expect {$over >= 2} "[$sram getName] lies under $over M7 $net straps, the target is at least 2"
+    }
+  }
   set middle [expr {[llength $srams] / 2 - 1}]
   expect {[string match *u_transform* [[lindex $srams $middle] getName]] && [string match *u_transform* [[lindex $srams [expr {$middle + 1}]] getName]]} "the working pair is not in the middle of the row"
 }

@@ -27,12 +27,31 @@ proc open_routing_stage {stage {corners {SS FF}}} {
 }
 
 # design rules, then setup, then hold within its buffer budget
+# A block may set design_margin_pct, a slew and load margin for nets whose
+# routed load comes out above the estimate, and partition_hold_margin_ps, a
+# further hold margin at the partitions' clock pins (partition_clock_pins)
+# for paths whose hold routing takes away. The second is a pin uncertainty
+# on top of the SDC's hold_uncertainty_ps, held only while hold is repaired,
+# so that every stage report and the ECO read the SDC's figures.
 proc repair_setup_and_hold {} {
   global setup_margin_ps hold_margin_ps hold_buffer_percent
-  repair_design
+  global design_margin_pct partition_hold_margin_ps partition_clock_pins
+  if {[info exists design_margin_pct] && $design_margin_pct > 0} {
+    repair_design -slew_margin $design_margin_pct -cap_margin $design_margin_pct
+  } else {
+    repair_design
+  }
   repair_timing -setup -setup_margin $setup_margin_ps
+  set held {}
+  if {[info exists partition_hold_margin_ps] && $partition_hold_margin_ps > 0} {
+    set held [get_pins $partition_clock_pins]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty_ps + $partition_hold_margin_ps}] $held
+  }
   repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 \
     -max_buffer_percent $hold_buffer_percent
+  if {[llength $held]} {
+    unset_clock_uncertainty -hold $held
+  }
 }
 
 # instances that repair_timing -hold inserted, by its own naming

@@ -52,7 +52,30 @@ lassign [master_size prach_lane] lane_width lane_height
 lassign [master_size fakeram_256x64] sram_width sram_height
 set pairs [expr {[dict size $banks] / 2 + 1}]
 set pair_width [expr {2 * $sram_width + $sram_channel}]
-set sram_row [expr {$pairs * $pair_width + ($pairs - 1) * $sram_pair_gap}]
+
+# M7 straps, drawn by the grid below: a VSS and a VDD strap every m7_pitch,
+# the first VSS centred m7_offset in from the core's west edge.
+set m7_pitch 10.8
+set m7_offset 1.0
+set m7_width 0.544
+set m7_spacing 0.128
+set m7_pair [expr {2 * $m7_width + $m7_spacing}]
+
+# Every SRAM lies under two M7 strap pairs. In run 11 the SRAMs under one
+# pair dropped 3.5 mV more than those under two, because their current
+# crossed the M6 straps sideways to reach M7. The pairs of SRAMs repeat at a
+# whole number of M7 pitches, and the west SRAM's first strap pair starts
+# sram_inset in from its edge, chosen in the middle of the range that leaves
+# both SRAMs of a pair under two strap pairs, 0.3 um clear of each edge.
+set pair_pitch [expr {ceil(($pair_width + $sram_pair_gap) / $m7_pitch) * $m7_pitch}]
+set sram_row [expr {$pairs * $pair_width + ($pairs - 1) * ($pair_pitch - $pair_width)}]
+set inset_low 0.3
+set inset_high [expr {$sram_width - $m7_pitch - $m7_pair - 0.3}]
+set east_shift [expr {$m7_pitch - fmod($sram_width + $sram_channel, $m7_pitch)}]
+set sram_inset [expr {($inset_low + $inset_high - $east_shift) / 2.0}]
+if {$sram_inset < $inset_low || $sram_inset + $east_shift > $inset_high} {
+  error "no SRAM position leaves both SRAMs of a pair under two M7 strap pairs"
+}
 set partition_row [expr {4 * $lane_width + 3 * $partition_channel}]
 
 set cell_area 0.0
@@ -107,12 +130,15 @@ for {set carrier [expr {2 * $carriers_per_lane}]} {$carrier < $carriers} {incr c
   lappend order [dict get $banks $carrier]
 }
 set core_top [expr {[[$chip_block getCoreArea] yMax] / double($um)}]
+set first_strap [expr {[[$chip_block getCoreArea] xMin] / double($um) + $m7_offset - $m7_width / 2.0}]
 set x [expr {$centre - $sram_row / 2.0}]
+set x [expr {$first_strap - $sram_inset + round(($x - $first_strap + $sram_inset) / $m7_pitch) * $m7_pitch}]
+set x [expr {round($x / 0.004) * 0.004}]
 set y [expr {floor(($core_top - $sram_height) / $grid) * $grid}]
 foreach {west east} $order {
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
   place_macro -macro_name [$east getName] -location [list [expr {$x + $sram_width + $sram_channel}] $y] -orientation R0
-  set x [expr {$x + $pair_width + $sram_pair_gap}]
+  set x [expr {$x + $pair_pitch}]
 }
 
 # keep-outs
@@ -165,7 +191,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

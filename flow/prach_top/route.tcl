@@ -5,6 +5,17 @@ set setup_margin_ps 5
 set hold_margin_ps 5
 set hold_buffer_percent 8
 
+# In run 11 the NCO words' INVx1 drivers met the slew limit on global-route
+# estimates and missed it routed (16 pins, worst 0.44 ns against 0.32 ns),
+# so design repair keeps a fifth in hand.
+set design_margin_pct 20
+
+# In run 11 the scan inputs into the partitions had +5 ps of hold at global
+# route and -8 ps routed at FF, so hold repair aims 15 ps higher at the
+# partitions' clock pins.
+set partition_hold_margin_ps 15
+set partition_clock_pins {u_lane*/core_clk u_lane*/lane_clk}
+
 # no deliberate clock offsets at the top yet
 set late_clock_registers {}
 set late_clock_buffer BUFx4_ASAP7_75t_L
