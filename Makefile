@@ -172,7 +172,7 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 signoff: $(LANE)/final.gds $(LANE)/views/prach_lane.lef $(TOP)/final.gds
 	@failed=""; \
 	for target in signoff-lane signoff-top measure measure-bad-cases scan-shift; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  $(MAKE) --no-print-directory -k $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

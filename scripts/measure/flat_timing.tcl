@@ -39,6 +39,22 @@ measure_main {
   measure_read_sdc prach_top $mode
   measure_report flat_setup_slack_ps_${mode}_$corner [format %.1f [worst_slack -max]] 0 min
   measure_report flat_hold_slack_ps_${mode}_$corner [format %.1f [worst_slack -min]] 0 min
+  # Port budgets count from the mean core arrival, which in the flat netlist
+  # takes in the partitions' late registers. The worst paths between
+  # registers are shown apart, since that mean does not touch them.
+  set registers [all_registers -edge_triggered]
+  foreach {check type} {setup max hold min} {
+    set worst [find_timing_paths -path_delay $type -from $registers -to $registers \
+      -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $worst]} {
+      set path_end [lindex $worst 0]
+      puts [format "register to register %s: %.1f ps at %s" $check \
+        [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]]
+    } else {
+      puts "register to register $check: no path"
+    }
+  }
+  report_checks -path_delay min -from $registers -to $registers -format full_clock_expanded -digits 1
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
   report_checks -path_delay max -format full_clock_expanded -digits 1
