@@ -97,9 +97,9 @@ from a second one. Bench runs are named by their ``+test`` argument.
      - One offset per group could not hold within 20 ps at both corners.
      - Each offset written for SS and FF with its reason, derived from the
        placed design's worst paths.
-     - offset measurement on the routed top (run 11); the partition's NCO
-       group is the one offset, and at the top it is measured together with
-       the partitions' late clock (see R11)
+     - offset measurement at the level that holds each group (runs 12 and
+       13): the partition's NCO group, the one offset, lands 35.6 ps late at
+       SS and 25.6 ps at FF against 34 and 23 ps written
    * - R11
      - medium
      - With ``core_clk`` on the west edge the tree to the far bank came to
@@ -107,8 +107,9 @@ from a second one. Bench runs are named by their ``+test`` argument.
      - ``core_clk`` at the north centre, trunk on M7, trial tree after the
        first placement.
      - trial trees on the placed top (runs 05, 07 and 10) and the routed top
-       (run 11): the top's registers meet 350 ps, but the partitions'
-       registers land more than 100 ps after them, which stays open
+       (runs 11 and 13): the top's registers meet 350 ps (257.1 ps in run
+       13), but the partitions' registers land more than 100 ps after them,
+       which stays open
    * - R12
      - high
      - A reset synchronizer asserting asynchronously changed occasion-control
@@ -155,6 +156,7 @@ from a second one. Bench runs are named by their ``+test`` argument.
      - The top's IR-drop check carried no current for the four partitions.
      - Each partition instance counts its measured workload power at the
        top, on its M5 supply pins.
-     - the partition's own run gives 12.96 mW (run 09), entered as its load
-       in the top's configuration; the routed top drops 1.50% against 1.4%
-       with it (run 11), which stays open
+     - the partition's own run gives 12.96 mW (runs 09 and 12), entered as
+       its load in the top's configuration; the routed top dropped 1.50%
+       against 1.4% with it (run 11), and 1.03% on VDD and 1.06% on VSS once
+       every SRAM lay under two M7 strap pairs (run 13)

@@ -18,7 +18,9 @@ Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  D
 08     prach_lane  sign-off         +3.7      0.0         +0.47      0         0      6,335 / 9,815          r05_lane_route_signoff
 09     prach_lane  sign-off         +8.5      0.0         +0.37      0         0      6,308 / 9,815          r06_slvt_trees_and_eco
 10     prach_top   third trial      +4.9      0.0         +4.6       0         n/a    5,942 / 98,369         r07_top_route_signoff
-11     prach_top   sign-off groups  +16.7     0.0         -8.2       0         n/a    5,871 / 98,369         r07_top_route_signoff
+11     prach_top   sign-off groups  +16.7     0.0         -8.2       0         0      5,871 / 98,369         r07_top_route_signoff
+12     prach_lane  sign-off         +8.5      0.0         +2.85      0         0      6,308 / 9,815          r09_sram_straps_and_full_signoff
+13     prach_top   sign-off         +10.8     0.0         +2.06      0         0      5,889 / 98,369         r09_sram_straps_and_full_signoff
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs

@@ -11,13 +11,17 @@ a symbol strobe starts occasions.
 
 ![prach_top routed, with the four partitions along the south edge and the ten SRAMs along the north](runs/pictures/prach_top_final.png)
 
-The design is **not signed off**. The lane partition is rebuilt on SLVT
-clock trees, routed, mended by the scripted ECO stage and streamed to GDS,
-and its full sign-off run in both modes gives SIGNOFF PASS (run 09). The top
-is routed and streamed on the partition's final views (run 11). The
-partitions' registers land later than the plan's 100 ps window after the
-top's registers, which stands as a listed miss in `signoff/pending` with the
-other open items.
+Both levels are routed, streamed to GDS and pass their full sign-off runs
+in both modes: the lane partition with SIGNOFF PASS, 26 passed (run 12), and
+the top, rebuilt on the partition's final views with every SRAM under two
+M7 strap pairs, with SIGNOFF PASS, 29 passed (run 13). Two targets of the
+specification that the project's own scripts measure are still missed, each
+a row in `signoff/pending`: the partitions' registers land later than the
+plan's 100 ps window after the top's registers, and flat timing across the
+hierarchy misses at the formatter ports and on one path into a partition's
+NCO (FF hold -1.3 ps), which the top's sign-off, timing the partition
+through its views, does not see. With those rows open the design is not
+ready for release.
 `signoff` is the sign-off command this project needs; only its SIGNOFF PASS
 counts as signed off.
 
@@ -30,38 +34,38 @@ estimate too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, routed lane partition | slack at least 0 | setup +8.5 ps, hold +0.37 ps (FF), SIGNOFF PASS | sign-off, run 09 |
-| Core clock, routed top | slack at least 0 | setup met at SS; FF hold -8.2 ps on 6 endpoints (scan inputs into the partitions) | sign-off timing groups, run 11 |
+| Core clock, routed lane partition | slack at least 0 | setup +8.5 ps, hold +2.85 ps (FF), SIGNOFF PASS | sign-off, run 12 |
+| Core clock, routed top | slack at least 0 | setup +10.8 ps, hold +2.06 ps (FF), SIGNOFF PASS | sign-off, run 13 |
 | Core clock, placed, lane partition | WNS at least -50 ps | -6.8 ps (TNS -63 ps) | run 09, as run 02 |
-| Core clock, placed, top | WNS at least -50 ps | -4.0 ps (TNS -16.8 ps) | run 11 |
+| Core clock, placed, top | WNS at least -50 ps | -21.7 ps (TNS -147.0 ps); -4.0 ps in run 11 | run 13 |
 | Transform turnaround | at most 2,500 cycles | 2,263 cycles | bench `workload`, sign-off run 09 |
 | Lane samples dropped | 0 | 0 | bench `workload`, sign-off run 09 |
 | Occasion latency | recorded | 17,090 cycles | bench `workload`, sign-off run 09 |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | CI and sign-off, run 09 |
 | Line and branch coverage | 90% | 98.9% lines, 98.1% branches | sign-off coverage, run 09 |
 | Utilization, partition | 58% at start | 58.5% floorplan, 61.7% placed, 64.7% routed | run 09 |
-| Utilization, top | 54% at start | 54.5% floorplan, 55.2% routed | run 11 |
-| SLVT share | at most 35% | 4.6% partition (routed), 3.7% top (routed) | runs 09, 11 |
-| Channels between partitions | at most 12 um | 11.99 um | own script, run 11 |
-| Core insertion, top registers | at most 350 ps | 242.7 ps (206.6 to 242.7 ps) | own script, run 11 |
-| Core insertion, partition registers | at most 595 ps | 457.7 ps (346.5 to 457.7 ps) | own script, run 11 |
+| Utilization, top | 54% at start | 54.5% floorplan, 54.9% placed, 55.2% routed | run 13 |
+| SLVT share | at most 35% | 5.0% partition, 3.6% top (routed) | own script, runs 12, 13 |
+| Channels between partitions | at most 12 um | 11.99 um | own script, run 13 |
+| Core insertion, top registers | at most 350 ps | 257.1 ps (200.6 to 257.1 ps) | own script, run 13 |
+| Core insertion, partition registers | at most 595 ps | 445.4 ps (339.4 to 445.4 ps) | own script, run 13 |
 | Partition's own tree | near 200 ps (plan) | 211 ps latency, 45 ps skew | sign-off, run 09 |
-| Skew outside the schedule | at most 100 ps | 251.1 ps, missed (partitions late) | own script, run 11 |
-| Flat timing across the hierarchy | slack at least 0 | func SS setup -108.5 ps, func FF hold -15.8 ps | own script, run 11 |
-| Scheduled offsets | within 20 ps, none over 150 ps | not measurable on the top's database (partition NCO group inside the macro); 34 ps SS, 23 ps FF in run 08 | own script, run 11 |
-| Hold buffers | under 8% of cell area | 0.88% partition, 2.08% top | runs 09, 11 |
-| Static IR drop | 1.4% top, 0.5% partition | 0.122% partition, 1.50% top (missed) | sign-off, runs 09, 11 |
-| Partition power (workload) | counted at the top | 12.96 mW | sign-off, run 09 |
+| Skew outside the schedule | at most 100 ps | 244.8 ps, missed (partitions late) | own script, run 13 |
+| Flat timing across the hierarchy | slack at least 0 | func SS setup -104.0 ps and func FF hold -7.0 ps at the formatter ports; between registers setup +14.2 ps and FF hold -1.3 ps (one NCO path, both modes) | own script, run 13 |
+| Scheduled offsets | within 20 ps, none over 150 ps | NCO group 35.6 ps SS (34 written), 25.6 ps FF (23 written), measured on the partition; the top has no group | own script, runs 12, 13 |
+| Hold buffers | under 8% of cell area | 0.87% partition, 2.42% top | own script, runs 12, 13 |
+| Static IR drop | 1.4% top, 0.5% partition | 0.12% partition, 1.03% VDD and 1.06% VSS top | sign-off, runs 12, 13 |
+| Partition power (workload) | counted at the top | 12.96 mW | sign-off, runs 09, 12 |
 | Cells | about 121,000 planned | 198,746 at synthesis (40,087 a partition, 38,398 top) | run 01 |
 
 The figures come from the runs recorded in `runs/`. The RTL is frozen at
-commit `5a09203` (run record `r08_rtl_freeze`). The partition was built and
-signed off on the flow of commit `96b5ec1` (run 09); later changes to the ECO
-script touch only steps that the partition's ECO does not take. The top was
-built on the flow as committed by `4cc2d5e` (run 11). The last clean-clone CI run with an empty
-HOME, of commit `4cc2d5e`, passed 11 of 11 steps in 33 min 32 s while other
-work shared the machine (about 22 minutes alone). Later commits change only
-documents and `signoff/pending`.
+commit `5a09203` (run record `r08_rtl_freeze`). The partition was rebuilt
+from its routed database of run 09 with the ECO stage of commit `807d353`
+(run 12); its earlier stages are those of run 09, whose flow differs from
+the committed one only in settings that the ECO alone reads. The top was
+built from its floorplan on the flow of commit `76a2ae5` (run 13). The last
+clean-clone CI run with an empty HOME, of commit `76a2ae5`, passed 11 of 11
+steps in 26 min 51 s while the top's detailed routing shared the machine.
 
 ## What is closed and what is open
 
@@ -76,38 +80,33 @@ Closed:
   overflow is driven from the ports
 - constraints for both levels and both modes, held by `signoff run --early` at every landing
 - scan chains stitched by location at both levels, all 20 flushed through
-  the routed netlists by the scan shift simulation (runs 09 and 11)
+  the routed netlists by the scan shift simulation (runs 12 and 13)
 - the lane partition from RTL to GDS with SLVT clock trees and the scripted
-  ECO stage, with SIGNOFF PASS in both modes (run 09)
+  ECO stage, with SIGNOFF PASS in both modes (run 12)
 - the top from RTL to GDS on the partition's final views, with no overflow
-  and no router violation; the ECO stage's Vt swaps mended part of its FF
-  hold misses (run 11)
-- `make signoff`, which rebuilds both levels and runs the sign-off, the
-  project's measurements and the scan shift simulation (written, and run
-  here stage by stage rather than as one command)
+  and no router violation, and its full sign-off run in both modes
+  (run 13): SIGNOFF PASS, 29 passed
+- the scheduled offsets, now measured at the level that holds each group
 
 Open (each miss is a row in `signoff/pending`):
 
-- the partitions' registers land 104 to 215 ps after the top's latest
-  register (skew outside the schedule 251 ps against 100 ps); three trees
-  missed this, and the repair after the tree closed the boundary paths but
-  for the scan-input hold misses below
-- six FF hold misses (worst -8.2 ps) from the scan inputs into the
-  partitions, and 16 slew misses on the top's NCO-word nets to the
-  partitions; both need a buffer ECO on the routed top, whose incremental
-  detailed route took about 20 minutes a pass and was stopped
-- flat timing across the hierarchy (-108.5 ps setup at SS, -15.8 ps hold at
-  FF), the scheduled-offset measurement at the top, and the top's IR drop
-  (1.50% against 1.4%, worst at an SRAM on the north edge)
-- the partition at three carriers per lane is synthesized but not placed
+- the partitions' registers land 82 to 188 ps after the top's latest
+  register (skew outside the schedule 244.8 ps against 100 ps); four trees
+  missed this, because the far partitions lie 280 um from the `core_clk`
+  port and each repeated stage of the branch costs 35 to 55 ps
+- flat timing across the hierarchy: at the formatter ports -104.0 ps setup
+  at SS and -7.0 ps hold at FF, because in the flat netlist the mean core
+  arrival that the port budgets count from takes in the partitions' late
+  registers; between registers, one path from the top's NCO-word register
+  into a partition's NCO phase register misses hold at FF by 1.3 ps, which
+  the partition's Liberty view does not show
+- `make signoff` has not been run from a clean checkout as one command: it
+  takes about seven hours here (partition and top flows, two sign-off runs,
+  the measurements and the scan shift); its steps were run by their own
+  targets, as the run records say
+- the partition at three carriers per lane is synthesized but not placed,
+  and the top bench's cases are written for two carriers per lane
 - the measured size is 64% above the plan's estimate at two carriers per lane (run 01)
-
-Not run in this state: the top's full `signoff run` (run 11 ran the timing,
-placement, macro, grid, power, IR, structure and crossing groups; lock,
-design, bench, coverage and mutants pass in CI; equivalence, gate-level
-simulation, routing, DRC and LVS were not run on the top), and `make signoff`
-from a clean checkout as one command. The stages of both levels were run by
-their make targets one after another, as recorded in runs 09 to 11.
 
 ## Layout of the repository
 
