@@ -163,3 +163,32 @@ The scan shift simulation flushed every chain of both routed netlists
 
     SCAN SHIFT PASS: 4 chains      (partition)
     SCAN SHIFT PASS: 20 chains     (top, with the partition inside)
+
+The measurements' bad-input cases (``make -k measure-bad-cases``) were run on
+spoiled copies of these databases. Two cases were changed on the way. The
+hold-buffer spoil, a hold repair against a 120 ps margin, ran for over 40
+minutes on the routed partition without finishing its first pass, so it now
+adds unplaced buffers named as the repair names its own, to 10% of the cell
+area. The clock case, a shrunk buffer in front of ``u_lane3``, fails on the
+skew figure, which the routed top fails too, so it shows nothing that the
+good input does not; a second case shrinks every core tree buffer and must
+fail the top's insertion figure, which the routed top passes, and the flat
+timing case must now fail on its missing-parasitics figure rather than on
+any line::
+
+    utilization: MEASURE ERROR the top holds 3 partitions and 10 SRAMs, expected 4 and 10
+    slvt: MEASURE slvt_pct_prach_lane 100.0 35 FAIL
+    clock: MEASURE clock_skew_outside_schedule_ps 244.8 100 FAIL
+    clock_root: MEASURE clock_insertion_top_ps 416.2 350 FAIL
+    offsets_missing: MEASURE ERROR SKEW_SCHEDULE: build/measure/cases/no_schedule.tsv does not exist
+    offsets: MEASURE skew_offset_error_ps 184.0 20 FAIL
+    offsets_partition: MEASURE skew_offset_error_ps 84.4 20 FAIL
+    hold_buffers: MEASURE hold_buffer_area_pct_prach_lane 9.88 8 FAIL
+    channels: MEASURE partition_channel_um 16.986 12 FAIL
+    flat_timing: MEASURE flat_missing_spef_func_SS 4 0 FAIL
+
+The first clock case stays, and is not counted as a test of the skew figure.
+The new floorplan check on the SRAMs' straps failed on run 11's placed
+database, 11 of 969 checks::
+
+    FAIL u_bank\[5\].u_sram.u_ram lies under 1 M7 VDD straps, the target is at least 2

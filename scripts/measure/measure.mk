@@ -95,6 +95,13 @@ MEASURE_CASES := $(MEASURE_OUT)/cases
 measure_bad_case = { $(2) > $(MEASURE_CASES)/$(1).log 2>&1 && { echo "$(1): a bad input passed"; exit 1; }; \
 	grep -E '^MEASURE .*(FAIL$$|ERROR)' $(MEASURE_CASES)/$(1).log | sed 's/^/$(1): /' | grep . || exit 1; }
 
+# $(call measure_bad_figure,NAME,FIGURE,COMMAND): passes only when COMMAND
+# fails and its FIGURE line is among the failures, for a figure that the
+# routed design passes while another figure of the same script fails
+measure_bad_figure = { $(3) > $(MEASURE_CASES)/$(1).log 2>&1 && { echo "$(1): a bad input passed"; exit 1; }; \
+	grep -E '^MEASURE $(2) .*FAIL$$' $(MEASURE_CASES)/$(1).log | sed 's/^/$(1): /' | grep . || \
+	{ echo "$(1): $(2) did not fail"; exit 1; }; }
+
 measure_spoil = CASE=$(1) DB=$(2) OUT=$(MEASURE_CASES)/$(1).odb $(MEASURE_OPENROAD) tests/cases/measure_bad_databases.tcl \
 	> $(MEASURE_CASES)/spoil_$(1).log 2>&1 || { tail -5 $(MEASURE_CASES)/spoil_$(1).log; exit 1; }
 
@@ -103,6 +110,7 @@ measure-bad-cases:
 	@$(call measure_spoil,channel,$(MEASURE_TOP_DB))
 	@$(call measure_spoil,partition_missing,$(MEASURE_TOP_DB))
 	@$(call measure_spoil,partition_clock,$(MEASURE_TOP_DB))
+	@$(call measure_spoil,clock_root,$(MEASURE_TOP_DB))
 	@$(call measure_spoil,slvt,$(MEASURE_LANE_DB))
 	@$(call measure_spoil,hold,$(MEASURE_LANE_DB))
 	@$(call measure_bad_case,utilization,BLOCK=prach_top DB=$(MEASURE_CASES)/partition_missing.odb \
@@ -112,6 +120,9 @@ measure-bad-cases:
 	@$(call measure_run,$(MEASURE_CASES)/partition_clock_good.log,DB=$(MEASURE_LANE_DB) SPEF=$(MEASURE_LANE_SPEF) \
 	  OUTPUT=$(MEASURE_CASES)/partition_clock.tsv $(MEASURE_OPENROAD) scripts/measure/partition_clock.tcl)
 	@$(call measure_bad_case,clock,DB=$(MEASURE_CASES)/partition_clock.odb SPEF=$(MEASURE_TOP_SPEF) \
+	  VIEWS=$(MEASURE_LANE_VIEWS) PARTITION_CLOCK=$(MEASURE_CASES)/partition_clock.tsv \
+	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) $(MEASURE_OPENROAD) scripts/measure/clock_tree.tcl)
+	@$(call measure_bad_figure,clock_root,clock_insertion_top_ps,DB=$(MEASURE_CASES)/clock_root.odb SPEF=$(MEASURE_TOP_SPEF) \
 	  VIEWS=$(MEASURE_LANE_VIEWS) PARTITION_CLOCK=$(MEASURE_CASES)/partition_clock.tsv \
 	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) $(MEASURE_OPENROAD) scripts/measure/clock_tree.tcl)
 	@$(call measure_bad_case,offsets_missing,DB=$(MEASURE_TOP_DB) SPEF=$(MEASURE_TOP_SPEF) VIEWS=$(MEASURE_LANE_VIEWS) \
@@ -124,6 +135,6 @@ measure-bad-cases:
 	  $(MEASURE_OPENROAD) scripts/measure/hold_buffers.tcl)
 	@$(call measure_bad_case,channels,DB=$(MEASURE_CASES)/channel.odb \
 	  $(MEASURE_OPENROAD) scripts/measure/channels.tcl)
-	@$(call measure_bad_case,flat_timing,MODE=func CORNER=SS TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
+	@$(call measure_bad_figure,flat_timing,flat_missing_spef_func_SS,MODE=func CORNER=SS TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
 	  LANE_NETLIST=$(MEASURE_LANE_NETLIST) TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) \
 	  LANE_PARASITICS=$(MEASURE_CASES)/no_parasitics $(MEASURE_STA) scripts/measure/flat_timing.tcl)

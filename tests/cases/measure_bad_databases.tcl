@@ -40,13 +40,22 @@ switch $fault {
     }
   }
   hold {
-    # hold repair against a 120 ps margin, far more buffering than the
-    # 8% of cell area allows
-    measure_read_liberty SS
-    measure_read_sdc [$chip_block getName] func
-    measure_parasitics SPEF
-    set_dont_use $dont_use_cells
-    repair_timing -hold -hold_margin 120 -max_buffer_percent 60 -skip_last_gasp
+    # unplaced buffers named as repair_timing -hold names its own, until
+    # they make 10% of the cell area, over the 8% allowed (a hold repair
+    # against a 120 ps margin did this before, but it ran for over 40
+    # minutes on the routed partition without finishing its first pass)
+    set cell_area 0.0
+    foreach inst [$chip_block getInsts] {
+      if {[measure_class [$inst getMaster]] in {cell tap}} {
+        set cell_area [expr {$cell_area + [measure_area [$inst getMaster]]}]
+      }
+    }
+    set buffer [find_master BUFx2_ASAP7_75t_R]
+    set added 0.0
+    for {set index 900000} {$added < 0.1 * $cell_area} {incr index} {
+      odb::dbInst_create $chip_block $buffer hold$index
+      set added [expr {$added + [measure_area $buffer]}]
+    }
   }
   partition_clock {
     # the clock buffer in front of u_lane3 shrunk to BUFx2, which makes the
@@ -55,6 +64,17 @@ switch $fault {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         [$iterm getInst] swapMaster [find_master BUFx2_ASAP7_75t_L]
+      }
+    }
+  }
+  clock_root {
+    # every buffer of the core tree shrunk to BUFx2, which makes every core
+    # register late, the top's beyond 350 ps (the two at the root alone
+    # added only about 30 ps)
+    set small [find_master BUFx2_ASAP7_75t_L]
+    foreach inst [$chip_block getInsts] {
+      if {[string match clkbuf_*core_clk [$inst getName]]} {
+        $inst swapMaster $small
       }
     }
   }

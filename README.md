@@ -88,7 +88,7 @@ Closed:
   (run 13): SIGNOFF PASS, 29 passed
 - the scheduled offsets, now measured at the level that holds each group
 
-Open (each miss is a row in `signoff/pending`):
+Open (the first two are the rows of `signoff/pending`):
 
 - the partitions' registers land 82 to 188 ps after the top's latest
   register (skew outside the schedule 244.8 ps against 100 ps); four trees
@@ -100,9 +100,10 @@ Open (each miss is a row in `signoff/pending`):
   registers; between registers, one path from the top's NCO-word register
   into a partition's NCO phase register misses hold at FF by 1.3 ps, which
   the partition's Liberty view does not show
-- `make signoff` has not been run from a clean checkout as one command: it
-  takes about seven hours here (partition and top flows, two sign-off runs,
-  the measurements and the scan shift); its steps were run by their own
+- `make signoff` has not been run from a clean checkout as one command:
+  adding up the stage times of runs 09, 12 and 13 it takes about seven hours
+  here (partition and top flows, two sign-off runs, the measurements, their
+  bad-input cases and the scan shift); its steps were run by their own
   targets, as the run records say
 - the partition at three carriers per lane is synthesized but not placed,
   and the top bench's cases are written for two carriers per lane
