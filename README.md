@@ -87,6 +87,8 @@ Closed:
   and no router violation, and its full sign-off run in both modes
   (run 13): SIGNOFF PASS, 29 passed
 - the scheduled offsets, now measured at the level that holds each group
+- the project's measurements and their bad-input cases, run on both routed
+  databases (run 13)
 
 Open (the first two are the rows of `signoff/pending`):
 
