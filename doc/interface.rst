@@ -49,27 +49,27 @@ not sample them, so the functional constraints leave them untimed.
 Lane partition ports
 --------------------
 
-=========================  ===  =======  =====================================
-Port                       Dir  Clock    Function
-=========================  ===  =======  =====================================
-``lane_clk``               in   lane     converter clock
-``lane_rst_n``             in   async    lane reset, active low
-``lane_iq[31:0]``          in   lane     sample, I in 31:16
-``lane_valid``             in   lane     sample present
-``core_clk``               in   core     core clock
-``core_rst_n``             in   async    core reset, active low
-``cfg_enable[C-1:0]``      in   core     carrier sends its outputs
-``cfg_channel[3C-1:0]``    in   core     channel index k of carrier c in 3c+2:3c
-``cfg_nco_word[32C-1:0]``  in   core     NCO word of carrier c in 32c+31:32c
-``car_data[31:0]``         out  core     carrier sample, I in 31:16
-``car_valid``              out  core     carrier sample present
-``car_index[1:0]``         out  core     carrier within the lane
-``sts_dropped``            out  core     one pulse per sample lost at the FIFO
-``sts_lane_reset``         out  core     lane side in reset, synchronized
-``scan_en``, ``test_mode`` in   all      as at the top
-``scan_in[3:0]``           in   all      chains 0 to 2 core, chain 3 lane
-``scan_out[3:0]``          out  all      chain outputs
-=========================  ===  =======  =====================================
+===========================  ===  =======  =====================================
+Port                         Dir  Clock    Function
+===========================  ===  =======  =====================================
+``lane_clk``                 in   lane     converter clock
+``lane_rst_n``               in   async    lane reset, active low
+``lane_iq[31:0]``            in   lane     sample, I in 31:16
+``lane_valid``               in   lane     sample present
+``core_clk``                 in   core     core clock
+``core_rst_n``               in   async    core reset, active low
+``cfg_enable[C-1:0]``        in   core     carrier sends its outputs
+``cfg_channel[3C-1:0]``      in   core     channel index k of carrier c in 3c+2:3c
+``cfg_nco_word[32C-1:0]``    in   core     NCO word of carrier c in 32c+31:32c
+``car_data[31:0]``           out  core     carrier sample, I in 31:16
+``car_valid``                out  core     carrier sample present
+``car_index[1:0]``           out  core     carrier within the lane
+``sts_dropped``              out  core     one pulse per sample lost at the FIFO
+``sts_lane_reset``           out  core     lane side in reset, synchronized
+``scan_en``, ``test_mode``   in   all      as at the top
+``scan_in[3:0]``             in   all      chains 0 to 2 core, chain 3 lane
+``scan_out[3:0]``            out  all      chain outputs
+===========================  ===  =======  =====================================
 
 ``C`` is ``CARRIERS_PER_LANE``. The ``cfg_*`` inputs are the active settings
 and change only between occasions.

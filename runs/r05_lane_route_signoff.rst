@@ -11,17 +11,17 @@ global and detailed routing, fill, the final database and GDS, and its views,
 with ``make gds-lane`` and ``make LANE_VIEW_STAGE=final abstract-lane``. Then
 ``signoff run signoff/prach_lane.toml`` ran every group in both modes.
 
-========================  ==============  =================  ==============
-Figure                    After the tree  After global route  Final
-========================  ==============  =================  ==============
-SS setup WNS (flow)       4.0 ps          -4.4 ps            8.4 ps
-SS hold WNS (flow)        12.0 ps         13.3 ps            17.7 ps
-FF hold WNS (flow)        4.7 ps          5.0 ps             0.5 ps
-Hold buffers              970, 1.12%      1,024, 1.18%       1,024, 1.18%
-SLVT cells                0.8%            1.8%               1.8%
+========================  ==============  ==================  ==============
+Figure                    After the tree  After global route   Final
+========================  ==============  ==================  ==============
+SS setup WNS (flow)       4.0 ps          -4.4 ps             8.4 ps
+SS hold WNS (flow)        12.0 ps         13.3 ps             17.7 ps
+FF hold WNS (flow)        4.7 ps          5.0 ps              0.5 ps
+Hold buffers              970, 1.12%      1,024, 1.18%        1,024, 1.18%
+SLVT cells                0.8%            1.8%                1.8%
 Global-route overflow                     0
-Router violations                                            0
-========================  ==============  =================  ==============
+Router violations                                             0
+========================  ==============  ==================  ==============
 
 Sign-off's own figures (extracted parasitics, 5% OCV, each corner in its own
 session)::

@@ -37,14 +37,14 @@ cells). The top's register tree was moved to SLVT buffers as well.
 Routing and the ECO
 -------------------
 
-=========================  ==============  =================  ===============  ===========
-Figure                     After the tree  After global route  Detailed route   After ECO
-=========================  ==============  =================  ===============  ===========
-SS setup WNS (flow)        0.6 ps          -5.9 ps            11.2 ps          11.2 ps
-SS hold WNS (flow)         13.9 ps         9.9 ps             15.6 ps          15.6 ps
-FF hold WNS (flow)         4.6 ps          5.1 ps             -0.9 ps          0.4 ps
-Hold buffers               713, 0.82%      760, 0.88%         760, 0.88%       760, 0.88%
-=========================  ==============  =================  ===============  ===========
+=========================  ==============  ==================  ===============  ===========
+Figure                     After the tree  After global route   Detailed route   After ECO
+=========================  ==============  ==================  ===============  ===========
+SS setup WNS (flow)        0.6 ps          -5.9 ps             11.2 ps          11.2 ps
+SS hold WNS (flow)         13.9 ps         9.9 ps              15.6 ps          15.6 ps
+FF hold WNS (flow)         4.6 ps          5.1 ps              -0.9 ps          0.4 ps
+Hold buffers               713, 0.82%      760, 0.88%          760, 0.88%       760, 0.88%
+=========================  ==============  ==================  ===============  ===========
 
 Global routing had no overflow. Detailed routing went from 11,947 violations
 to 1,368, 876, 23 and 0 in 45 minutes on eight threads. Its one FF hold miss

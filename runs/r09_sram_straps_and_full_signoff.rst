@@ -1,5 +1,5 @@
 Runs 12 and 13: the partition's ECO corrected, the top rebuilt with its SRAMs under two strap pairs
-==================================================================================================
+===================================================================================================
 
 Run 12: the partition's ECO stage again
 ---------------------------------------
@@ -80,14 +80,14 @@ The top was rebuilt from its floorplan on the partition's run 12 views,
 build/flow/prach_top/final.gds``, in 94 minutes, 52 of them in detailed
 routing:
 
-==========================  ==============  =================  ==============
-Figure (flow)               After repair    After global route Final
-==========================  ==============  =================  ==============
-SS setup WNS                2.7 ps          5.0 ps             12.5 ps
-SS hold WNS                 6.2 ps          5.4 ps             7.9 ps
-FF hold WNS                 4.9 ps          5.0 ps             2.1 ps
-Hold buffers                1,968, 2.44%    2,069, 2.56%       2,069, 2.56%
-==========================  ==============  =================  ==============
+==========================  ==============  ==================  ==============
+Figure (flow)               After repair    After global route  Final
+==========================  ==============  ==================  ==============
+SS setup WNS                2.7 ps          5.0 ps              12.5 ps
+SS hold WNS                 6.2 ps          5.4 ps              7.9 ps
+FF hold WNS                 4.9 ps          5.0 ps              2.1 ps
+Hold buffers                1,968, 2.44%    2,069, 2.56%        2,069, 2.56%
+==========================  ==============  ==================  ==============
 
 Tree figures at SS (estimated wires)::
 

@@ -62,7 +62,9 @@ The figures come from the runs recorded in `runs/`. The RTL is frozen at
 commit `5a09203` (run record `r08_rtl_freeze`). The partition was rebuilt
 from its routed database of run 09 with the ECO stage of commit `807d353`
 (run 12); its earlier stages are those of run 09, whose flow differs from
-the committed one only in settings that the ECO alone reads. The top was
+the committed one only in a setting that the ECO alone reads and in repair
+options that the partition does not set, so that a clean build issues the
+same commands. The top was
 built from its floorplan on the flow of commit `76a2ae5` (run 13). The last
 clean-clone CI run with an empty HOME, of commit `76a2ae5`, passed 11 of 11
 steps in 26 min 51 s while the top's detailed routing shared the machine.
