@@ -90,17 +90,19 @@ measure-flat-timing:
 # copies of the ones above, written under MEASURE_OUT/cases.
 MEASURE_CASES := $(MEASURE_OUT)/cases
 
-# $(call measure_bad_case,NAME,COMMAND): passes only when COMMAND fails with
-# a FAIL or ERROR line
-measure_bad_case = { $(2) > $(MEASURE_CASES)/$(1).log 2>&1 && { echo "$(1): a bad input passed"; exit 1; }; \
-	grep -E '^MEASURE .*(FAIL$$|ERROR)' $(MEASURE_CASES)/$(1).log | sed 's/^/$(1): /' | grep . || exit 1; }
+# $(call measure_bad_lines,NAME,REGEX,COMMAND): passes only when COMMAND
+# fails and prints a line that REGEX matches
+measure_bad_lines = { $(3) > $(MEASURE_CASES)/$(1).log 2>&1 && { echo "$(1): a bad input passed"; exit 1; }; \
+	grep -E '$(2)' $(MEASURE_CASES)/$(1).log | sed 's/^/$(1): /' | grep . || \
+	{ echo "$(1): no line matches $(2)"; exit 1; }; }
 
-# $(call measure_bad_figure,NAME,FIGURE,COMMAND): passes only when COMMAND
-# fails and its FIGURE line is among the failures, for a figure that the
-# routed design passes while another figure of the same script fails
-measure_bad_figure = { $(3) > $(MEASURE_CASES)/$(1).log 2>&1 && { echo "$(1): a bad input passed"; exit 1; }; \
-	grep -E '^MEASURE $(2) .*FAIL$$' $(MEASURE_CASES)/$(1).log | sed 's/^/$(1): /' | grep . || \
-	{ echo "$(1): $(2) did not fail"; exit 1; }; }
+# $(call measure_bad_case,NAME,COMMAND): any FAIL or ERROR line
+measure_bad_case = $(call measure_bad_lines,$(1),^MEASURE .*(FAIL$$|ERROR),$(2))
+
+# $(call measure_bad_figure,NAME,FIGURE,COMMAND): FIGURE's own line fails, for
+# a figure that the routed design passes while another figure of the same
+# script fails
+measure_bad_figure = $(call measure_bad_lines,$(1),^MEASURE $(2) .*FAIL$$,$(3))
 
 measure_spoil = CASE=$(1) DB=$(2) OUT=$(MEASURE_CASES)/$(1).odb $(MEASURE_OPENROAD) tests/cases/measure_bad_databases.tcl \
 	> $(MEASURE_CASES)/spoil_$(1).log 2>&1 || { tail -5 $(MEASURE_CASES)/spoil_$(1).log; exit 1; }
