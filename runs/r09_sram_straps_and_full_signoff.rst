@@ -103,6 +103,9 @@ A trial ECO with a 5 ps swap target, in a scratch folder, swapped 63 flops
 for FF hold +4.0 ps but took SS setup from +12.5 to +6.5 ps. Sign-off's
 timing groups then passed on the nine swaps, so it was not taken.
 
+The routed top is in ``runs/pictures/prach_top_final.png`` and the
+partition of run 12 in ``runs/pictures/prach_lane_final.png``.
+
 Sign-off
 --------
 

@@ -66,8 +66,8 @@ the committed one only in a setting that the ECO alone reads and in repair
 options that the partition does not set, so that a clean build issues the
 same commands. The top was
 built from its floorplan on the flow of commit `76a2ae5` (run 13). The last
-clean-clone CI run with an empty HOME, of commit `16cb937`, passed 11 of 11
-steps in 29 min 24 s; later commits change only documents.
+clean-clone CI run with an empty HOME, of commit `189927b`, passed 11 of 11
+steps in 32 min 51 s; later commits change only documents.
 
 ## What is closed and what is open
 
