@@ -31,3 +31,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze: 58% starting utilization, with the core margin
+# (58.5% and 10,270 um2 in run 09)
+[[goal]]
+figure = "die_area_um2"
+max = 10360

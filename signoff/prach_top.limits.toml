@@ -85,3 +85,9 @@ max = 2500
 [[goal]]
 figure = "bench_lane_dropped_samples"
 max = 0
+
+# outline at RTL freeze: 54% starting utilization of the top's cells, SRAMs
+# and partitions, with the core margin (54.5% and 101,155 um2 in run 13)
+[[goal]]
+figure = "die_area_um2"
+max = 102100
