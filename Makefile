@@ -65,7 +65,7 @@ $(2)/cts.odb: $(2)/cts.sum $(2)/place.odb
 $(call stage,$(1),$(2),cts_repair,cts,flow/cts_repair.tcl flow/lib/finish.tcl flow/$(1)/route.tcl)
 $(call stage,$(1),$(2),global_route,cts_repair,flow/global_route.tcl)
 $(call stage,$(1),$(2),route,global_route,flow/detail_route.tcl,detail_route)
-$(call stage,$(1),$(2),eco,route,flow/eco.tcl flow/extract.tcl)
+$(call stage,$(1),$(2),eco,route,flow/eco.tcl flow/extract.tcl flow/lib/eco.tcl flow/$(1)/eco.tcl)
 $(call stage,$(1),$(2),fill,eco,flow/fill.tcl)
 $(call stage,$(1),$(2),final,fill,flow/final.tcl)
 
@@ -152,8 +152,9 @@ check-floorplan: $(LANE)/place.odb $(TOP)/place.odb
 
 # The whole sign-off, from a clean checkout: both levels to GDS, the command
 # on each, the project's own measurements and the scan shift of the routed
-# netlists. Every step runs, and the target fails if any of them failed.
+# netlists.
 include scripts/measure/measure.mk
+include scripts/pictures.mk
 
 SIGNOFF_JOBS ?= 8
 
@@ -165,16 +166,104 @@ signoff-lane: $(LANE)/final.gds $(LANE)/views/prach_lane.lef
 signoff-top: $(TOP)/final.gds
 	signoff run signoff/prach_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/prach_top
 
-scan-shift: $(LANE)/final.odb $(TOP)/final.odb
-	scripts/scan_shift.sh --lane-netlist $(LANE)/final.v --top-netlist $(TOP)/final.v lane
-	scripts/scan_shift.sh --lane-netlist $(LANE)/final.v --top-netlist $(TOP)/final.v top
+scan_shift = scripts/scan_shift.sh --lane-netlist $(LANE)/final.v --top-netlist $(TOP)/final.v $(1)
 
-signoff: $(LANE)/final.gds $(LANE)/views/prach_lane.lef $(TOP)/final.gds
+scan-shift: $(LANE)/final.odb $(TOP)/final.odb
+	$(call scan_shift,lane)
+	$(call scan_shift,top)
+
+# make signoff runs its steps side by side where their inputs allow, with
+# every step's threads pinned, so that at most 15 run at once. The times are
+# those of runs 09 to 13, which ran the steps one after another.
+#
+#   step               waits for                     threads   time
+#   lane-flow          -                             4         50 min
+#   top-flow           lane-flow                     8         95 min
+#   lane-signoff       lane-flow                     6         50 min (at 8)
+#   lane-scan-shift    lane-flow                     1         4 min
+#   top-signoff        top-flow, lane-scan-shift     8         56 min
+#   top-scan-shift     top-flow                      1         30 min
+#   measure-layout     top-flow, lane-signoff        4         1 min
+#   measure-timing     top-signoff, lane-signoff     4         17 min
+#   measure-bad-cases  top-signoff, lane-signoff     4         8 min
+#
+# At most 15 threads can run together: top-flow, lane-signoff and
+# lane-scan-shift, or top-signoff, lane-signoff and top-scan-shift. The top's
+# sign-off waits for the lane scan shift, and the layout figures for the
+# lane's sign-off, only to hold that bound. The clock, offset and flat timing
+# figures and the bad cases read the netlists and parasitics that the two
+# sign-off runs write, so they wait for both. The longest chain is lane-flow,
+# top-flow, top-signoff and measure-timing, about 3 hours 40 minutes.
+#
+# A step runs when the steps it waits for have ended, whatever their verdict,
+# except that nothing runs on a flow that failed, because its sub-make would
+# build that flow again. Each step writes build/signoff_run/STEP.log, and one
+# line (step, start, end, status) to build/signoff_run.log when it ends. The
+# target fails at the end, naming every step that failed or was skipped.
+SIGNOFF_RUN := build/signoff_run
+SIGNOFF_STEPS := lane-flow top-flow lane-signoff lane-scan-shift top-signoff top-scan-shift \
+	measure-layout measure-timing measure-bad-cases
+
+$(SIGNOFF_RUN)/lane-flow.status: COMMAND = $(MAKE) -j1 FLOW_THREADS=4 gds-lane abstract-lane
+
+$(SIGNOFF_RUN)/top-flow.status: $(SIGNOFF_RUN)/lane-flow.status
+$(SIGNOFF_RUN)/top-flow.status: FLOWS = lane-flow
+$(SIGNOFF_RUN)/top-flow.status: COMMAND = $(MAKE) -j1 FLOW_THREADS=8 gds-top
+
+$(SIGNOFF_RUN)/lane-signoff.status: $(SIGNOFF_RUN)/lane-flow.status
+$(SIGNOFF_RUN)/lane-signoff.status: FLOWS = lane-flow
+$(SIGNOFF_RUN)/lane-signoff.status: COMMAND = signoff run signoff/prach_lane.toml -j 6 --out build/signoff/prach_lane
+
+$(SIGNOFF_RUN)/lane-scan-shift.status: $(SIGNOFF_RUN)/lane-flow.status
+$(SIGNOFF_RUN)/lane-scan-shift.status: FLOWS = lane-flow
+$(SIGNOFF_RUN)/lane-scan-shift.status: COMMAND = $(call scan_shift,lane)
+
+$(SIGNOFF_RUN)/top-signoff.status: $(SIGNOFF_RUN)/top-flow.status $(SIGNOFF_RUN)/lane-scan-shift.status
+$(SIGNOFF_RUN)/top-signoff.status: FLOWS = lane-flow top-flow
+$(SIGNOFF_RUN)/top-signoff.status: COMMAND = signoff run signoff/prach_top.toml -j 8 --out build/signoff/prach_top
+
+$(SIGNOFF_RUN)/top-scan-shift.status: $(SIGNOFF_RUN)/top-flow.status
+$(SIGNOFF_RUN)/top-scan-shift.status: FLOWS = lane-flow top-flow
+$(SIGNOFF_RUN)/top-scan-shift.status: COMMAND = $(call scan_shift,top)
+
+$(SIGNOFF_RUN)/measure-layout.status: $(SIGNOFF_RUN)/top-flow.status $(SIGNOFF_RUN)/lane-signoff.status
+$(SIGNOFF_RUN)/measure-layout.status: FLOWS = lane-flow top-flow
+$(SIGNOFF_RUN)/measure-layout.status: COMMAND = $(MAKE) -j1 -k $(MEASURE_LAYOUT)
+
+$(SIGNOFF_RUN)/measure-timing.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status
+$(SIGNOFF_RUN)/measure-timing.status: FLOWS = lane-flow top-flow
+$(SIGNOFF_RUN)/measure-timing.status: COMMAND = $(MAKE) -j1 -k $(MEASURE_TIMING)
+
+$(SIGNOFF_RUN)/measure-bad-cases.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status
+$(SIGNOFF_RUN)/measure-bad-cases.status: FLOWS = lane-flow top-flow
+$(SIGNOFF_RUN)/measure-bad-cases.status: COMMAND = $(MAKE) -j1 -k measure-bad-cases
+
+# one step: its log, its line in the run log, and pass, fail or skipped in
+# its status file; the recipe itself never fails, so that later steps run
+$(SIGNOFF_RUN)/%.status: FORCE
+	@start=$$(date +%FT%T); \
+	failed_flows=$$(for flow in $(FLOWS); do grep -qx pass $(@D)/$$flow.status || echo $$flow; done); \
+	if [ -n "$$failed_flows" ]; then \
+	  echo "$* skipped:" $$failed_flows "did not pass" > $(@D)/$*.log; \
+	  status=skipped; \
+	else \
+	  { echo "$* started $$start: $(COMMAND)"; ( $(COMMAND) ); } > $(@D)/$*.log 2>&1 && status=pass || status=fail; \
+	fi; \
+	end=$$(date +%FT%T); \
+	echo "$* ended $$end: $$status" >> $(@D)/$*.log; \
+	printf '%-18s %s  %s  %s\n' $* "$$start" "$$end" "$$status" | tee -a $(SIGNOFF_RUN).log; \
+	echo "$$status" > $@
+
+signoff:
+	@rm -rf $(SIGNOFF_RUN)
+	@mkdir -p $(SIGNOFF_RUN)
+	@printf '%-18s %-19s  %-19s  %s\n' step start end status > $(SIGNOFF_RUN).log
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_STEPS)) $(SIGNOFF_STEPS:%=$(SIGNOFF_RUN)/%.status)
 	@failed=""; \
-	for target in signoff-lane signoff-top measure measure-bad-cases scan-shift; do \
-	  $(MAKE) --no-print-directory -k $$target || failed="$$failed $$target"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  grep -qx pass $(SIGNOFF_RUN)/$$step.status 2>/dev/null || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed or skipped:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 clean-flow:

@@ -1,61 +1,293 @@
 Integration notes
 =================
 
-Milkfish-PRACH is delivered as one hard block, ``prach_top``, with the four
-lane partitions inside it. The SoC places two copies, one for each group of
-four receive streams.
+Milkfish-PRACH is delivered as one hard block, ``prach_top``, 389.448 by
+259.740 um, with its four lane partitions and ten SRAMs inside. One instance
+serves four receive streams, so the SoC places two instances for its eight.
+The instances share nothing inside, and each has its own clocks, resets,
+register slave, formatter port and scan ports. Ports and registers are in the
+interface document, and the function behind them in the specification.
 
-Clocks and resets
------------------
+Figures below name their run. Run 12 is the routed lane partition, and run 13
+the routed top built on it. Figures that involve an SRAM rest on the kit's
+typical-only SRAM model and are estimates.
 
-``core_clk`` enters at the north edge, at the centre beside the formatter
-pins, and must come from a 1.0 GHz source. Each ``lane<N>_clk`` comes from its
-converter link at 122.88 MHz and enters at the south edge under its partition.
-``fabric_clk`` is the AHB-Lite clock at 250 MHz, on the west edge. The block
-treats all six clocks as asynchronous to each other.
+Two instances
+-------------
 
-``core_rst_n`` and ``lane<N>_rst_n`` may be asserted at any time and are
-synchronized inside. ``fabric_rst_n`` is the AHB-Lite bus reset and must be
-asserted and released on ``fabric_clk`` edges, like the bus signals. Clocks
-must run while a reset is asserted, because every register outside the
-synchronizers is reset synchronously.
+=====================  =======================================================
+Item                   What the SoC must provide
+=====================  =======================================================
+Streams                Stream ``s`` goes to one instance's ``lane<N>_*`` with
+                       its own converter clock, for example instance
+                       ``s / 4``, lane ``s mod 4``.
+Formatter              One formatter port per instance. ``fmt_carrier`` (0 to
+                       7) counts carriers within the instance, so the SoC
+                       must add the instance to it, for example
+                       ``8 x instance + fmt_carrier``.
+Registers              One AHB-Lite slave per instance with its own
+                       ``ahb_hsel`` and a 4 KB window (``ahb_haddr[11:0]``).
+                       ``ID`` and ``PARAMS`` read the same in both, so
+                       software tells the instances apart by address.
+Symbol strobe          One ``symbol_strobe`` per instance, a one-cycle pulse
+                       on that instance's ``core_clk``.
+Scan                   20 chains per instance, 40 in all.
+=====================  =======================================================
 
-Timing at the ports
--------------------
+Pin map
+-------
 
-The budgets at the block's ports are the specification's (lane inputs 3.7 ns
-after the lane edge, AHB-Lite 2.0 ns in and out, ``symbol_strobe`` 0.4 ns,
-the formatter port 0.65 ns both ways) and count from the mean clock arrival
-at the block's registers. The formatter flops keep 350 ps inside the block,
-so the SoC's wire to the formatter has the rest of the period. The views are
-characterized with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load at every
-port.
+Every signal pin sits on the die edge, on M5 along the north and south edges
+and on M4 along the west and east edges. The tables below were printed from
+the routed top of run 13 by ``scripts/pin_map.tcl``
+(``DB=build/flow/prach_top/final.odb openroad -no_init -no_splash -exit
+scripts/pin_map.tcl``).
+Span is the position of the pins along their edge, x on the north and south
+edges and y on the west and east edges, measured from the die's lower left
+corner. Each interface is in one run of pins, with two exceptions:
+``ahb_htrans[0]``, which the slave does not read, sits at the north end of the
+west edge, and the top's own chain inputs ``scan_in[19:16]`` sit at the south
+end of the east edge.
 
-Hand-off views
---------------
+=========  =========  ====  =====  =====  ===========================================  ==============================================================================================================================
+Interface  Direction  Pins  Edge   Layer  Span (um)                                    Ports
+=========  =========  ====  =====  =====  ===========================================  ==============================================================================================================================
+lane 0     input      35    south  M5     48.1 to 51.3                                 lane0_clk, lane0_iq[31:0], lane0_rst_n, lane0_valid
+lane 1     input      35    south  M5     144.8 to 148.1                               lane1_clk, lane1_iq[31:0], lane1_rst_n, lane1_valid
+lane 2     input      35    south  M5     241.6 to 244.9                               lane2_clk, lane2_iq[31:0], lane2_rst_n, lane2_valid
+lane 3     input      35    south  M5     338.4 to 341.6                               lane3_clk, lane3_iq[31:0], lane3_rst_n, lane3_valid
+core       input      2     north  M5     218.3 to 218.4                               core_clk, core_rst_n
+AHB-Lite   input      54    west   M4     125.7 to 134.1, 259.0 (ahb_htrans[0])        ahb_haddr[11:0], ahb_hready, ahb_hsel, ahb_hsize[2:0], ahb_htrans[1:0], ahb_hwdata[31:0], ahb_hwrite, fabric_clk, fabric_rst_n
+AHB-Lite   output     34    west   M4     125.8 to 132.9                               ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp
+strobe     input      1     west   M4     130.2                                        symbol_strobe
+formatter  input      1     north  M5     196.4                                        fmt_ready
+formatter  output     39    north  M5     192.8 to 196.6                               fmt_carrier[3:0], fmt_data[31:0], fmt_first, fmt_last, fmt_valid
+scan       input      22    east   M4     0.7 to 1.0 (scan_in[19:16]), 127.4 to 130.9  scan_en, scan_in[19:0], test_mode
+scan       output     20    east   M4     127.5 to 130.4                               scan_out[19:0]
+=========  =========  ====  =====  =====  ===========================================  ==============================================================================================================================
 
-The hand-off set is the GDS, LEF, Liberty at SS, TT and FF (each written in a
-session of its own), the netlist, SPEF and SDC of both levels. Today the flow
-writes the partition's LEF and Liberty from its clock-tree database for the
-top's placement; routed views are not built yet, and the README says what is
-open. The SRAM
-timing is the kit's typical-only estimate, so every figure that rests on it
-is an estimate, and sign-off derates it by 10%.
+================  =====  =====  =======  =======
+Port              Edge   Layer  x (um)   y (um)
+================  =====  =====  =======  =======
+``core_clk``      north  M5     218.364  259.698
+``core_rst_n``    north  M5     218.268  259.698
+``fabric_clk``    west   M4     0.042    127.836
+``fabric_rst_n``  west   M4     0.042    133.404
+``lane0_clk``     south  M5     51.324   0.042
+``lane0_rst_n``   south  M5     50.940   0.042
+``lane1_clk``     south  M5     148.092  0.042
+``lane1_rst_n``   south  M5     147.708  0.042
+``lane2_clk``     south  M5     244.860  0.042
+``lane2_rst_n``   south  M5     244.476  0.042
+``lane3_clk``     south  M5     341.628  0.042
+``lane3_rst_n``   south  M5     341.244  0.042
+================  =====  =====  =======  =======
+
+The supply pins are the top's M7 straps. The short pairs run over the SRAM
+row, in the gaps between SRAM pairs.
+
+======  =====  ======  ==========  ==========  ================  ==============================
+Supply  Layer  Straps  Width (um)  Pitch (um)  y (um)            x (um)
+======  =====  ======  ==========  ==========  ================  ==============================
+VDD     M7     4       0.544       53.99       208.11 to 257.59  116.56, 170.58, 224.53, 278.54
+VDD     M7     36      0.544       10.80       2.15 to 257.59    3.83 to 381.83
+VSS     M7     4       0.544       53.99       208.11 to 257.59  117.26, 171.28, 225.23, 279.25
+VSS     M7     36      0.544       10.80       2.15 to 257.59    3.16 to 381.16
+======  =====  ======  ==========  ==========  ================  ==============================
+
+Clocks
+------
+
+All six clocks are asynchronous to each other. ``core_clk`` must come from a
+1.0 GHz source, each ``lane<N>_clk`` from its converter link at 122.88 MHz,
+and ``fabric_clk`` is the AHB-Lite clock at 250 MHz. In the ``shift`` mode
+every clock runs at 10 ns from its own port.
+
+The insertion delay below runs from the clock port to the register clock
+pins, at SS on sign-off's SS parasitics and at FF on its FF parasitics. A
+mean is sign-off's mean clock arrival, and a range comes from the project's
+clock measurement.
+
+=================  ============================  ===========================  ===========================  ========================
+Clock port         Reaches                       SS                           FF                           Run
+=================  ============================  ===========================  ===========================  ========================
+``core_clk``       top registers (4,902)         mean 223.1 ps, 200.6 to      mean 147.5 ps, range to be   run 13
+                                                 257.1 ps                     filled from the release run
+``core_clk``       partition ``core_clk`` pins   136.8 to 197.8 ps            to be filled from the        run 13
+                                                                              release run
+``core_clk``       partition registers           339.4 to 445.4 ps            to be filled from the        run 13
+                                                                              release run
+``lane<N>_clk``    lane N registers              to be filled from the        to be filled from the
+                                                 release run                  release run
+``fabric_clk``     AHB slave registers           mean 65.5 ps                 mean 42.9 ps                 run 13
+=================  ============================  ===========================  ===========================  ========================
+
+Inside a partition, measured from its own pins, the core tree reaches its
+registers at a mean of 210.5 ps at SS (202.6 to 247.6 ps) and 131.9 ps at
+FF, and the lane tree at a mean of 71.7 ps at SS and 45.5 ps at FF (run 12).
+
+The core clock also carries one deliberate offset, which the skew schedule
+document lists with its achieved value at both corners.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers of
+that clock, with a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each
+output. Uncertainty is 30 ps for setup and 10 ps for hold. Minimum delays
+are 0 throughout. The ``shift`` mode keeps the functional budgets at its
+10 ns period (constraints of the top, held by its sign-off configuration).
+
+==================================  =========  ======================  ==============
+Ports                               Clock      ``func``                ``shift``
+==================================  =========  ======================  ==============
+``lane<N>_iq``, ``lane<N>_valid``   lane N     input 3.7 ns            input 3.7 ns
+``ahb_*`` inputs, ``fabric_rst_n``  fabric     input 2.0 ns            input 2.0 ns
+``ahb_*`` outputs                   fabric     output 2.0 ns           output 2.0 ns
+``symbol_strobe``                   core       input 0.4 ns            input 0.4 ns
+``fmt_ready``                       core       input 0.65 ns           input 0.65 ns
+``fmt_*`` outputs                   core       output 0.65 ns          output 0.65 ns
+``scan_in[k]``                      chain k    input 0.3 ns            input 0.3 ns
+``scan_out[k]``                     chain k    not timed               output 0.3 ns
+``scan_en``, ``test_mode``          core       held low                held high
+``core_rst_n``, ``lane<N>_rst_n``   none       at most 1.0 ns to the   at most 10 ns
+                                               synchronizers, no hold
+==================================  =========  ======================  ==============
+
+A scan port is timed on its chain's clock. The formatter flops keep 350 ps of
+the core period inside the block, so the wire to the formatter and its own
+setup get 650 ps. In ``func`` the scan outputs show the last flop of each
+chain and must not be sampled.
+
+Resets
+------
+
+All resets are active low. ``core_rst_n`` and ``lane<N>_rst_n`` may be
+asserted at any time and are synchronized inside. ``fabric_rst_n`` is the
+AHB-Lite bus reset and must be asserted and released on ``fabric_clk`` edges,
+like the other bus inputs. Every register outside the synchronizers is reset
+synchronously from two plain stages behind its synchronizer, so the clocks
+must run while a reset is asserted. A reset takes effect at the third edge of
+each clock that it reaches.
+
+The resets may be released in any order. Lane samples are taken once both the
+lane and the core are out of reset. Register accesses get ERROR until the
+core is out of reset, and an access within four fabric cycles of the core's
+release may get either ERROR or OKAY. A convenient order is to release
+``core_rst_n`` and ``fabric_rst_n``, program the carriers, release the lanes
+and then send strobes.
+
+=====================  =====================================================
+Reset alone            What the ports show
+=====================  =====================================================
+``lane<N>_rst_n``      Lane N's samples are discarded without counting a
+                       drop, and its filter, NCO and half-band state is
+                       flushed. Its carriers that were skipping or collecting
+                       abort and set their ``ABORTED`` bit. Occasions already
+                       held still go out on ``fmt_*``. A sample presented in
+                       the first lane cycles after release is discarded until
+                       the synchronized reset has released.
+``core_rst_n``         All settings and status are cleared. ``fmt_valid`` is
+                       low, lane samples are discarded, ``symbol_strobe`` is
+                       ignored and every AHB-Lite access gets ERROR.
+``fabric_rst_n``       The slave resets, with ``ahb_hreadyout`` high and
+                       ``ahb_hresp`` low. Settings and status live in the core
+                       domain and are kept. A handshake in flight is completed
+                       by the core side. An access in the first fabric cycle
+                       after release is taken.
+=====================  =====================================================
 
 Scan
 ----
 
-In the ``shift`` mode every clock runs at 10 ns from its own port, with
-``scan_en`` and ``test_mode`` high. The block has 20 chains on
-``scan_in[19:0]`` and ``scan_out[19:0]``, one clock domain each. Chains 4N to
-4N+3 run through lane partition N (three in ``core``, one in its lane clock),
-chains 16 to 18 through the top in ``core`` and chain 19 through the AHB
-slave in ``fabric``. ASAP7's scan flops have an inverting output, so a chain
-of odd length returns its input inverted.
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are high, and
+``test_mode`` holds every clock gate open. Each chain stays in one clock
+domain, so no chain needs a lockup latch, and the tester clocks each chain
+through its own clock port. The kit's scan flop has an inverted output only,
+so a chain of odd length returns its input inverted.
+
+=============================  ===============  ======  =========  ========
+Chains                         Domain           Flops   Inverted   Run
+=============================  ===============  ======  =========  ========
+4N (lane N)                    ``core_clk``     2,169   yes        run 12
+4N+1, 4N+2 (lane N)            ``core_clk``     2,170   no         run 12
+4N+3 (lane N)                  ``lane<N>_clk``  298     no         run 12
+16, 17, 18 (top)               ``core_clk``     1,632   no         run 13
+19 (top)                       ``fabric_clk``   126     no         run 13
+=============================  ===============  ======  =========  ========
+
+Chain k enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The longest
+chain takes 2,170 shift cycles, 21.7 us at 10 ns. All 20 chains of the
+routed netlists were shifted through in simulation (runs 12 and 13).
 
 Power
 -----
 
-The supply pins are the top's M7 straps. The static IR-drop budget is 1.4% at
-the top and 0.5% in each partition, so the SoC grid above must be designed to
-the feed model that the specification states.
+==============================  ====================  =====  ================
+Figure                          Value                 Limit  Run
+==============================  ====================  =====  ================
+Workload power, one instance    125.5 mW                     run 13, sign-off
+Workload power, one partition   12.95 mW                     run 12, sign-off
+SRAM load in the IR-drop model  3 mW each, ten SRAMs
+Static IR drop, top             1.03% VDD, 1.06% VSS  1.4%   run 13, sign-off
+Static IR drop, partition       0.12% VDD, 0.12% VSS  0.5%   run 12, sign-off
+==============================  ====================  =====  ================
+
+The workload is the bench's sustained run with all four lanes at full rate,
+at TT. The top's figure counts its four partitions at their own workload
+power and its ten SRAMs. The static drop limit of 2% per rail is shared
+between the levels, 1.4% at the top and 0.5% in a partition, because their
+drops add. The top's figure assumes the SoC's grid feeds every M7 strap from
+M8 straps that cross it every 20 um, and it does not include the drop in that
+grid.
+
+Abstract
+--------
+
+The top routes on M1 to M7 and leaves M8 and above to the SoC. An abstract
+written from the routed database of run 13 with ``write_abstract_lef
+-bloat_occupied_layers``, as the partition's view is written, blocks M1 to M7
+and the threshold-voltage layers over the whole outline, and carries the
+signal pins and the M7 supply straps above as pins. The SoC therefore reaches
+signal pins from outside the outline, on M4 at the west and east edges and on
+M5 at the north and south edges, and reaches the supplies from M8.
+
+Views
+-----
+
+The hand-off set is the GDS, the LEF abstract, Liberty at SS, TT and FF (each
+written in a session of its own), the netlist, SPEF at each corner, and the
+SDC of both modes, ``func`` and ``shift``. ``make views`` builds the set from
+the routed top and partition databases. The paths that it writes are to be
+listed here once it is in place.
+
+The GDS holds the partitions' layout, but the kit's ``fakeram_256x64`` has no
+layout, so its cell is empty in the stream. The SRAM timing is the kit's
+typical-only model, so the constraints derate it by 10% each way and every
+figure that rests on it is an estimate.
+
+Not signed off
+--------------
+
+Both levels pass their sign-off runs (run 12 partition, run 13 top). These
+targets of the specification, which the project's own scripts measure, are
+still missed.
+
+==============================  =======================================================  ========
+Target                          Figure                                                   Run
+==============================  =======================================================  ========
+Skew outside the schedule       244.8 ps against 100 ps at SS: top registers 200.6 to    run 13
+                                257.1 ps, partition registers 339.4 to 445.4 ps
+Flat timing, formatter ports    setup -104.0 ps at SS (``fmt_ready`` into the            run 13
+                                ``fmt_data`` flops) and hold -7.0 ps at FF
+                                (``fmt_data`` outputs), in ``func``
+Flat timing, registers          hold -1.3 ps at FF in both modes, from the top's         run 13
+                                ``cfg_nco[209]`` register into
+                                ``u_lane3/u_nco.phase[0][17]``
+==============================  =======================================================  ========
+
+The flat misses at the formatter ports come from the mean core arrival that
+the port budgets count from, which in the flat netlist takes in the
+partitions' late registers. The top's own sign-off, which times the partitions through
+their views, passes the same budgets. The partition's Liberty view passes
+the register path, so only flat timing shows it.

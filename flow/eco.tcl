@@ -2,10 +2,15 @@
 
 source [file dirname [info script]]/lib/flow.tcl
 source $root/flow/lib/finish.tcl
+source $root/flow/lib/eco.tcl
 source $root/flow/$block/route.tcl
+source $root/flow/$block/eco.tcl
 
+# With ECO_HOLD_MARGIN_PS set, hold is mended up to that margin, by swaps
+# and by buffers alike.
 if {[info exists ::env(ECO_HOLD_MARGIN_PS)]} {
   set hold_margin_ps $::env(ECO_HOLD_MARGIN_PS)
+  set eco_hold_target_ps $hold_margin_ps
   puts "ECO: hold margin set to $hold_margin_ps ps by ECO_HOLD_MARGIN_PS"
 }
 
@@ -15,29 +20,6 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 
-# Extraction runs in a session of its own, because extract_parasitics drops
-# the router's patches from the database it works on.
-proc extract_corners {stage spef} {
-  global root build block
-  exec env BLOCK=$block BUILD_DIR=$build STAGE=$stage SPEF=$spef \
-    openroad -no_init -no_splash -exit $root/flow/extract.tcl > $build/extract_$stage.log 2>@1
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
-}
-
-# worst setup and hold slack by corner, in ps
-proc corner_slacks {} {
-  set slacks [dict create]
-  foreach corner {SS FF} {
-    set scene [sta::find_scene $corner]
-    foreach {check type} {setup max hold min} {
-      dict set slacks ${check}_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene $type]]
-    }
-  }
-  return $slacks
-}
-
 # timing before
 file delete -force $build/eco.rpt
 extract_corners route $build/eco.spef
@@ -46,109 +28,51 @@ dict for {check wns} $before {
   puts [format "ECO: before %s WNS %.1f ps" $check $wns]
 }
 
-# The SDC's uncertainties are in these slacks, so a hold slack below zero is a
-# miss. With ECO_HOLD_MARGIN_PS set, hold is repaired up to that margin.
-set hold_target 0.0
-if {[info exists ::env(ECO_HOLD_MARGIN_PS)]} {
-  set hold_target $hold_margin_ps
+# hold margin at the partition pins, held while misses are found and mended
+set partition_hold {}
+set partition_lines {}
+set held {}
+set judged $before
+if {[info exists eco_partition_hold_margin_ps] && $eco_partition_hold_margin_ps > 0} {
+  set partition_hold [list $partition_clock_pins $eco_partition_hold_margin_ps]
+  set partition_before [partition_pin_hold $partition_clock_pins]
+  puts [format "ECO: before, hold at the partition pins %.1f ps, target %.1f ps" \
+    $partition_before $eco_partition_hold_margin_ps]
+  lappend partition_lines "partition_pin_hold_target_ps $eco_partition_hold_margin_ps" \
+    [format "before_partition_pin_hold_wns_ps %.1f" $partition_before]
+  set held [hold_partition_pins {*}$partition_hold]
+  set judged [corner_slacks]
 }
+
 set failing {}
 foreach corner {SS FF} {
-  if {[dict get $before setup_$corner] < 0} {
+  if {[dict get $judged setup_$corner] < 0} {
     lappend failing setup_$corner
   }
-  if {[dict get $before hold_$corner] < $hold_target} {
+  if {[dict get $judged hold_$corner] < $eco_hold_target_ps} {
     lappend failing hold_$corner
   }
 }
 
-proc append_report {lines} {
-  global build
-  set report [open $build/eco.rpt a]
-  foreach line $lines {
-    puts $report $line
-  }
-  close $report
-}
-
-proc before_lines {} {
-  global before
-  set lines {}
-  dict for {check wns} $before {
-    lappend lines [format "before_%s_wns_ps %.1f" $check $wns]
-  }
-  return $lines
-}
-
 # hold by Vt swaps
-# A hold miss at FF is first mended without touching the wires: cells on the
-# failing path (the launching flop included) go from L or SL to R, whose
-# layout is the same, while SS setup keeps its margin. A swap that does not
-# help the endpoint is taken back.
-set swap_target_ps [expr {max($hold_target, 2.0)}]
-set swapped {}
-proc endpoint_hold {pin} {
-  return [expr {[get_property $pin slack_min] * 1.0}]
-}
 if {[lsearch -glob $failing setup_*] < 0 && [llength $failing]} {
-  # Without -corner the worst hold is FF's. With -corner FF the search
-  # crashed on the top (signal 11).
-  # -slack_max is in the SDC's time unit, ps here.
-  set ends [find_timing_paths -path_delay min -slack_max $swap_target_ps \
-    -group_path_count 1000 -endpoint_path_count 1]
-  # Paths are read out by name before any swap, because a swap frees the
-  # timing graph's edges that the path objects point to.
-  set repairs {}
-  foreach end $ends {
-    set endpoint [$end pin]
-    set cells {}
-    foreach pin [[$end path] pins] {
-      set inst [$pin instance]
-      set db_inst [sta::sta_to_db_inst $inst]
-      # a top-level port: the data path starts here
-      if {$db_inst eq "NULL"} break
-      set inst_name [get_full_name $inst]
-      if {[string match */CLK [get_full_name $pin]] || [string match */GCLK [get_full_name $pin]]} {
-        lappend cells $inst_name
-        break
-      }
-      # a partition: past its input the path is its own, past its output
-      # pin the path is its clock
-      if {[[$db_inst getMaster] isBlock]} {
-        if {$pin ne $endpoint} break
-        continue
-      }
-      if {[lsearch $cells $inst_name] < 0} {
-        lappend cells $inst_name
-      }
-    }
-    lappend repairs [list [get_full_name $endpoint] $cells]
-  }
-  foreach repair $repairs {
-    lassign $repair endpoint_name cell_names
-    set endpoint [sta::find_pin $endpoint_name]
-    foreach name $cell_names {
-      if {[endpoint_hold $endpoint] >= $swap_target_ps} break
-      set inst [sta::find_instance $name]
-      set master [get_property $inst ref_name]
-      if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} continue
-      set hold_was [endpoint_hold $endpoint]
-      replace_cell $inst ${base}_ASAP7_75t_R
-      set setup_now [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
-      if {[endpoint_hold $endpoint] <= $hold_was || $setup_now < $setup_margin_ps} {
-        replace_cell $inst $master
-        continue
-      }
-      lappend swapped "$name $master"
-    }
-  }
+  set swapped [swap_hold_paths [expr {max($eco_hold_target_ps, $eco_swap_target_ps)}]]
   set after_swap [corner_slacks]
+  set swaps_enough [expr {[dict get $after_swap hold_FF] >= $eco_hold_target_ps
+    && [dict get $after_swap hold_SS] >= $eco_hold_target_ps}]
+  if {[llength $held]} {
+    release_partition_pins $held
+    set held {}
+    set after_swap [corner_slacks]
+    set partition_after [partition_pin_hold $partition_clock_pins]
+    lappend partition_lines [format "after_partition_pin_hold_wns_ps %.1f" $partition_after]
+    puts [format "ECO: after the swaps, hold at the partition pins %.1f ps" $partition_after]
+  }
   puts [format "ECO: %d cells swapped to R, FF hold WNS %.1f ps, SS setup WNS %.1f ps" [llength $swapped] \
     [dict get $after_swap hold_FF] [dict get $after_swap setup_SS]]
   foreach line $swapped {
     puts "ECO: swapped $line"
   }
-  set swaps_enough [expr {[dict get $after_swap hold_FF] >= $hold_target && [dict get $after_swap hold_SS] >= $hold_target}]
   if {$swaps_enough || !$eco_buffers} {
     if {!$swaps_enough} {
       puts "ECO: hold misses remain after the swaps, and this block takes no buffer ECO"
@@ -156,10 +80,8 @@ if {[lsearch -glob $failing setup_*] < 0 && [llength $failing]} {
     global_connect
     save_stage eco
     report_routing_stage eco
-    set lines [concat {"eco vt_swap"} [before_lines]]
-    dict for {check wns} $after_swap {
-      lappend lines [format "after_%s_wns_ps %.1f" $check $wns]
-    }
+    set lines [concat {"eco vt_swap"} [slack_lines before $before] [slack_lines after $after_swap] \
+      $partition_lines]
     lappend lines "eco_cells_swapped [llength $swapped]"
     lappend lines "unrepaired [expr {$swaps_enough ? "none" : "hold"}]"
     append_report $lines
@@ -167,186 +89,44 @@ if {[lsearch -glob $failing setup_*] < 0 && [llength $failing]} {
     exit 0
   }
 }
+if {[llength $held]} {
+  release_partition_pins $held
+  set held {}
+}
 
 # nothing to repair: the routed database goes on as it is
 if {![llength $failing]} {
   file copy -force $build/route.odb $build/eco.odb.partial
   file rename -force $build/eco.odb.partial $build/eco.odb
   report_routing_stage eco
-  append_report [concat {"eco none"} [before_lines]]
+  append_report [concat {"eco none"} [slack_lines before $before] $partition_lines]
   puts "ECO: no setup or hold violation at SS or FF, eco.odb is route.odb unchanged"
   exit 0
 }
+
+# setup, and hold past the swaps, by buffers
 puts "ECO: repairing $failing"
-
-set block_db [ord::get_db_block]
-
-# cells and net pins before repair, by name
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-set cells_before [dict create]
-foreach inst [$block_db getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set pins_before [dict create]
-foreach net [$block_db getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-
-# repair
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 \
-  -max_buffer_percent $hold_buffer_percent
-
-# Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block_db getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# changes by cell
-set added 0
-set hold_added 0
-set resized 0
-set moved 0
-set changed_cells [dict create]
-foreach inst [$block_db getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    incr added
-    if {[regexp {(^|[./])hold[0-9]+$} $name]} {
-      incr hold_added
-    }
-    dict set changed_cells $name 1
-    continue
-  }
-  set old [dict get $cells_before $name]
-  if {[lindex $old 0] ne [[$inst getMaster] getName]} {
-    incr resized
-    dict set changed_cells $name 1
-  } elseif {$old ne [cell_state $inst]} {
-    incr moved
-    dict set changed_cells $name 1
-  }
-}
-set removed 0
-dict for {name state} $cells_before {
-  if {[$block_db findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-
-# Old wires go from every net that gained, lost or moved a pin, so that the
-# router connects them afresh. The resizer has already dropped the wires of
-# the nets that it split.
-set rerouted 0
-foreach net [$block_db getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-      set changed 1
-    }
-  }
-  if {$changed} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
-puts "ECO: $added cells added ($hold_added hold buffers), $resized resized, $moved moved,\
-  $removed removed, $rerouted nets to reroute"
-
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
-
-# The router can stop with DRT-1231 on a pin that lost its access to a new
-# neighbour, on a net that was not touched. That net's wires go too, and the
-# route runs again.
-set route_command [list detailed_route -output_drc $build/eco_drc.rpt \
-  -output_maze $build/eco_maze.log -droute_end_iter $route_iterations -verbose 1]
-set attempts 0
-set access_nets 0
-while 1 {
-  incr attempts
-  set failed [catch {tee -variable route_output $route_command} message]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
-  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempts == 3} {
-    error "ECO: detailed route failed on attempt $attempts: $message"
-  }
-  foreach {match pin} $pins {
-    if {[string match PIN/* $pin]} {
-      set net [[$block_db findBTerm [string range $pin 4 end]] getNet]
-    } else {
-      set separator [string last / $pin]
-      set inst [$block_db findInst [string range $pin 0 [expr {$separator - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
-    }
-    puts "ECO: DRT-1231 on $pin, removing the wires of [$net getName]"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr access_nets
-    }
-  }
-}
-
-set counts [regexp -all -inline {Number of violations = ([0-9]+)} $route_output]
-if {![llength $counts]} {
-  error "ECO: no violation count in the detailed route's output"
-}
-set violations [lindex $counts end]
-set antennas [check_antennas -report_file $build/eco_antennas.rpt]
-
-global_connect
-if {$violations > 0} {
-  write_db $build/eco_unclean.odb
-} else {
-  save_stage eco
-}
+set repair [repair_with_buffers $partition_hold]
+set violations [dict get $repair violations]
 
 # timing after, on a new extraction
 extract_corners [expr {$violations > 0 ? "eco_unclean" : "eco"}] $build/eco_routed.spef
 report_routing_stage eco
 set after [corner_slacks]
-set lines [concat {"eco repair"} [before_lines]]
-lappend lines "eco_cells_added $added" "eco_hold_buffers $hold_added" "eco_cells_resized $resized" \
-  "eco_cells_moved $moved" "eco_cells_removed $removed" "eco_nets_rerouted $rerouted" \
-  "route_attempts $attempts" "access_nets_rerouted $access_nets" \
-  "router_violations $violations" "antenna_violations $antennas"
 set missed {}
 dict for {check wns} $after {
   if {$wns < 0} {
     lappend missed $check
   }
 }
+if {[llength $partition_hold]} {
+  set partition_after [partition_pin_hold $partition_clock_pins]
+  lappend partition_lines [format "after_partition_pin_hold_wns_ps %.1f" $partition_after]
+  if {$partition_after < $eco_partition_hold_margin_ps} {
+    lappend missed partition_pin_hold
+  }
+}
+set lines [concat {"eco repair"} [slack_lines before $before] [dict get $repair lines] $partition_lines]
 lappend lines "unrepaired [expr {[llength $missed] ? [join $missed ,] : "none"}]"
 append_report $lines
 puts [exec cat $build/eco.rpt]

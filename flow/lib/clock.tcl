@@ -147,3 +147,74 @@ proc feed_gates_from_tree {clock root_net radius} {
     incr gate_index
   }
 }
+
+# sinks split by median cuts along the longer side until each part holds at
+# most limit of them; each sink is {iterm x y}
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+# Clock gate cloning: each gate's registers are split into clusters of at
+# most cluster_size, and every cluster gets a copy of the gate at its centre,
+# with the same enable and test pins. The copies take the given master.
+proc clone_clock_gates {cluster_size master_name} {
+  set chip_block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set gates {}
+  foreach inst [$chip_block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set clone_index 0
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+    set clusters [split_sinks $sinks $cluster_size]
+    $gate swapMaster $master
+    set first 1
+    foreach cluster $clusters {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / [llength $cluster]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / [llength $cluster]}]
+      if {$first} {
+        $gate setLocation $x $y
+        set first 0
+        continue
+      }
+      set clone [odb::dbInst_create $chip_block $master [$gate getName]_clone$clone_index]
+      set net [odb::dbNet_create $chip_block [$gated_net getName]_clone$clone_index]
+      $net setSigType CLOCK
+      foreach iterm [$gate getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ne "GCLK" && [$iterm getNet] ne "NULL"} {
+          [$clone findITerm $pin] connect [$iterm getNet]
+        }
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr clone_index
+    }
+    puts "[$gate getName]: [llength $sinks] registers, [llength $clusters] gates"
+  }
+  return $clone_index
+}

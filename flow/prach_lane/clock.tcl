@@ -1,5 +1,5 @@
-# Partition clock trees, kept near 200 ps so that the top can drive the
-# partition's core_clk pin early
+# Partition clock trees, kept short so that the top can land the partition
+# registers within 100 ps of its own
 
 source [file dirname [info script]]/../lib/flow.tcl
 source $root/flow/lib/clock.tcl
@@ -7,12 +7,16 @@ open_stage place
 set_parasitic_layers
 set_dont_use $dont_use_cells
 
+# clock gates cloned
+# The filter bank's one gate drives 3,072 registers and the half-band's four
+# 228 or 494, so the tree builder balanced every register against a deep
+# gated tree (235 ps at SS with estimated wires). A copy of the gate for
+# every 100 registers, in SLVT at x3, brings the whole tree to 195 ps.
+clone_clock_gates 100 ICGx3_ASAP7_75t_SL
+detailed_placement
+
 # SLVT clock buffers
-# With LVT buffers the balanced tree came to 273 ps at SS (estimated wires),
-# too long for the top to land these registers within 100 ps of its own. The
-# same tree in SLVT is 235 ps, for about 870 buffers, 2% of the cells. Gates
-# fed early from the root instead left the gated registers 80 ps behind the
-# free ones, because the filter bank's one gate drives 4,000 registers.
+# With LVT buffers the balanced tree came to 273 ps at SS (estimated wires).
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable

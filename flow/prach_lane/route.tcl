@@ -15,9 +15,6 @@ set hold_buffer_percent 8
 set late_clock_registers {u_nco.phase*}
 set late_clock_buffer BUFx4_ASAP7_75t_L
 
-# ECO: buffers for hold misses that the Vt swaps leave
-set eco_buffers 1
-
 # routing
 set routing_adjustment 0.25
 set route_iterations 64

@@ -40,25 +40,48 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_AS
   -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_enable -delay_buffer_derate 0 -no_insertion_delay
 estimate_parasitics -placement
 
+# root delay
+# The partitions' registers land about 150 ps after their core_clk pins, and
+# the pins about 210 ps after the port, so the top's own tree starts later
+# by a short chain at its root: two BUFx4 in RVT (about 35 ps each at SS) and
+# two BUFx12f in SLVT to drive the tree's first buffer. Each insert_buffer
+# goes between the net and its loads, so the chain is built from the tree
+# back to the port.
+set port_box [[$chip_block findBTerm core_clk] getBBox]
+set port_x [expr {double([$port_box xCenter]) / $units}]
+set port_y [expr {double([$port_box yCenter]) / $units}]
+set root_delay_cells {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set delay_index 0
+foreach cell $root_delay_cells {
+  set loads {}
+  foreach iterm [[$chip_block findNet core_clk] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell $cell -load_pins $loads \
+    -location [list $port_x [expr {$port_y - 10.0 + 2.0 * $delay_index}]] \
+    -buffer_name register_root_delay_$delay_index -net_name register_root_net_$delay_index
+  incr delay_index
+}
+estimate_parasitics -placement
+
 # clock gates moved up the tree
 set gate_search_radius 100.0
 feed_gates_from_tree core core_clk $gate_search_radius
 
-# early partition branch
-# The partitions' own trees are about as long as the top's, so their pins are
-# driven straight from the clock port by a repeated trunk down to the row and
-# one repeated branch to each pin, with no balancing against the registers.
-# Repeaters every 70 um (BUFx16f in SLVT) brought the pins 15 to 20 ps
-# earlier than BUFx24 every 100 um or BUFx12f in LVT every 130 um.
+# partition branch
+# The four core_clk pins are driven straight from the port by a repeated
+# trunk to a hub on the partition row, between the second and third pins,
+# and from there by an H-tree of equal arms, so that the pins arrive
+# together. Repeaters every 70 um (BUFx16f in SLVT) brought the pins 15 to
+# 20 ps earlier than BUFx24 every 100 um or BUFx12f in LVT every 130 um.
 set repeater BUFx16f_ASAP7_75t_SL
 set repeater_spacing 70.0
 foreach iterm $partition_clocks {
   $iterm connect $root_net
 }
 estimate_parasitics -placement
-set port_box [[$chip_block findBTerm core_clk] getBBox]
-set port_x [expr {double([$port_box xCenter]) / $units}]
-set port_y [expr {double([$port_box yCenter]) / $units}]
 set partition_pins {}
 set row_y 0.0
 foreach iterm $partition_clocks {
@@ -85,12 +108,25 @@ proc repeat_towards {pins x0 y0 x1 y1 last} {
   }
 }
 
+set pins_by_x {}
+foreach iterm $partition_clocks pin $partition_pins {
+  lappend pins_by_x [list $pin [expr {double([[$iterm getBBox] xCenter]) / $units}]]
+}
+set pins_by_x [lsort -real -index 1 $pins_by_x]
+set pin_xs [lmap entry $pins_by_x {lindex $entry 1}]
+set hub_x [expr {([lindex $pin_xs 0] + [lindex $pin_xs 3]) / 2.0}]
+set arm_xs [list [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2.0}] \
+  [expr {([lindex $pin_xs 2] + [lindex $pin_xs 3]) / 2.0}]]
+
 insert_buffer -buffer_cell $repeater -load_pins $partition_pins -location [list $port_x [expr {$port_y - 2.0}]] \
   -buffer_name partition_clock_root -net_name partition_clock_net_root
-repeat_towards $partition_pins $port_x $port_y $port_x $hub_y 1
-foreach iterm $partition_clocks pin $partition_pins {
-  set pin_x [expr {double([[$iterm getBBox] xCenter]) / $units}]
-  repeat_towards [list $pin] $port_x $hub_y $pin_x $hub_y 1
+repeat_towards $partition_pins $port_x $port_y $hub_x $hub_y 1
+foreach arm [list [lrange $pins_by_x 0 1] [lrange $pins_by_x 2 3]] arm_x $arm_xs {
+  repeat_towards [lmap entry $arm {lindex $entry 0}] $hub_x $hub_y $arm_x $hub_y 1
+  foreach entry $arm {
+    lassign $entry pin pin_x
+    repeat_towards [list $pin] $arm_x $hub_y $pin_x $hub_y 1
+  }
 }
 
 # SRAM clocks

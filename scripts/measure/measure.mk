@@ -24,10 +24,14 @@ MEASURE_STA := sta -no_init -no_splash -threads 4 -exit
 measure_run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; status=$$?; grep -h '^MEASURE' $(1); exit $$status; }
 
 .PHONY: measure measure-utilization measure-slvt measure-clock measure-offsets measure-hold-buffers \
-	measure-channels measure-flat-timing measure-bad-cases
+	measure-channels measure-flat-timing measure-bad-cases skew-schedule-doc
 
-measure: measure-utilization measure-slvt measure-clock measure-offsets measure-hold-buffers \
-	measure-channels measure-flat-timing
+# Figures of the routed databases alone, and figures that read the sign-off
+# runs' netlists and parasitics, which make signoff runs after those runs
+MEASURE_LAYOUT := measure-utilization measure-slvt measure-hold-buffers measure-channels
+MEASURE_TIMING := measure-clock measure-offsets measure-flat-timing
+
+measure: $(MEASURE_LAYOUT) $(MEASURE_TIMING)
 
 measure-utilization:
 	@$(call measure_run,$(MEASURE_OUT)/utilization_prach_lane.log,BLOCK=prach_lane DB=$(MEASURE_LANE_DB) \
@@ -43,7 +47,7 @@ measure-slvt:
 
 measure-clock:
 	@$(call measure_run,$(MEASURE_OUT)/partition_clock.log,DB=$(MEASURE_LANE_DB) SPEF=$(MEASURE_LANE_SPEF) \
-	  OUTPUT=$(MEASURE_OUT)/partition_clock.tsv $(MEASURE_OPENROAD) scripts/measure/partition_clock.tcl)
+	  OUTPUT=$(MEASURE_OUT)/partition_clock.tsv SKEW_SCHEDULE=$(SKEW_SCHEDULE) $(MEASURE_OPENROAD) scripts/measure/partition_clock.tcl)
 	@$(call measure_run,$(MEASURE_OUT)/clock_tree.log,DB=$(MEASURE_TOP_DB) SPEF=$(MEASURE_TOP_SPEF) \
 	  VIEWS=$(MEASURE_LANE_VIEWS) PARTITION_CLOCK=$(MEASURE_OUT)/partition_clock.tsv \
 	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) $(MEASURE_OPENROAD) scripts/measure/clock_tree.tcl)
@@ -62,6 +66,16 @@ measure-offsets:
 	    SKEW_SCHEDULE=$(SKEW_SCHEDULE) CORNER=$$corner $(MEASURE_OPENROAD) scripts/measure/skew_offsets.tcl) ) || failed=1; \
 	done; \
 	exit $$failed
+
+# The delivered schedule with its achieved offsets, from the OFFSET lines of
+# the logs above. MEASURE_RUN names the run of the measured databases, and
+# the target fails if a group lacks a measurement at either corner.
+SKEW_SCHEDULE_DOC ?= doc/skew_schedule.rst
+
+skew-schedule-doc:
+	@test -n "$(MEASURE_RUN)" || { echo "skew-schedule-doc: set MEASURE_RUN to the run of the measured databases"; exit 1; }
+	SKEW_SCHEDULE=$(SKEW_SCHEDULE) MEASURE_OUT=$(MEASURE_OUT) MEASURE_RUN="$(MEASURE_RUN)" OUT=$(SKEW_SCHEDULE_DOC) \
+	  tclsh scripts/measure/skew_schedule_doc.tcl
 
 measure-hold-buffers:
 	@$(call measure_run,$(MEASURE_OUT)/hold_buffers_prach_lane.log,BLOCK=prach_lane DB=$(MEASURE_LANE_DB) \
@@ -120,7 +134,7 @@ measure-bad-cases:
 	@$(call measure_bad_case,slvt,BLOCK=prach_lane DB=$(MEASURE_CASES)/slvt.odb \
 	  $(MEASURE_OPENROAD) scripts/measure/slvt_share.tcl)
 	@$(call measure_run,$(MEASURE_CASES)/partition_clock_good.log,DB=$(MEASURE_LANE_DB) SPEF=$(MEASURE_LANE_SPEF) \
-	  OUTPUT=$(MEASURE_CASES)/partition_clock.tsv $(MEASURE_OPENROAD) scripts/measure/partition_clock.tcl)
+	  OUTPUT=$(MEASURE_CASES)/partition_clock.tsv SKEW_SCHEDULE=$(SKEW_SCHEDULE) $(MEASURE_OPENROAD) scripts/measure/partition_clock.tcl)
 	@$(call measure_bad_case,clock,DB=$(MEASURE_CASES)/partition_clock.odb SPEF=$(MEASURE_TOP_SPEF) \
 	  VIEWS=$(MEASURE_LANE_VIEWS) PARTITION_CLOCK=$(MEASURE_CASES)/partition_clock.tsv \
 	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) $(MEASURE_OPENROAD) scripts/measure/clock_tree.tcl)

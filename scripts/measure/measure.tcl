@@ -187,3 +187,23 @@ proc measure_scheduled {name schedule} {
 proc measure_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+
+# reStructuredText simple table, each column as wide as its widest cell
+proc measure_rst_table {header rows} {
+  set widths [lmap cell $header {string length $cell}]
+  foreach row $rows {
+    set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
+  }
+  set rule [join [lmap width $widths {string repeat = $width}] "  "]
+  set lines [list $rule]
+  foreach row [concat [list $header] [list {}] $rows] {
+    if {![llength $row]} {
+      lappend lines $rule
+      continue
+    }
+    set cells [lmap width $widths cell $row {format "%-${width}s" $cell}]
+    lappend lines [string trimright [join $cells "  "]]
+  }
+  lappend lines $rule
+  return [join $lines \n]
+}

@@ -14,14 +14,28 @@ measure_main {
   if {$port_arrival eq ""} {
     error "no core arrival at core_clk"
   }
+  # The schedule names partition groups as u_lane*/NAME; here they are NAME.
+  # Their registers are held to the schedule, not to the window.
+  set schedule {}
+  foreach row [measure_read_schedule [measure_file SKEW_SCHEDULE]] {
+    if {[regsub {^u_lane\*/} [lindex $row 0] {} pattern]} {
+      lappend schedule [lreplace $row 0 0 $pattern]
+    }
+  }
   set times {}
+  set scheduled 0
   foreach entry [measure_clock_pins core] {
     lassign $entry pin name master is_macro
+    if {[measure_scheduled $name $schedule]} {
+      incr scheduled
+      continue
+    }
     set time [measure_arrival $pin core]
     if {$time ne ""} {
       lappend times [expr {$time - $port_arrival}]
     }
   }
+  puts "$scheduled registers left to the schedule"
   if {![llength $times]} {
     error "no core register in the partition"
   }

@@ -19,7 +19,9 @@ measure_main {
   set written [measure_read_schedule [measure_file SKEW_SCHEDULE]]
   set schedule {}
   set elsewhere 0
+  # Each row keeps the pattern as written, for its OFFSET line.
   foreach row $written {
+    lappend row [lindex $row 0]
     set inside [expr {[string first $partition_prefix [lindex $row 0]] == 0}]
     if {$level eq "prach_lane" && $inside} {
       lset row 0 [string range [lindex $row 0] [string length $partition_prefix] end]
@@ -39,6 +41,7 @@ measure_main {
     measure_read_liberty $corner
   }
   set chip_block [measure_open_db DB]
+  puts "database: [measure_setting DB]"
   measure_read_sdc $level func
   puts "parasitics: [measure_parasitics SPEF]"
 
@@ -108,6 +111,10 @@ measure_main {
     set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
     puts [format "%s: %d registers, offset %.1f ps, written %.1f ps, spread %.1f ps" \
       $pattern [llength $times] $achieved $planned $spread]
+    # level, corner, written pattern, registers, achieved, written, spread,
+    # then the reference's registers and mean, for the delivered schedule
+    puts [format "OFFSET %s %s %s %d %.1f %.1f %.1f %d %.1f" $level $corner [lindex $row 4] \
+      [llength $times] $achieved $planned $spread [llength $reference] $zero]
     set worst_error [expr {max($worst_error, abs($achieved - $planned))}]
     set largest [expr {max($largest, abs($achieved), abs($planned))}]
   }

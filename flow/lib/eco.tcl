@@ -1,0 +1,321 @@
+# Shared steps of the ECO on the routed database
+
+# Extraction runs in a session of its own, because extract_parasitics drops
+# the router's patches from the database it works on.
+proc extract_corners {stage spef} {
+  global root build block
+  exec env BLOCK=$block BUILD_DIR=$build STAGE=$stage SPEF=$spef \
+    openroad -no_init -no_splash -exit $root/flow/extract.tcl > $build/extract_$stage.log 2>@1
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# worst setup and hold slack by corner, in ps
+proc corner_slacks {} {
+  set slacks [dict create]
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    foreach {check type} {setup max hold min} {
+      dict set slacks ${check}_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene $type]]
+    }
+  }
+  return $slacks
+}
+
+proc append_report {lines} {
+  global build
+  set report [open $build/eco.rpt a]
+  foreach line $lines {
+    puts $report $line
+  }
+  close $report
+}
+
+# one report line a figure of a corner_slacks dict
+proc slack_lines {prefix slacks} {
+  set lines {}
+  dict for {check wns} $slacks {
+    lappend lines [format "%s_%s_wns_ps %.1f" $prefix $check $wns]
+  }
+  return $lines
+}
+
+# hold margin at the partition pins
+# The margin is a pin uncertainty on the partitions' clock pins on top of the
+# SDC's hold_uncertainty_ps, as in the hold repair before routing, so that a
+# path into a partition counts as a miss below that margin. It is taken off
+# again before any figure is reported.
+proc hold_partition_pins {pins margin} {
+  set held [get_pins $pins]
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty_ps + $margin}] $held
+  return $held
+}
+
+proc release_partition_pins {held} {
+  unset_clock_uncertainty -hold $held
+}
+
+# worst hold slack of the paths that end at a partition's inputs, in ps
+proc partition_pin_hold {clock_pins} {
+  set clocks {}
+  foreach pin [get_pins $clock_pins] {
+    lappend clocks [get_full_name $pin]
+  }
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells -of_objects [get_pins $clock_pins]] -filter "direction == input"] {
+    if {[get_full_name $pin] in $clocks} continue
+    # an untimed input reads as no number or a huge one
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "ECO: no timed input on the partitions of $clock_pins"
+  }
+  return $worst
+}
+
+# hold by Vt swaps
+# A hold miss at FF is first mended without touching the wires: cells on the
+# failing path (the launching flop included) go from L or SL to R, whose
+# layout is the same, while SS setup keeps its margin. A swap that does not
+# help the endpoint is taken back. Returns the swapped cells with their old
+# masters.
+proc endpoint_hold {pin} {
+  return [expr {[get_property $pin slack_min] * 1.0}]
+}
+
+proc swap_hold_paths {target_ps} {
+  global setup_margin_ps
+  # Without -corner the worst hold is FF's. With -corner FF the search
+  # crashed on the top (signal 11).
+  # -slack_max is in the SDC's time unit, ps here.
+  set ends [find_timing_paths -path_delay min -slack_max $target_ps \
+    -group_path_count 1000 -endpoint_path_count 1]
+  # Paths are read out by name before any swap, because a swap frees the
+  # timing graph's edges that the path objects point to.
+  set repairs {}
+  foreach end $ends {
+    set endpoint [$end pin]
+    set cells {}
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      set db_inst [sta::sta_to_db_inst $inst]
+      # a top-level port: the data path starts here
+      if {$db_inst eq "NULL"} break
+      set inst_name [get_full_name $inst]
+      if {[string match */CLK [get_full_name $pin]] || [string match */GCLK [get_full_name $pin]]} {
+        lappend cells $inst_name
+        break
+      }
+      # a partition: past its input the path is its own, past its output
+      # pin the path is its clock
+      if {[[$db_inst getMaster] isBlock]} {
+        if {$pin ne $endpoint} break
+        continue
+      }
+      if {[lsearch $cells $inst_name] < 0} {
+        lappend cells $inst_name
+      }
+    }
+    lappend repairs [list [get_full_name $endpoint] $cells]
+  }
+
+  set swapped {}
+  foreach repair $repairs {
+    lassign $repair endpoint_name cell_names
+    set endpoint [sta::find_pin $endpoint_name]
+    foreach name $cell_names {
+      if {[endpoint_hold $endpoint] >= $target_ps} break
+      set inst [sta::find_instance $name]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} continue
+      set hold_was [endpoint_hold $endpoint]
+      replace_cell $inst ${base}_ASAP7_75t_R
+      set setup_now [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+      if {[endpoint_hold $endpoint] <= $hold_was || $setup_now < $setup_margin_ps} {
+        replace_cell $inst $master
+        continue
+      }
+      lappend swapped "$name $master"
+    }
+  }
+  return $swapped
+}
+
+# cells and net pins, by name
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Setup and hold repair with new buffers, then legalization and an
+# incremental route of the nets that changed. Pin hold margins (a list of
+# pins and a margin, or empty) are held during the hold repair. Returns the
+# router's violation count and the report lines of the changes. A route that
+# ends with violations is saved as eco_unclean.odb instead of eco.odb.
+proc repair_with_buffers {partition_hold} {
+  global build setup_margin_ps hold_margin_ps hold_buffer_percent route_iterations
+  set block_db [ord::get_db_block]
+
+  set cells_before [dict create]
+  foreach inst [$block_db getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+  }
+  set pins_before [dict create]
+  foreach net [$block_db getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # repair
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin_ps
+  set held {}
+  if {[llength $partition_hold]} {
+    set held [hold_partition_pins {*}$partition_hold]
+  }
+  repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 \
+    -max_buffer_percent $hold_buffer_percent
+  if {[llength $held]} {
+    release_partition_pins $held
+  }
+
+  # Unchanged cells are locked, so that only new and resized cells move.
+  set locked {}
+  foreach inst [$block_db getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # changes by cell
+  set added 0
+  set hold_added 0
+  set resized 0
+  set moved 0
+  set changed_cells [dict create]
+  foreach inst [$block_db getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+      if {[regexp {(^|[./])hold[0-9]+$} $name]} {
+        incr hold_added
+      }
+      dict set changed_cells $name 1
+      continue
+    }
+    set old [dict get $cells_before $name]
+    if {[lindex $old 0] ne [[$inst getMaster] getName]} {
+      incr resized
+      dict set changed_cells $name 1
+    } elseif {$old ne [cell_state $inst]} {
+      incr moved
+      dict set changed_cells $name 1
+    }
+  }
+  set removed 0
+  dict for {name state} $cells_before {
+    if {[$block_db findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+
+  # Old wires go from every net that gained, lost or moved a pin, so that the
+  # router connects them afresh. The resizer has already dropped the wires of
+  # the nets that it split.
+  set rerouted 0
+  foreach net [$block_db getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts "ECO: $added cells added ($hold_added hold buffers), $resized resized, $moved moved,\
+    $removed removed, $rerouted nets to reroute"
+
+  global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+
+  # The router can stop with DRT-1231 on a pin that lost its access to a new
+  # neighbour, on a net that was not touched. That net's wires go too, and the
+  # route runs again.
+  set route_command [list detailed_route -output_drc $build/eco_drc.rpt \
+    -output_maze $build/eco_maze.log -droute_end_iter $route_iterations -verbose 1]
+  set attempts 0
+  set access_nets 0
+  while 1 {
+    incr attempts
+    set failed [catch {tee -variable route_output $route_command} message]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempts == 3} {
+      error "ECO: detailed route failed on attempt $attempts: $message"
+    }
+    foreach {match pin} $pins {
+      if {[string match PIN/* $pin]} {
+        set net [[$block_db findBTerm [string range $pin 4 end]] getNet]
+      } else {
+        set separator [string last / $pin]
+        set inst [$block_db findInst [string range $pin 0 [expr {$separator - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+      }
+      puts "ECO: DRT-1231 on $pin, removing the wires of [$net getName]"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr access_nets
+      }
+    }
+  }
+
+  set counts [regexp -all -inline {Number of violations = ([0-9]+)} $route_output]
+  if {![llength $counts]} {
+    error "ECO: no violation count in the detailed route's output"
+  }
+  set violations [lindex $counts end]
+  set antennas [check_antennas -report_file $build/eco_antennas.rpt]
+
+  global_connect
+  if {$violations > 0} {
+    write_db $build/eco_unclean.odb
+  } else {
+    save_stage eco
+  }
+
+  set lines [list "eco_cells_added $added" "eco_hold_buffers $hold_added" "eco_cells_resized $resized" \
+    "eco_cells_moved $moved" "eco_cells_removed $removed" "eco_nets_rerouted $rerouted" \
+    "route_attempts $attempts" "access_nets_rerouted $access_nets" \
+    "router_violations $violations" "antenna_violations $antennas"]
+  return [dict create violations $violations lines $lines]
+}
