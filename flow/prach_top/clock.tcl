@@ -41,16 +41,17 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_AS
 estimate_parasitics -placement
 
 # root delay
-# The partitions' registers land about 150 ps after their core_clk pins, and
-# the pins about 210 ps after the port, so the top's own tree starts later
+# The partitions' registers land about 160 ps after their core_clk pins, and
+# the pins about 205 ps after the port, so the top's own tree starts later
 # by a short chain at its root: two BUFx4 in RVT (about 35 ps each at SS) and
-# two BUFx12f in SLVT to drive the tree's first buffer. Each insert_buffer
-# goes between the net and its loads, so the chain is built from the tree
-# back to the port.
+# three BUFx12f in SLVT (about 10 ps each) to drive the tree's first buffer.
+# Each insert_buffer goes between the net and its loads, so the chain is
+# built from the tree back to the port.
 set port_box [[$chip_block findBTerm core_clk] getBBox]
 set port_x [expr {double([$port_box xCenter]) / $units}]
 set port_y [expr {double([$port_box yCenter]) / $units}]
-set root_delay_cells {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set root_delay_cells {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_R \
+  BUFx4_ASAP7_75t_R}
 set delay_index 0
 foreach cell $root_delay_cells {
   set loads {}

@@ -8,12 +8,21 @@ measure_main {
   measure_read_sdc prach_lane func
   puts "parasitics: [measure_parasitics SPEF]"
 
-  # The SDC drives core_clk through a buffer, so the pin's own arrival is
-  # taken off to leave the partition's tree alone.
-  set port_arrival [measure_arrival [sta::find_pin core_clk] core]
-  if {$port_arrival eq ""} {
-    error "no core arrival at core_clk"
+  # The SDC drives core_clk through a BUFx4, about 33 ps at SS, which the
+  # top counts in its own arrival at the pin. The tree is therefore measured
+  # from the inputs that the pin drives.
+  set port_arrival ""
+  foreach load [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] {
+    set time [measure_arrival $load core]
+    if {$time ne "" && ($port_arrival eq "" || $time < $port_arrival)} {
+      set port_arrival $time
+    }
   }
+  if {$port_arrival eq ""} {
+    error "no core arrival at the loads of core_clk"
+  }
+  puts [format "core_clk reaches its loads at %.1f ps" $port_arrival]
+
   # The schedule names partition groups as u_lane*/NAME; here they are NAME.
   # Their registers are held to the schedule, not to the window.
   set schedule {}
