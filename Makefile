@@ -195,6 +195,10 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 # sign-off runs write, so they wait for both. The longest chain is lane-flow,
 # top-flow, top-signoff and measure-timing, about 3 hours 40 minutes.
 #
+# Both sign-off runs take --record, so that runs/signoff.csv gains the
+# release's figures (commit it afterwards); without it the record check
+# fails on any design change that moves them by more than 2%.
+#
 # A step runs when the steps it waits for have ended, whatever their verdict,
 # except that nothing runs on a flow that failed, because its sub-make would
 # build that flow again. Each step writes build/signoff_run/STEP.log, and one
@@ -212,7 +216,7 @@ $(SIGNOFF_RUN)/top-flow.status: COMMAND = $(MAKE) -j1 FLOW_THREADS=8 gds-top
 
 $(SIGNOFF_RUN)/lane-signoff.status: $(SIGNOFF_RUN)/lane-flow.status
 $(SIGNOFF_RUN)/lane-signoff.status: FLOWS = lane-flow
-$(SIGNOFF_RUN)/lane-signoff.status: COMMAND = signoff run signoff/prach_lane.toml -j 6 --out build/signoff/prach_lane
+$(SIGNOFF_RUN)/lane-signoff.status: COMMAND = signoff run signoff/prach_lane.toml -j 6 --record --out build/signoff/prach_lane
 
 $(SIGNOFF_RUN)/lane-scan-shift.status: $(SIGNOFF_RUN)/lane-flow.status
 $(SIGNOFF_RUN)/lane-scan-shift.status: FLOWS = lane-flow
@@ -220,7 +224,7 @@ $(SIGNOFF_RUN)/lane-scan-shift.status: COMMAND = $(call scan_shift,lane)
 
 $(SIGNOFF_RUN)/top-signoff.status: $(SIGNOFF_RUN)/top-flow.status $(SIGNOFF_RUN)/lane-scan-shift.status
 $(SIGNOFF_RUN)/top-signoff.status: FLOWS = lane-flow top-flow
-$(SIGNOFF_RUN)/top-signoff.status: COMMAND = signoff run signoff/prach_top.toml -j 8 --out build/signoff/prach_top
+$(SIGNOFF_RUN)/top-signoff.status: COMMAND = signoff run signoff/prach_top.toml -j 8 --record --out build/signoff/prach_top
 
 $(SIGNOFF_RUN)/top-scan-shift.status: $(SIGNOFF_RUN)/top-flow.status
 $(SIGNOFF_RUN)/top-scan-shift.status: FLOWS = lane-flow top-flow
