@@ -142,6 +142,15 @@ ci-flow: $(LANE)/global_place.odb
 	BLOCK=prach_lane BUILD_DIR=$(abspath $(LANE)) openroad -no_init -no_splash -exit \
 	  flow/ci_checks.tcl 2>&1 | tee $(LANE)/ci_checks.log | grep -E "FAIL|passed|Error" 
 
+# the top bench at one and three carriers per lane (CI), and the floorplan
+# outline of both levels at one to three from their netlists (outside CI)
+.PHONY: carrier-range carrier-outline
+carrier-range:
+	scripts/carrier_range.sh
+
+carrier-outline:
+	scripts/carrier_outline.sh
+
 # floorplan and scan targets on the placed levels; FLOORPLAN_SETTINGS adds a
 # settings file read after the block's own
 check-floorplan: $(LANE)/place.odb $(TOP)/place.odb
@@ -154,6 +163,7 @@ check-floorplan: $(LANE)/place.odb $(TOP)/place.odb
 # on each, the project's own measurements and the scan shift of the routed
 # netlists.
 include scripts/measure/measure.mk
+include scripts/views/views.mk
 include scripts/pictures.mk
 
 SIGNOFF_JOBS ?= 8
