@@ -137,8 +137,13 @@ $(eval $(call block_stages,prach_top,$(TOP),$(LANE)/views/prach_lane.lef,$(LANE)
 
 
 # CI: the lane partition from RTL through global placement, held to its
-# constraints, macros and supplies
+# constraints, macros and supplies. ci-checks takes the placed database as it
+# stands, so that CI can hold it to them beside the partition's next stages.
+.PHONY: ci-checks
 ci-flow: $(LANE)/global_place.odb
+	$(MAKE) --no-print-directory ci-checks
+
+ci-checks:
 	BLOCK=prach_lane BUILD_DIR=$(abspath $(LANE)) openroad -no_init -no_splash -exit \
 	  flow/ci_checks.tcl 2>&1 | tee $(LANE)/ci_checks.log | grep -E "FAIL|passed|Error" 
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# The CI sequence. The functional checks and the flow run side by side; every
-# step is counted, and the last line gives the totals.
+# The CI sequence. Independent steps run side by side at pinned thread
+# counts; every step is counted, and the last line gives the totals.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,24 +35,92 @@ step_fails() {
   fi
 }
 
+# A step whose inputs come from an earlier step that failed does not run,
+# and counts as failed, because make would only build that step again.
+first_failed() {
+  local earlier
+  for earlier in "$@"; do
+    if ! grep -qx pass "$log/$earlier.status" 2>/dev/null; then
+      echo "$earlier"
+      return
+    fi
+  done
+}
+
+step_after() {
+  local earlier=$1
+  local name=$2
+  shift 2
+  local missing
+  missing=$(first_failed $earlier)
+  if [ -z "$missing" ]; then
+    step "$name" "$@"
+  else
+    echo "fail" > "$log/$name.status"
+    echo "FAIL  $name: not run, because $missing did not pass"
+  fi
+}
+
+# threads of each branch, 15 in all
+#   top function checks (bench, coverage, mutants)            5
+#   small function checks, one after another                  2
+#   top synthesis, then its early sign-off                    2
+#   partition flow, then top placement                        4
+#   partition checks beside its repair, early sign-off
+#   beside its tree                                           2
+FLOW_THREADS=4
+export FLOW_THREADS
+
 function_checks() {
+  step signoff_top_function signoff run signoff/prach_top.toml --only lock,design,bench,coverage,mutants -j 5 \
+    --out build/signoff/ci_top_function
+}
+
+small_checks() {
   step model_selfcheck python3 model/test_model.py
-  step signoff_top_function signoff run signoff/prach_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_top_function
-  step signoff_lane_design signoff run signoff/prach_lane.toml --only lock,design --out build/signoff/ci_lane_design
   step xcheck scripts/xcheck.sh
   step xcheck_bad_input scripts/xcheck.sh --bad
+  step signoff_lane_design signoff run signoff/prach_lane.toml --only lock,design -j 2 --out build/signoff/ci_lane_design
+  step carrier_range make carrier-range CARRIER_RANGE_JOBS=2
+}
+
+# The top's synthesis is its own make, beside the partition's: the two
+# touch no common stamp, so they can run at once.
+top_synthesis() {
+  step flow_top_synth make synth-top
+  step_after flow_top_synth early_top signoff run signoff/prach_top.toml --early build/flow/prach_top/synth.v -j 2 \
+    --out build/signoff/ci_top_early
 }
 
 implementation_checks() {
-  step flow_lane_global_place make ci-flow
-  step flow_place_both make -j 3 place-lane place-top LANE_VIEW_STAGE=cts
-  step early_lane signoff run signoff/prach_lane.toml --early build/flow/prach_lane/place.odb --out build/signoff/ci_lane_early
-  step early_top signoff run signoff/prach_top.toml --early build/flow/prach_top/synth.v --out build/signoff/ci_top_early
-  step check_floorplan make check-floorplan LANE_VIEW_STAGE=cts
-  step_fails check_floorplan_bad_input make check-floorplan LANE_VIEW_STAGE=cts FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl
+  top_synthesis &
+  local top=$!
+
+  step flow_lane_global_place make build/flow/prach_lane/global_place.odb
+  step_after flow_lane_global_place lane_global_place_checks make ci-checks FLOW_THREADS=1 &
+  local checks=$!
+  step_after flow_lane_global_place flow_lane_place make place-lane
+  step_after flow_lane_place early_lane signoff run signoff/prach_lane.toml --early build/flow/prach_lane/place.odb \
+    -j 2 --out build/signoff/ci_lane_early &
+  local early=$!
+  step_after flow_lane_place flow_lane_views make abstract-lane LANE_VIEW_STAGE=cts
+
+  # no second make on the top's stamps while its synthesis runs
+  wait "$top"
+  step_after "flow_lane_views flow_top_synth" flow_top_place make place-top LANE_VIEW_STAGE=cts
+  step_after flow_top_place check_floorplan make check-floorplan LANE_VIEW_STAGE=cts
+  if [ -z "$(first_failed flow_top_place)" ]; then
+    step_fails check_floorplan_bad_input make check-floorplan LANE_VIEW_STAGE=cts \
+      FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl
+  else
+    echo "fail" > "$log/check_floorplan_bad_input.status"
+    echo "FAIL  check_floorplan_bad_input: not run, because flow_top_place did not pass"
+  fi
+  wait "$checks" "$early"
 }
 
 function_checks &
+small_checks &
 implementation_checks &
 wait
 

@@ -146,6 +146,7 @@ module prach_tb;
 
   // run state
   string       test_name;
+  string       case_file;
   logic [31:0] case_words [CASE_WORDS];
   bit          case_loaded;
   bit          run_done;
@@ -214,9 +215,15 @@ module prach_tb;
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_words[i] = '0;
     end
-    $readmemh({"tests/cases/", test_name, ".hex"}, case_words);
+    // cases for other than two carriers per lane have their own folder
+    if (CARRIERS_PER_LANE == 2) begin
+      case_file = {"tests/cases/", test_name, ".hex"};
+    end else begin
+      case_file = $sformatf("tests/cases/carriers_%0d/%s.hex", CARRIERS_PER_LANE, test_name);
+    end
+    $readmemh(case_file, case_words);
     if (case_words[0] != CASE_MAGIC) begin
-      $display("BENCH FAIL no case file tests/cases/%s.hex", test_name);
+      $display("BENCH FAIL no case file %s", case_file);
       $finish;
     end
     case_loaded = 1'b1;
