@@ -189,10 +189,10 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 
 # make signoff runs its steps side by side where their inputs allow, with
 # every step's threads pinned, so that at most 15 run at once. The times are
-# those of runs 09 to 13, which ran the steps one after another.
+# those of runs 09 to 14.
 #
 #   step               waits for                     threads   time
-#   lane-flow          -                             4         50 min
+#   lane-flow          -                             8         50 min (2 h 53 at 4)
 #   top-flow           lane-flow                     8         95 min
 #   lane-signoff       lane-flow                     6         50 min (at 8)
 #   lane-scan-shift    lane-flow                     1         4 min
@@ -202,6 +202,8 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 #   measure-timing     top-signoff, lane-signoff     4         17 min
 #   measure-bad-cases  top-signoff, lane-signoff     4         8 min
 #
+# The partition's flow runs alone, so it takes eight threads, as in run 09;
+# on four (run 14) its detailed routing took 1 h 59 min against 46 minutes.
 # At most 15 threads can run together: top-flow, lane-signoff and
 # lane-scan-shift, or top-signoff, lane-signoff and top-scan-shift. The top's
 # sign-off waits for the lane scan shift, and the layout figures for the
@@ -223,7 +225,7 @@ SIGNOFF_RUN := build/signoff_run
 SIGNOFF_STEPS := lane-flow top-flow lane-signoff lane-scan-shift top-signoff top-scan-shift \
 	measure-layout measure-timing measure-bad-cases
 
-$(SIGNOFF_RUN)/lane-flow.status: COMMAND = $(MAKE) -j1 FLOW_THREADS=4 gds-lane abstract-lane
+$(SIGNOFF_RUN)/lane-flow.status: COMMAND = $(MAKE) -j1 FLOW_THREADS=8 gds-lane abstract-lane
 
 $(SIGNOFF_RUN)/top-flow.status: $(SIGNOFF_RUN)/lane-flow.status
 $(SIGNOFF_RUN)/top-flow.status: FLOWS = lane-flow

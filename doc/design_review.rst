@@ -82,16 +82,19 @@ from a second one. Bench runs are named by their ``+test`` argument.
        per output.
      - Only the 12 side taps are multiplied and the centre is a shift, 78
        cycles at three carriers.
-     - synthesis at ``CARRIERS_PER_LANE`` = 3 (run 01); the bench builds at 3
-       but its cases are written for 2, so a bench run at 3 is still open
+     - synthesis at ``CARRIERS_PER_LANE`` = 3 (run 01); runs ``workload``,
+       ``reset_lane`` and ``strobe_reject`` at one and three carriers per lane
+       (``make carrier-range``, in CI, record ``r10_carrier_range``)
    * - R9
      - medium
      - At three carriers per lane fourteen SRAMs needed 332 um in a 310 um
        die.
      - Macros placed by query from the parameter; outline derived for 1, 2
        and 3 carriers.
-     - floorplan and placement at 2 (runs 02 and 03); the outline at 3 is
-       derived by the floorplan script but not placed (open)
+     - floorplan and placement at 2 (runs 02 and 03); the floorplan script's
+       outline at 1 and 3 on synthesized netlists (``make carrier-outline``,
+       record ``r10_carrier_range``), not placed; at 1 the partition's SDC
+       stops on ``cfg_enable[*]``, a one-bit port there (open)
    * - R10
      - medium
      - One offset per group could not hold within 20 ps at both corners.
@@ -99,7 +102,8 @@ from a second one. Bench runs are named by their ``+test`` argument.
        placed design's worst paths.
      - offset measurement at the level that holds each group (runs 12 and
        13): the partition's NCO group, the one offset, lands 35.6 ps late at
-       SS and 25.6 ps at FF against 34 and 23 ps written
+       SS and 25.6 ps at FF against 34 and 23 ps written, and 32.5 and
+       20.5 ps on the new tree (run 14, the flow's extraction)
    * - R11
      - medium
      - With ``core_clk`` on the west edge the tree to the far bank came to
@@ -108,8 +112,11 @@ from a second one. Bench runs are named by their ``+test`` argument.
        first placement.
      - trial trees on the placed top (runs 05, 07 and 10) and the routed top
        (runs 11 and 13): the top's registers meet 350 ps (257.1 ps in run
-       13), but the partitions' registers land more than 100 ps after them,
-       which stays open
+       13), but the partitions' registers land more than 100 ps after them.
+       With cloned gates in the partition, an H-tree to its pins and a root
+       delay at the top, the window reads 57.8 ps on a trial top at global
+       route (run 15), and the top's registers 376.2 ps on estimated wires,
+       so the routed top stays open
    * - R12
      - high
      - A reset synchronizer asserting asynchronously changed occasion-control

@@ -111,19 +111,24 @@ clock measurement.
 =================  ============================  ===========================  ===========================  ========================
 Clock port         Reaches                       SS                           FF                           Run
 =================  ============================  ===========================  ===========================  ========================
-``core_clk``       top registers (4,902)         mean 223.1 ps, 200.6 to      mean 147.5 ps, range to be   run 13
-                                                 257.1 ps                     filled from the release run
-``core_clk``       partition ``core_clk`` pins   136.8 to 197.8 ps            to be filled from the        run 13
-                                                                              release run
-``core_clk``       partition registers           339.4 to 445.4 ps            to be filled from the        run 13
-                                                                              release run
-``lane<N>_clk``    lane N registers              to be filled from the        to be filled from the
-                                                 release run                  release run
+``core_clk``       top registers (4,902)         mean 223.1 ps, 200.6 to      mean 147.5 ps, from 120.1    run 13
+                                                 257.1 ps                     ps
+``core_clk``       partition ``core_clk`` pins   136.8 to 197.8 ps            up to 121.7 ps               run 13
+``core_clk``       partition registers           339.4 to 445.4 ps            up to 272.2 ps               run 13
+``lane<N>_clk``    lane N registers              71.7 ps mean from the pin    45.5 ps mean from the pin    run 12
 ``fabric_clk``     AHB slave registers           mean 65.5 ps                 mean 42.9 ps                 run 13
 =================  ============================  ===========================  ===========================  ========================
 
+The FF figures at the pins and the partition registers come from
+``make views-compare`` run at FF on run 13 without OCV. The top's Liberty
+model carries the clock tree only up to the partition pins (164.9 ps at SS
+and 121.7 ps at FF), while every port arc counts the partitions' own trees,
+so an integrator who balances the SoC's tree against the block must use the
+latest register, 389.4 ps at SS and 272.2 ps at FF in run 13, and apply the
+5% derate that ``write_timing_model`` leaves out of the model's arcs.
+
 Inside a partition, measured from its own pins, the core tree reaches its
-registers at a mean of 210.5 ps at SS (202.6 to 247.6 ps) and 131.9 ps at
+registers at a mean of 210.5 ps at SS (202.6 to 247.6 ps, counting the NCO group and the SDC's driver at the pin; 179.5 to 196.9 ps from the cells that the pin drives, without the group) and 131.9 ps at
 FF, and the lane tree at a mean of 71.7 ps at SS and 45.5 ps at FF (run 12).
 
 The core clock also carries one deliberate offset, which the skew schedule
