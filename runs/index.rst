@@ -22,7 +22,7 @@ Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  D
 12     prach_lane  sign-off         +8.5      0.0         +2.85      0         0      6,308 / 9,815          r09_sram_straps_and_full_signoff
 13     prach_top   sign-off         +10.8     0.0         +2.06      0         0      5,889 / 98,369         r09_sram_straps_and_full_signoff
 14     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r11_clock_window
-14     prach_top   global route     +5.1      0.0         +5.0       0         n/a    5,835 / 98,369         r11_clock_window
+14     prach_top   routed, ECO      +16.7     0.0         -0.4       0         n/a    5,835 / 98,369         r11_clock_window
 15     prach_top   trial tree, GR   +5.1      0.0         +5.0       0         n/a    5,848 / 98,369         r11_clock_window
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 

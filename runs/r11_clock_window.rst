@@ -161,9 +161,26 @@ parasitics::
     MEASURE clock_insertion_partition_ps 361.0 595 PASS
     MEASURE clock_skew_outside_schedule_ps 49.3 100 PASS
 
-Run 14's top was in detailed routing when this record was written; its
-sign-off, the measurements, their bad-input cases and the top's scan shift
-had not started.
+Run 14's top then routed with 0 violations (12,494 after the first pass,
+then 1,449, 923, 33 and 0). Its ECO stage read setup +16.7 ps at SS and
+hold -3.7 ps at FF, swapped 7 flops, and left FF hold at -0.4 ps, which the
+top mends only by swaps (``unrepaired hold``); paths into the partitions
+held +8.8 ps against the 6 ps target. The clock script on the routed top
+(``eco.odb``, the flow's extraction at SS) with the routed partition::
+
+    u_lane0 core_clk at 185.5 ps, registers 323.8 to 342.2 ps
+    u_lane2 core_clk at 181.6 ps, registers 319.9 to 338.3 ps
+    top registers: 4902, 298.3 to 351.5 ps
+    MEASURE clock_insertion_top_ps 351.5 350 FAIL
+    MEASURE clock_insertion_partition_ps 342.9 595 PASS
+    MEASURE clock_skew_outside_schedule_ps 53.2 100 PASS
+
+Routed, the window is 53.2 ps against 100 ps, with the partitions' registers
+inside the top's band, but the top's latest registers (the transform's
+gated ones) read 351.5 ps against 350 ps. Routing took 6.4% off the top's
+estimate, not the 13% of run 13. The top's sign-off, the measurements,
+their bad-input cases and the top's scan shift had not run when this
+record was written.
 
 Run 15: the new top tree to global route
 ----------------------------------------

@@ -24,14 +24,13 @@ PASS counts as signed off.
 The flow on `main` now builds new core clock trees aimed at both rows
 (`runs/r11_clock_window.rst`): the partition clones its clock gates, and the
 top drives the partition pins by an H-tree and starts its own tree behind a
-root delay. Judged with the partition routed and the top at global route,
-the window closes (49.3 ps against 100 ps in run 14), but the top's
-registers read 375.7 ps on estimated wires against the 350 ps insertion
-limit, and neither the routed top nor the flat timing has been measured on
-these trees. The
-first clean `make signoff` run, of commit `a4f4d79` (run 14), built the
-partition with the new tree to SIGNOFF PASS (27 passed) and was still
-routing the top when this was written, so no release has been named.
+root delay. On the routed top of run 14 the window closes (53.2 ps against
+100 ps, the flow's extraction), but the top's latest registers read
+351.5 ps against the 350 ps insertion limit, FF hold after the ECO is
+-0.4 ps, and flat timing has not been run on these trees. Run 14, the
+first clean `make signoff` run (commit `a4f4d79`), built the partition with
+the new tree to SIGNOFF PASS (27 passed) and had not reached the top's
+sign-off when this was written, so no release has been named.
 
 ## Targets and results
 
@@ -43,7 +42,7 @@ estimate too.
 | Target | Limit | Signed-off design (runs 12 and 13) | New trees (runs 14 and 15) |
 |---|---|---|---|
 | Core clock, routed lane partition | slack at least 0 | setup +8.5 ps, hold +2.85 ps (FF), SIGNOFF PASS (run 12) | setup +12.1 ps, hold +1.86 ps (FF), SIGNOFF PASS, 27 passed (run 14) |
-| Core clock, routed top | slack at least 0 | setup +10.8 ps, hold +2.06 ps (FF), SIGNOFF PASS (run 13) | setup +5.1 ps, hold +5.0 ps (FF) at global route (run 14); not yet routed |
+| Core clock, routed top | slack at least 0 | setup +10.8 ps, hold +2.06 ps (FF), SIGNOFF PASS (run 13) | setup +16.7 ps, hold -0.4 ps (FF) after the ECO, flow's extraction (run 14); sign-off not run |
 | Core clock, placed, lane partition | WNS at least -50 ps | -6.8 ps (run 09, as run 02) | -6.8 ps (run 14) |
 | Core clock, placed, top | WNS at least -50 ps | -21.7 ps (run 13) | -4.0 ps (run 14) |
 | Transform turnaround | at most 2,500 cycles | 2,263 cycles (bench `workload`, sign-off run 09) | 2,263 at one carrier a lane, 2,256 at three (`make carrier-range`) |
@@ -55,10 +54,10 @@ estimate too.
 | Utilization, top | 54% at start | 54.5% floorplan, 54.9% placed, 55.2% routed (run 13) | 54.5% floorplan, 54.9% placed (run 14) |
 | SLVT share | at most 35% | 5.0% partition, 3.6% top, routed (runs 12, 13) | 4.7% partition (run 14) |
 | Channels between partitions | at most 12 um | 11.99 um (run 13) | same floorplan |
-| Core insertion, top registers | at most 350 ps | 257.1 ps (run 13) | 375.7 ps on estimated wires at the top, missed unless routing takes 7% off (run 14 at global route) |
-| Core insertion, partition registers | at most 595 ps | 445.4 ps (run 13) | 361.0 ps (run 14, top at global route) |
+| Core insertion, top registers | at most 350 ps | 257.1 ps (run 13) | 351.5 ps routed, missed by 1.5 ps (run 14, flow's extraction) |
+| Core insertion, partition registers | at most 595 ps | 445.4 ps (run 13) | 342.9 ps (run 14, routed) |
 | Partition's own tree, outside the schedule | short enough for the window | 179.5 to 196.9 ps from the pin's loads (run 12); sign-off latency 211 ps, skew 45 ps | 138.3 to 156.7 ps (run 14); sign-off latency 171.5 ps, skew 42.7 ps |
-| Skew outside the schedule | at most 100 ps | 244.8 ps, missed (run 13); 194.1 ps with the corrected partition figure | 49.3 ps on estimated wires at the top (run 14 at global route; 57.8 ps in run 15) |
+| Skew outside the schedule | at most 100 ps | 244.8 ps, missed (run 13); 194.1 ps with the corrected partition figure | 53.2 ps routed (run 14, flow's extraction); 49.3 ps at global route |
 | Flat timing across the hierarchy | slack at least 0 | func SS setup -104.0 ps and func FF hold -7.0 ps at the formatter ports; between registers setup +14.2 ps and FF hold -1.3 ps (run 13) | not run |
 | Scheduled offsets | within 20 ps, none over 150 ps | NCO group 35.6 ps SS (34 written), 25.6 ps FF (23 written) (run 12) | 32.5 ps SS, 20.5 ps FF (run 14) |
 | Hold buffers | under 8% of cell area | 0.87% partition, 2.42% top (runs 12, 13) | 0.73% partition (run 14), top not routed |
@@ -111,8 +110,8 @@ Open (the first two are the rows of `signoff/pending`):
 - one core clock window: 194.1 ps on the routed top of run 13 against
   100 ps (244.8 ps before the partition's figure was corrected). The new
   trees read 49.3 ps with the partition routed and the top at global route
-  (run 14), but the top's registers then read 375.7 ps against the 350 ps
-  limit on estimated wires, so the routed top decides both
+  (run 14); routed, 53.2 ps, but the top's latest registers read 351.5 ps
+  against the 350 ps limit (flow's extraction, sign-off not run)
 - flat timing across the hierarchy, last run on run 13: at the formatter
   ports -104.0 ps setup at SS and -7.0 ps hold at FF, because the flat mean
   arrival sat among the partitions' late registers, and one path into a
