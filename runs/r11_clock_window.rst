@@ -220,3 +220,15 @@ row was re-spaced to five M7 pitches and shifted to lie under two strap
 pairs, which moved every bank and the logic that feeds it. Run 11's
 placement report was not kept, so the same path there was not read; the
 post-tree repair closed it in run 13 (setup +10.8 ps at sign-off).
+
+Pictures of run 14
+------------------
+
+Drawn by ``make pictures`` from run 14's final databases: the routed top's
+core clock tree, with the trunk and H-tree to the four partition pins in
+red and the transform's gated tree in purple, and the routed partition by
+unit.
+
+.. image:: pictures/run14_prach_top_clock.png
+
+.. image:: pictures/run14_prach_lane_units.png
