@@ -201,14 +201,17 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 #   measure-layout     top-flow, lane-signoff        4         1 min
 #   measure-timing     top-signoff, lane-signoff     4         17 min
 #   measure-bad-cases  top-signoff, lane-signoff     4         8 min
+#   views              top-signoff, lane-signoff     4         11 min
 #
 # The partition's flow runs alone, so it takes eight threads, as in run 09;
 # on four (run 14) its detailed routing took 1 h 59 min against 46 minutes.
 # At most 15 threads can run together: top-flow, lane-signoff and
-# lane-scan-shift, or top-signoff, lane-signoff and top-scan-shift. The top's
+# lane-scan-shift, or top-signoff, lane-signoff and top-scan-shift, or the
+# measurements, the views and top-scan-shift at the end. The top's
 # sign-off waits for the lane scan shift, and the layout figures for the
 # lane's sign-off, only to hold that bound. The clock, offset and flat timing
-# figures and the bad cases read the netlists and parasitics that the two
+# figures, the bad cases and the hand-off views (built, read back and set
+# against the routed top) read the netlists and parasitics that the two
 # sign-off runs write, so they wait for both. The longest chain is lane-flow,
 # top-flow, top-signoff and measure-timing, about 3 hours 40 minutes.
 #
@@ -223,7 +226,7 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 # target fails at the end, naming every step that failed or was skipped.
 SIGNOFF_RUN := build/signoff_run
 SIGNOFF_STEPS := lane-flow top-flow lane-signoff lane-scan-shift top-signoff top-scan-shift \
-	measure-layout measure-timing measure-bad-cases
+	measure-layout measure-timing measure-bad-cases views
 
 $(SIGNOFF_RUN)/lane-flow.status: COMMAND = $(MAKE) -j1 FLOW_THREADS=8 gds-lane abstract-lane
 
@@ -258,6 +261,10 @@ $(SIGNOFF_RUN)/measure-timing.status: COMMAND = $(MAKE) -j1 -k $(MEASURE_TIMING)
 $(SIGNOFF_RUN)/measure-bad-cases.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status
 $(SIGNOFF_RUN)/measure-bad-cases.status: FLOWS = lane-flow top-flow
 $(SIGNOFF_RUN)/measure-bad-cases.status: COMMAND = $(MAKE) -j1 -k measure-bad-cases
+
+$(SIGNOFF_RUN)/views.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status
+$(SIGNOFF_RUN)/views.status: FLOWS = lane-flow top-flow
+$(SIGNOFF_RUN)/views.status: COMMAND = $(MAKE) -j2 views && $(MAKE) -j1 views-check views-check-bad views-compare
 
 # one step: its log, its line in the run log, and pass, fail or skipped in
 # its status file; the recipe itself never fails, so that later steps run

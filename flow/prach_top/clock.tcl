@@ -44,14 +44,17 @@ estimate_parasitics -placement
 # The partitions' registers land about 160 ps after their core_clk pins, and
 # the pins about 205 ps after the port, so the top's own tree starts later
 # by a short chain at its root: two BUFx4 in RVT (about 35 ps each at SS) and
-# three BUFx12f in SLVT (about 10 ps each) to drive the tree's first buffer.
+# two BUFx12f in SLVT (about 10 ps each) to drive the tree's first buffer.
+# With three BUFx12f (run 14) the routed top's latest registers, the
+# transform's gated ones, read 351.5 ps against the 350 ps insertion limit,
+# while the partition registers ended at 342.9 ps and the window at 53.2 ps,
+# so one BUFx12f less keeps the window and leaves room under the limit.
 # Each insert_buffer goes between the net and its loads, so the chain is
 # built from the tree back to the port.
 set port_box [[$chip_block findBTerm core_clk] getBBox]
 set port_x [expr {double([$port_box xCenter]) / $units}]
 set port_y [expr {double([$port_box yCenter]) / $units}]
-set root_delay_cells {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_R \
-  BUFx4_ASAP7_75t_R}
+set root_delay_cells {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set delay_index 0
 foreach cell $root_delay_cells {
   set loads {}

@@ -1,8 +1,11 @@
 # prach_top settings for the stages after the clock tree
 
 # timing repair
+# In run 14 a scan path from a free register into the transform's gated
+# registers had 5 ps of FF hold after repair on estimated wires and -3.7 ps
+# routed (-0.4 ps after the ECO's swaps), so hold repair keeps 10 ps.
 set setup_margin_ps 5
-set hold_margin_ps 5
+set hold_margin_ps 10
 set hold_buffer_percent 8
 
 # In run 11 the NCO words' INVx1 drivers met the slew limit on global-route
