@@ -84,7 +84,7 @@ from a second one. Bench runs are named by their ``+test`` argument.
        cycles at three carriers.
      - synthesis at ``CARRIERS_PER_LANE`` = 3 (run 01); runs ``workload``,
        ``reset_lane`` and ``strobe_reject`` at one and three carriers per lane
-       (``make carrier-range``, in CI, record ``r10_carrier_range``)
+       (``make carrier-range``, in CI, run record "Carrier range")
    * - R9
      - medium
      - At three carriers per lane fourteen SRAMs needed 332 um in a 310 um
@@ -93,7 +93,7 @@ from a second one. Bench runs are named by their ``+test`` argument.
        and 3 carriers.
      - floorplan and placement at 2 (runs 02 and 03); the floorplan script's
        outline at 1 and 3 on synthesized netlists (``make carrier-outline``,
-       record ``r10_carrier_range``), not placed; at 1 the partition's SDC
+       run record "Carrier range"), not placed; at 1 the partition's SDC
        stops on ``cfg_enable[*]``, a one-bit port there (open)
    * - R10
      - medium

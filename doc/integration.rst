@@ -260,11 +260,23 @@ M5 at the north and south edges, and reaches the supplies from M8.
 Views
 -----
 
-The hand-off set is the GDS, the LEF abstract, Liberty at SS, TT and FF (each
-written in a session of its own), the netlist, SPEF at each corner, and the
-SDC of both modes, ``func`` and ``shift``. ``make views`` builds the set from
-the routed top and partition databases. The paths that it writes are to be
-listed here once it is in place.
+The hand-off set is the GDS, the LEF abstract, Liberty, the netlist, SPEF at
+each corner, and the SDC of both modes, ``func`` and ``shift``. Each Liberty
+view is written in a session of its own, so that it keeps its own corner's
+clock-to-output. ``make views`` builds the set from the routed top and
+partition databases, and ``make signoff`` builds it after both sign-off runs
+and reads every view back.
+
+==========================  =============================================  ==========================
+Folder                      Files                                          Liberty corners
+==========================  =============================================  ==========================
+``build/views/prach_top``   ``prach_top.gds``, ``.lef``, ``.v``,           SS, FF
+                            ``_ss.lib``, ``_ff.lib``, ``_ss.spef``,
+                            ``_tt.spef``, ``_ff.spef``, ``_func.sdc``,
+                            ``_shift.sdc``
+``build/views/prach_lane``  the same set for ``prach_lane``, with          SS, TT, FF
+                            ``_tt.lib`` as well
+==========================  =============================================  ==========================
 
 The GDS holds the partitions' layout, but the kit's ``fakeram_256x64`` has no
 layout, so its cell is empty in the stream. The SRAM timing is the kit's

@@ -89,7 +89,8 @@ Registers
 
 Every register is 32 bits at a word-aligned byte address. Unlisted addresses
 read as zero and ignore writes, with an OKAY response. Fields not listed read
-as zero. W1C bits clear where a one is written.
+as zero. W1C bits clear where a one is written, and an RC (read, write to
+clear) counter clears on any write to its address.
 
 ==========  ============  ====  ================================================
 Address     Name          Type  Fields
@@ -113,7 +114,7 @@ Address     Name          Type  Fields
 0x10C+32c   SENT<c>       RC    15:0 occasions sent, wrapping; a write clears it
 ==========  ============  ====  ================================================
 
-Every register resets to zero with ``core_rst_n``.
+Every RW, RC and W1C register resets to zero with ``core_rst_n``.
 
 Where requests meet
 -------------------

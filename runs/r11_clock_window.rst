@@ -4,7 +4,7 @@ Runs 14 and 15: one core clock window, and the first clean make signoff
 In run 13 the top's registers were clocked at 200.6 to 257.1 ps, the four
 partition ``core_clk`` pins at 136.8 to 197.8 ps and the partition
 registers at 339.4 to 445.4 ps (SS, sign-off's parasitics). Four trees had
-tried one lever, an early branch from the port to each pin. This run used
+tried one method, an early branch from the port to each pin. This run used
 the other three together, and judged them at the clock-tree stage with
 estimated wires (SS) on both levels before anything was routed.
 
@@ -17,7 +17,7 @@ half-band's four drive 228 or 494, so the tree builder treated the five
 gates as macro sinks with deep trees of their own and delayed the 2,013
 free registers by nine delay buffers to match them. Left unbalanced, the
 free registers land at 147 to 162 ps and the gated ones up to 302 ps.
-Feeding the gates from early taps of the tree, the lever that the top used
+Feeding the gates from early taps of the tree, as the top does
 for its own gate, could not close that gap, because below one gate sit five
 levels of buffers.
 
@@ -138,13 +138,13 @@ Power, workload (sign-off)      12.955 mW           13.035 mW
 ECO                             3 Vt swaps          none needed
 Hold buffers (flow)             0.87% of cells      0.73%
 SLVT share (flow)               5.0%                4.7%
-Tree from the pin, outside the  179.5 to 196.9 ps   138.3 to 156.7 ps
-schedule (SS)
+Pin-to-register tree (SS)       179.5 to 196.9 ps   138.3 to 156.7 ps
 NCO group (written 34 / 23)     35.6 / 25.6 ps      32.5 / 20.5 ps
 Router and antenna violations   0                   0
 ==============================  ==================  ==================
 
-Both tree figures come from the corrected script, and run 14's tree and
+The pin-to-register tree leaves out the scheduled NCO group. Both tree
+figures come from the corrected script, and run 14's tree and
 offsets read the same on the flow's extraction and on sign-off's SS and FF
 parasitics.
 
