@@ -44,6 +44,31 @@ if {[info exists eco_partition_hold_margin_ps] && $eco_partition_hold_margin_ps 
   set judged [corner_slacks]
 }
 
+# slew by Vt swaps, with the partition pins' hold margin held
+set slew_lines {}
+set slew_changed 0
+set slew_missed 0
+if {[info exists eco_max_slew_ps]} {
+  set slew_before [worst_slew]
+  lassign [swap_slew_drivers $eco_max_slew_ps $eco_hold_target_ps] slew_swapped slew_left
+  set slew_after [worst_slew]
+  foreach entry $slew_swapped {
+    lappend eco_slew_cells [lindex $entry 0]
+    puts "ECO: swapped to SL for slew (cell, old master, slew before and after in ps): $entry"
+  }
+  foreach entry $slew_left {
+    puts "ECO: slew above the target left (net, slew in ps, driver, reason): $entry"
+  }
+  set slew_changed [llength $slew_swapped]
+  set slew_missed [expr {$slew_after > $eco_slew_limit_ps}]
+  puts [format "ECO: worst slew %.1f ps before, %.1f ps after, target %.1f ps, limit %.1f ps" \
+    $slew_before $slew_after $eco_max_slew_ps $eco_slew_limit_ps]
+  set slew_lines [list "slew_target_ps $eco_max_slew_ps" "slew_limit_ps $eco_slew_limit_ps" \
+    [format "before_max_slew_ps %.1f" $slew_before] "slew_cells_swapped $slew_changed" \
+    "slew_nets_left_above_target [llength $slew_left]" [format "after_max_slew_ps %.1f" $slew_after]]
+  set judged [corner_slacks]
+}
+
 set failing {}
 foreach corner {SS FF} {
   if {[dict get $judged setup_$corner] < 0} {
@@ -81,9 +106,16 @@ if {[lsearch -glob $failing setup_*] < 0 && [llength $failing]} {
     save_stage eco
     report_routing_stage eco
     set lines [concat {"eco vt_swap"} [slack_lines before $before] [slack_lines after $after_swap] \
-      $partition_lines]
+      $partition_lines $slew_lines]
     lappend lines "eco_cells_swapped [llength $swapped]"
-    lappend lines "unrepaired [expr {$swaps_enough ? "none" : "hold"}]"
+    set missed {}
+    if {!$swaps_enough} {
+      lappend missed hold
+    }
+    if {$slew_missed} {
+      lappend missed slew
+    }
+    lappend lines "unrepaired [expr {[llength $missed] ? [join $missed ,] : "none"}]"
     append_report $lines
     puts [exec cat $build/eco.rpt]
     exit 0
@@ -94,13 +126,25 @@ if {[llength $held]} {
   set held {}
 }
 
-# nothing to repair: the routed database goes on as it is
+# no timing to repair: the routed database goes on as it is, or with the
+# slew swaps alone
 if {![llength $failing]} {
-  file copy -force $build/route.odb $build/eco.odb.partial
-  file rename -force $build/eco.odb.partial $build/eco.odb
-  report_routing_stage eco
-  append_report [concat {"eco none"} [slack_lines before $before] $partition_lines]
-  puts "ECO: no setup or hold violation at SS or FF, eco.odb is route.odb unchanged"
+  if {$slew_changed} {
+    global_connect
+    save_stage eco
+    report_routing_stage eco
+    append_report [concat {"eco slew_swap"} [slack_lines before $before] [slack_lines after [corner_slacks]] \
+      $partition_lines $slew_lines [list "unrepaired [expr {$slew_missed ? "slew" : "none"}]"]]
+    puts "ECO: no setup or hold violation at SS or FF, $slew_changed drivers swapped to SL for slew"
+  } else {
+    file copy -force $build/route.odb $build/eco.odb.partial
+    file rename -force $build/eco.odb.partial $build/eco.odb
+    report_routing_stage eco
+    append_report [concat {"eco none"} [slack_lines before $before] $partition_lines $slew_lines \
+      [list "unrepaired [expr {$slew_missed ? "slew" : "none"}]"]]
+    puts "ECO: no setup or hold violation at SS or FF, eco.odb is route.odb unchanged"
+  }
+  puts [exec cat $build/eco.rpt]
   exit 0
 }
 
@@ -126,7 +170,15 @@ if {[llength $partition_hold]} {
     lappend missed partition_pin_hold
   }
 }
-set lines [concat {"eco repair"} [slack_lines before $before] [dict get $repair lines] $partition_lines]
+if {[info exists eco_max_slew_ps]} {
+  set slew_final [worst_slew]
+  lappend slew_lines [format "after_repair_max_slew_ps %.1f" $slew_final]
+  if {$slew_final > $eco_slew_limit_ps} {
+    lappend missed slew
+  }
+}
+set lines [concat {"eco repair"} [slack_lines before $before] [dict get $repair lines] $partition_lines \
+  $slew_lines]
 lappend lines "unrepaired [expr {[llength $missed] ? [join $missed ,] : "none"}]"
 append_report $lines
 puts [exec cat $build/eco.rpt]

@@ -1,5 +1,8 @@
 # Shared steps of the ECO on the routed database
 
+# drivers swapped to SL for slew, which the hold swaps leave alone
+set eco_slew_cells {}
+
 # Extraction runs in a session of its own, because extract_parasitics drops
 # the router's patches from the database it works on.
 proc extract_corners {stage spef} {
@@ -130,6 +133,8 @@ proc swap_hold_paths {target_ps} {
     set endpoint [sta::find_pin $endpoint_name]
     foreach name $cell_names {
       if {[endpoint_hold $endpoint] >= $target_ps} break
+      # a driver that the slew step made SL keeps its drive
+      if {$name in $::eco_slew_cells} continue
       set inst [sta::find_instance $name]
       set master [get_property $inst ref_name]
       if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} continue
@@ -318,4 +323,104 @@ proc repair_with_buffers {partition_hold} {
     "route_attempts $attempts" "access_nets_rerouted $access_nets" \
     "router_violations $violations" "antenna_violations $antennas"]
   return [dict create violations $violations lines $lines]
+}
+
+# slew by Vt swaps
+# A signal driver whose routed slew at SS comes within the block's margin of
+# the cell libraries' limit goes from L or R to SL, whose layout is the same,
+# so that no wire moves. The slew is read at every pin of the net, the loads
+# included, since the far end of a long net reads the worst. A swap is taken
+# back if it leaves the net above the target, takes SS setup below the worse
+# of zero and its figure before, or takes hold at either corner below the
+# worse of the hold target and its figure before (with the partition pins'
+# margin held where the caller holds it). Clock nets are left alone.
+proc pin_slew {pin} {
+  return [expr {[get_property $pin slew_max] * 1.0}]
+}
+
+proc net_max_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [pin_slew $pin]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# signal nets whose slew reads above the target, as {net driver slew},
+# worst first; the driver is empty where a port or a partition drives
+proc slew_nets {target_ps} {
+  set found {}
+  foreach db_net [[ord::get_db_block] getNets] {
+    if {[$db_net isSpecial] || [$db_net getSigType] in {POWER GROUND CLOCK}} continue
+    set net [sta::find_net [$db_net getName]]
+    if {$net eq "NULL" || $net eq ""} continue
+    # a clock net that the database does not mark as one
+    set pins [get_pins -quiet -of_objects $net]
+    if {![llength $pins] || [llength [get_property [lindex $pins 0] clocks]]} continue
+    set slew [net_max_slew $net]
+    if {$slew <= $target_ps} continue
+    set driver ""
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver [get_full_name [get_cells -of_objects $pin]]
+    }
+    lappend found [list [get_full_name $net] $driver $slew]
+  }
+  return [lsort -real -decreasing -index 2 $found]
+}
+
+proc worst_slew {} {
+  set worst 0.0
+  foreach item [slew_nets 0] {
+    set worst [expr {max($worst, [lindex $item 2])}]
+  }
+  return $worst
+}
+
+proc swap_slew_drivers {target_ps hold_target_ps} {
+  set nets [slew_nets $target_ps]
+  set swapped {}
+  set left {}
+  set start [corner_slacks]
+  set setup_floor [expr {min(0.0, [dict get $start setup_SS])}]
+  foreach item $nets {
+    lassign $item net_name driver slew_was
+    set net [sta::find_net $net_name]
+    if {$driver eq ""} {
+      lappend left [format "%s %.1f no_cell_driver" $net_name $slew_was]
+      continue
+    }
+    set inst [sta::find_instance $driver]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavour]} {
+      lappend left [format "%s %.1f %s" $net_name $slew_was $master]
+      continue
+    }
+    set before [corner_slacks]
+    replace_cell $inst ${base}_ASAP7_75t_SL
+    set slew_now [net_max_slew $net]
+    set after [corner_slacks]
+    set reason ""
+    if {$slew_now > $target_ps} {
+      set reason [format "slew_%.1f" $slew_now]
+    } elseif {[dict get $after setup_SS] < min($setup_floor, [dict get $before setup_SS])} {
+      set reason setup
+    } else {
+      foreach corner {SS FF} {
+        set floor [expr {min($hold_target_ps, [dict get $before hold_$corner])}]
+        if {[dict get $after hold_$corner] < $floor} {
+          set reason hold_$corner
+        }
+      }
+    }
+    if {$reason ne ""} {
+      replace_cell $inst $master
+      lappend left [format "%s %.1f %s %s" $net_name $slew_was $master $reason]
+      continue
+    }
+    lappend swapped [format "%s %s %.1f %.1f" $driver $master $slew_was $slew_now]
+  }
+  return [list $swapped $left]
 }

@@ -15,3 +15,11 @@ set eco_partition_hold_margin_ps 6
 # (136 violations after the first), so the top keeps its remaining FF hold
 # misses, which stand in signoff/pending.
 set eco_buffers 0
+
+# Slew: drivers that read above the target on the routed database at SS go
+# from L or R to SL. The flow's extraction is not sign-off's: in run 16 one
+# top driver read 339.2 ps at sign-off against the cell libraries' 320 ps
+# limit, after design repair at global route had kept a fifth in hand, so
+# the target keeps 15% in hand.
+set eco_slew_limit_ps 320
+set eco_max_slew_ps 272
