@@ -135,7 +135,7 @@ measure-bad-cases:
 	  $(MEASURE_OPENROAD) scripts/measure/slvt_share.tcl)
 	@$(call measure_run,$(MEASURE_CASES)/partition_clock_good.log,DB=$(MEASURE_LANE_DB) SPEF=$(MEASURE_LANE_SPEF) \
 	  OUTPUT=$(MEASURE_CASES)/partition_clock.tsv SKEW_SCHEDULE=$(SKEW_SCHEDULE) $(MEASURE_OPENROAD) scripts/measure/partition_clock.tcl)
-	@$(call measure_bad_case,clock,DB=$(MEASURE_CASES)/partition_clock.odb SPEF=$(MEASURE_TOP_SPEF) \
+	@$(call measure_bad_figure,clock,clock_skew_outside_schedule_ps,DB=$(MEASURE_CASES)/partition_clock.odb SPEF=$(MEASURE_TOP_SPEF) \
 	  VIEWS=$(MEASURE_LANE_VIEWS) PARTITION_CLOCK=$(MEASURE_CASES)/partition_clock.tsv \
 	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) $(MEASURE_OPENROAD) scripts/measure/clock_tree.tcl)
 	@$(call measure_bad_figure,clock_root,clock_insertion_top_ps,DB=$(MEASURE_CASES)/clock_root.odb SPEF=$(MEASURE_TOP_SPEF) \

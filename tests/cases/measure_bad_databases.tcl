@@ -58,14 +58,23 @@ switch $fault {
     }
   }
   partition_clock {
-    # the clock buffer in front of u_lane3 shrunk to BUFx2, which makes the
-    # partition's registers late
-    set net [[[$chip_block findInst u_lane3] findITerm core_clk] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        [$iterm getInst] swapMaster [find_master BUFx2_ASAP7_75t_L]
+    # every repeater of the branch from the core_clk port to the four
+    # partition pins (the trunk and the H-tree) shrunk to BUFx2, which
+    # makes every partition register late against the top's. The buffer at
+    # u_lane3's pin alone added 23 ps (run 18), which left the window under
+    # 100 ps, so this case now spoils the whole branch.
+    set small [find_master BUFx2_ASAP7_75t_L]
+    set shrunk 0
+    foreach inst [$chip_block getInsts] {
+      if {[string match partition_clock_* [$inst getName]]} {
+        $inst swapMaster $small
+        incr shrunk
       }
     }
+    if {!$shrunk} {
+      error "no partition_clock_* repeater in the database"
+    }
+    puts "partition_clock: $shrunk repeaters of the partition branch shrunk to BUFx2"
   }
   clock_root {
     # every buffer of the core tree shrunk to BUFx2, which makes every core
