@@ -189,18 +189,19 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 
 # make signoff runs its steps side by side where their inputs allow, with
 # every step's threads pinned, so that at most 15 run at once. The times are
-# those of runs 09 to 14.
+# those of run 18, the release run (a CI run shared the machine for the
+# partition flow's first 26 minutes).
 #
 #   step               waits for                     threads   time
-#   lane-flow          -                             8         50 min (2 h 53 at 4)
-#   top-flow           lane-flow                     8         95 min
-#   lane-signoff       lane-flow                     6         50 min (at 8)
-#   lane-scan-shift    lane-flow                     1         4 min
-#   top-signoff        top-flow, lane-scan-shift     8         56 min
-#   top-scan-shift     top-flow                      1         30 min
+#   lane-flow          -                             8         110 min
+#   top-flow           lane-flow                     8         122 min
+#   lane-signoff       lane-flow                     6         37 min
+#   lane-scan-shift    lane-flow                     1         7 min
+#   top-signoff        top-flow, lane-scan-shift     8         65 min
+#   top-scan-shift     top-flow                      1         31 min
 #   measure-layout     top-flow, lane-signoff        4         1 min
-#   measure-timing     top-signoff, lane-signoff     4         17 min
-#   measure-bad-cases  top-signoff, lane-signoff     4         8 min
+#   measure-timing     top-signoff, lane-signoff     4         31 min
+#   measure-bad-cases  top-signoff, lane-signoff     4         3 min (failed early)
 #   views              top-signoff, lane-signoff     4         11 min
 #
 # The partition's flow runs alone, so it takes eight threads, as in run 09;
@@ -213,7 +214,7 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 # figures, the bad cases and the hand-off views (built, read back and set
 # against the routed top) read the netlists and parasitics that the two
 # sign-off runs write, so they wait for both. The longest chain is lane-flow,
-# top-flow, top-signoff and measure-timing, about 3 hours 40 minutes.
+# top-flow, top-signoff and measure-timing, 5 h 28 min in run 18.
 #
 # Both sign-off runs take --record, so that runs/signoff.csv gains the
 # release's figures (commit it afterwards); without it the record check

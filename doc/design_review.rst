@@ -102,8 +102,9 @@ from a second one. Bench runs are named by their ``+test`` argument.
        placed design's worst paths.
      - offset measurement at the level that holds each group (runs 12 and
        13): the partition's NCO group, the one offset, lands 35.6 ps late at
-       SS and 25.6 ps at FF against 34 and 23 ps written, and 32.5 and
-       20.5 ps on the new tree (run 14, the flow's extraction)
+       SS and 25.6 ps at FF against 34 and 23 ps written, 32.5 and
+       20.5 ps on the new tree (run 14, the flow's extraction), and
+       32.5 and 20.5 ps on sign-off's parasitics in the release run (run 18)
    * - R11
      - medium
      - With ``core_clk`` on the west edge the tree to the far bank came to
@@ -114,9 +115,11 @@ from a second one. Bench runs are named by their ``+test`` argument.
        (runs 11 and 13): the top's registers meet 350 ps (257.1 ps in run
        13), but the partitions' registers land more than 100 ps after them.
        With cloned gates in the partition, an H-tree to its pins and a root
-       delay at the top, the window reads 57.8 ps on a trial top at global
-       route (run 15), and the top's registers 376.2 ps on estimated wires,
-       so the routed top stays open
+       delay at the top, the window read 53.2 ps on run 14's routed top, but
+       its latest top registers 351.5 ps against 350 ps; with one BUFx12f
+       less in the root delay the release run (run 18) reads 59.4 ps, with
+       the top's registers at 284.3 to 335.0 ps and the partition registers
+       at 320.3 to 343.7 ps (sign-off's SS parasitics)
    * - R12
      - high
      - A reset synchronizer asserting asynchronously changed occasion-control
@@ -163,7 +166,8 @@ from a second one. Bench runs are named by their ``+test`` argument.
      - The top's IR-drop check carried no current for the four partitions.
      - Each partition instance counts its measured workload power at the
        top, on its M5 supply pins.
-     - the partition's own run gives 12.96 mW (runs 09 and 12), entered as
-       its load in the top's configuration; the routed top dropped 1.50%
-       against 1.4% with it (run 11), and 1.03% on VDD and 1.06% on VSS once
-       every SRAM lay under two M7 strap pairs (run 13)
+     - the partition's own run gives 12.96 mW (runs 09 and 12) and
+       13.04 mW with cloned clock gates (run 14), entered as its load in the
+       top's configuration; the routed top dropped 1.50% against 1.4% with
+       it (run 11), 1.03% on VDD and 1.06% on VSS once every SRAM lay under
+       two M7 strap pairs (run 13), and 1.03% on VDD and 1.07% on VSS in the release run (run 18)

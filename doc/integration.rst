@@ -8,9 +8,12 @@ The instances share nothing inside, and each has its own clocks, resets,
 register slave, formatter port and scan ports. Ports and registers are in the
 interface document, and the function behind them in the specification.
 
-Figures below name their run. Run 12 is the routed lane partition, and run 13
-the routed top built on it. Figures that involve an SRAM rest on the kit's
-typical-only SRAM model and are estimates.
+Figures below name their run. Run 18 is the release run, one ``make
+signoff`` of release 1.0 from a clean checkout, and the hand-off views come
+from its routed databases. Runs 12 (partition) and 13 (top) are the earlier
+signed-off databases, named where a figure was not measured again. Figures
+that involve an SRAM rest on the kit's typical-only SRAM model and are
+estimates.
 
 Two instances
 -------------
@@ -39,7 +42,8 @@ Pin map
 
 Every signal pin sits on the die edge, on M5 along the north and south edges
 and on M4 along the west and east edges. The tables below were printed from
-the routed top of run 13 by ``scripts/pin_map.tcl``
+the routed top of run 18 by ``scripts/pin_map.tcl``, and they are the same as
+run 13's
 (``DB=build/flow/prach_top/final.odb openroad -no_init -no_splash -exit
 scripts/pin_map.tcl``).
 Span is the position of the pins along their edge, x on the north and south
@@ -111,25 +115,29 @@ clock measurement.
 =================  ============================  ===========================  ===========================  ========================
 Clock port         Reaches                       SS                           FF                           Run
 =================  ============================  ===========================  ===========================  ========================
-``core_clk``       top registers (4,902)         mean 223.1 ps, 200.6 to      mean 147.5 ps, from 120.1    run 13
-                                                 257.1 ps                     ps
-``core_clk``       partition ``core_clk`` pins   136.8 to 197.8 ps            up to 121.7 ps               run 13
-``core_clk``       partition registers           339.4 to 445.4 ps            up to 272.2 ps               run 13
-``lane<N>_clk``    lane N registers              71.7 ps mean from the pin    45.5 ps mean from the pin    run 12
-``fabric_clk``     AHB slave registers           mean 65.5 ps                 mean 42.9 ps                 run 13
+``core_clk``       top registers (4,902)         mean 299.7 ps, 284.3 to      mean 195.3 ps                run 18
+                                                 335.0 ps
+``core_clk``       partition ``core_clk`` pins   182.0 to 187.0 ps            up to 129.5 ps               run 18
+``core_clk``       partition registers           320.3 to 343.7 ps            up to 260.6 ps               run 18
+``lane<N>_clk``    lane N registers              71.6 ps mean from the pin    45.4 ps mean from the pin    run 18
+``fabric_clk``     AHB slave registers           mean 68.6 ps                 mean 44.6 ps                 run 18
 =================  ============================  ===========================  ===========================  ========================
 
-The FF figures at the pins and the partition registers come from
-``make views-compare`` run at FF on run 13 without OCV. The top's Liberty
-model carries the clock tree only up to the partition pins (164.9 ps at SS
-and 121.7 ps at FF), while every port arc counts the partitions' own trees,
-so an integrator who balances the SoC's tree against the block must use the
-latest register, 389.4 ps at SS and 272.2 ps at FF in run 13, and apply the
-5% derate that ``write_timing_model`` leaves out of the model's arcs.
+The FF figures at the pins and the partition registers come from the model
+comparison of ``make views-compare`` run once more at FF on run 18's
+databases, outside ``make signoff``. The top's Liberty model carries the
+clock tree only up to the partition pins (178.3 ps at SS and 129.5 ps at
+FF), while every port arc counts the partitions' own trees, so an
+integrator who balances the SoC's tree against the block must use the
+latest register, 371.6 ps at SS and 260.6 ps at FF in run 18 with the 5%
+derate (362.7 and 254.2 ps without it), and apply the 5% derate that
+``write_timing_model`` leaves out of the model's arcs.
 
 Inside a partition, measured from its own pins, the core tree reaches its
-registers at a mean of 210.5 ps at SS (202.6 to 247.6 ps, counting the NCO group and the SDC's driver at the pin; 179.5 to 196.9 ps from the cells that the pin drives, without the group) and 131.9 ps at
-FF, and the lane tree at a mean of 71.7 ps at SS and 45.5 ps at FF (run 12).
+registers at a mean of 171.5 ps at SS and 110.0 ps at FF (sign-off's mean,
+counting the NCO group and the SDC's driver at the pin; 138.3 to 156.7 ps at
+SS from the cells that the pin drives, without the group), and the lane
+tree at a mean of 71.6 ps at SS and 45.4 ps at FF (run 18).
 
 The core clock also carries one deliberate offset, which the skew schedule
 document lists with its achieved value at both corners.
@@ -214,16 +222,16 @@ so a chain of odd length returns its input inverted.
 =============================  ===============  ======  =========  ========
 Chains                         Domain           Flops   Inverted   Run
 =============================  ===============  ======  =========  ========
-4N (lane N)                    ``core_clk``     2,169   yes        run 12
-4N+1, 4N+2 (lane N)            ``core_clk``     2,170   no         run 12
-4N+3 (lane N)                  ``lane<N>_clk``  298     no         run 12
-16, 17, 18 (top)               ``core_clk``     1,632   no         run 13
-19 (top)                       ``fabric_clk``   126     no         run 13
+4N (lane N)                    ``core_clk``     2,169   yes        run 18
+4N+1, 4N+2 (lane N)            ``core_clk``     2,170   no         run 18
+4N+3 (lane N)                  ``lane<N>_clk``  298     no         run 18
+16, 17, 18 (top)               ``core_clk``     1,632   no         run 18
+19 (top)                       ``fabric_clk``   126     no         run 18
 =============================  ===============  ======  =========  ========
 
 Chain k enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The longest
 chain takes 2,170 shift cycles, 21.7 us at 10 ns. All 20 chains of the
-routed netlists were shifted through in simulation (runs 12 and 13).
+routed netlists were shifted through in simulation (run 18).
 
 Power
 -----
@@ -231,16 +239,17 @@ Power
 ==============================  ====================  =====  ================
 Figure                          Value                 Limit  Run
 ==============================  ====================  =====  ================
-Workload power, one instance    125.5 mW                     run 13, sign-off
-Workload power, one partition   12.95 mW                     run 12, sign-off
+Workload power, one instance    125.76 mW                    run 18, sign-off
+Workload power, one partition   13.03 mW                     run 18, sign-off
 SRAM load in the IR-drop model  3 mW each, ten SRAMs
-Static IR drop, top             1.03% VDD, 1.06% VSS  1.4%   run 13, sign-off
-Static IR drop, partition       0.12% VDD, 0.12% VSS  0.5%   run 12, sign-off
+Static IR drop, top             1.03% VDD, 1.07% VSS  1.4%   run 18, sign-off
+Static IR drop, partition       0.13% VDD, 0.14% VSS  0.5%   run 18, sign-off
 ==============================  ====================  =====  ================
 
 The workload is the bench's sustained run with all four lanes at full rate,
 at TT. The top's figure counts its four partitions at their own workload
-power and its ten SRAMs. The static drop limit of 2% per rail is shared
+power (13.04 mW each, the partition's figure rounded up) and its ten
+SRAMs. The static drop limit of 2% per rail is shared
 between the levels, 1.4% at the top and 0.5% in a partition, because their
 drops add. The top's figure assumes the SoC's grid feeds every M7 strap from
 M8 straps that cross it every 20 um, and it does not include the drop in that
@@ -250,7 +259,7 @@ Abstract
 --------
 
 The top routes on M1 to M7 and leaves M8 and above to the SoC. An abstract
-written from the routed database of run 13 with ``write_abstract_lef
+written from the routed database of run 18 with ``write_abstract_lef
 -bloat_occupied_layers``, as the partition's view is written, blocks M1 to M7
 and the threshold-voltage layers over the whole outline, and carries the
 signal pins and the M7 supply straps above as pins. The SoC therefore reaches
@@ -286,25 +295,21 @@ figure that rests on it is an estimate.
 Not signed off
 --------------
 
-Both levels pass their sign-off runs (run 12 partition, run 13 top). These
-targets of the specification, which the project's own scripts measure, are
-still missed.
+Both levels pass their sign-off runs in run 18 (SIGNOFF PASS prach_lane,
+27 passed; SIGNOFF PASS prach_top, 29 passed). One target of the
+specification, which the project's own scripts measure, is still missed.
 
 ==============================  =======================================================  ========
 Target                          Figure                                                   Run
 ==============================  =======================================================  ========
-Skew outside the schedule       244.8 ps against 100 ps at SS: top registers 200.6 to    run 13
-                                257.1 ps, partition registers 339.4 to 445.4 ps
-Flat timing, formatter ports    setup -104.0 ps at SS (``fmt_ready`` into the            run 13
-                                ``fmt_data`` flops) and hold -7.0 ps at FF
-                                (``fmt_data`` outputs), in ``func``
-Flat timing, registers          hold -1.3 ps at FF in both modes, from the top's         run 13
-                                ``cfg_nco[209]`` register into
-                                ``u_lane3/u_nco.phase[0][17]``
+Flat timing, formatter port     setup -12.0 ps at SS in ``func``, ``fmt_ready`` into     run 18
+                                ``fmt_data[6]``; ``shift`` passes
 ==============================  =======================================================  ========
 
-The flat misses at the formatter ports come from the mean core arrival that
-the port budgets count from, which in the flat netlist takes in the
-partitions' late registers. The top's own sign-off, which times the partitions through
-their views, passes the same budgets. The partition's Liberty view passes
-the register path, so only flat timing shows it.
+The budget of ``fmt_ready`` counts from a partition register near the flat
+mean core arrival (351.4 ps at SS), while the ``fmt_data`` flops are clocked
+at 277.2 ps, early in the top's band, so the 218 ps of logic from the pin
+to the flops misses by 12 ps. The top's own sign-off, which times the
+partitions through their views, passes the same budget. Every path between
+registers passes in flat timing (setup +8.5 ps at SS, hold +14.4 ps at SS
+and +2.2 ps at FF in ``func``).

@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something. Slack is at SS (0.63 V, 100 C)
 with 5% OCV and 30 ps setup uncertainty, with ideal clocks before the tree and
-estimated wires until routing. Area is standard-cell area over core area.
+estimated wires until routing, and hold at FF (0.77 V, 0 C) once a tree is
+built. Area is standard-cell area over core area.
 
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)             Record
@@ -24,6 +25,11 @@ Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  D
 14     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r11_clock_window
 14     prach_top   routed, ECO      +16.7     0.0         -0.4       0         n/a    5,835 / 98,369         r11_clock_window
 15     prach_top   trial tree, GR   +5.1      0.0         +5.0       0         n/a    5,848 / 98,369         r11_clock_window
+16     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r13_release_run
+16     prach_top   sign-off, cut    +8.5      0.0         +3.1       0         0      5,893 / 98,369         r13_release_run
+17     prach_top   trial tree, GR   +5.1      0.0         +9.7       0         n/a    n/a                    r13_release_run
+18     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r13_release_run
+18     prach_top   sign-off, clean  +8.5      0.0         +3.11      0         0      5,893 / 98,369         r13_release_run
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs
