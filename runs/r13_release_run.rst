@@ -1,5 +1,5 @@
 Runs 16 to 18: the top's tree with a shorter root delay, a slew ECO, and the release run
-======================================================================================
+========================================================================================
 
 Run 16 is one ``make signoff`` of commit ``daae0d7`` from a clean clone, with
 ``build/`` linked to an empty folder and an empty HOME, started at 06:18:10
@@ -140,8 +140,8 @@ Run 18, the release run
 
 Run 18 is one ``make signoff`` of commit ``6fa0474`` in a clean clone,
 with ``build/`` linked to an empty folder and an empty HOME, as one command
-(``make signoff``), from 10:17:44 to 15:45:23 on 2026-12-21 (5 h 28 min). A CI run of
-the same commit ran beside its partition flow for 26 minutes.
+(``make signoff``), from 10:17:44 to 15:45:23 on 2026-12-21 (5 h 28 min).
+A CI run of the same commit ran beside its partition flow for 26 minutes.
 
 ==================  ===================  ===================  ==============
 Step                Start                End                  Status
