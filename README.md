@@ -76,7 +76,9 @@ and 13, the earlier signed-off databases of each level, and runs 14 to 17,
 the first builds of the present clock trees, are recorded in `runs/` with
 their own figures. The last clean-clone CI run with an empty HOME, of
 commit `6fa0474`, passed 16 of 16 steps in 26 min 24 s while run 18's
-partition flow loaded the machine.
+partition flow loaded the machine, and the one of commit `32513db`, which
+holds this README's figures, passed 16 of 16 in 36 min 8 s with the machine
+otherwise idle.
 
 ## What is closed and what is open
 
@@ -118,7 +120,7 @@ Open:
 - at one carrier per lane the partition's SDC stops on `cfg_enable[*]`,
   which is a one-bit port there (`make carrier-outline`, run record
   "Carrier range")
-- CI takes about 26 minutes against an aim of 20
+- CI takes 26 to 36 minutes against an aim of 20 (the two runs above)
 - the measured size is 64% above the plan's estimate at two carriers per
   lane (run 01)
 
