@@ -123,15 +123,16 @@ Clock port         Reaches                       SS                           FF
 ``fabric_clk``     AHB slave registers           mean 68.6 ps                 mean 44.6 ps                 run 18
 =================  ============================  ===========================  ===========================  ========================
 
-The FF figures at the pins and the partition registers come from the model
-comparison of ``make views-compare`` run once more at FF on run 18's
-databases, outside ``make signoff``. The top's Liberty model carries the
-clock tree only up to the partition pins (178.3 ps at SS and 129.5 ps at
-FF), while every port arc counts the partitions' own trees, so an
-integrator who balances the SoC's tree against the block must use the
-latest register, 371.6 ps at SS and 260.6 ps at FF in run 18 with the 5%
-derate (362.7 and 254.2 ps without it), and apply the 5% derate that
-``write_timing_model`` leaves out of the model's arcs.
+The FF figures at the pins and the partition registers come from the two
+scripts behind ``make views-compare`` (``scripts/views/compare_model.tcl``
+and ``compare_model.py``), run once more by hand at FF on run 18's
+databases and FF parasitics, outside ``make signoff``. The top's Liberty
+model carries the clock tree only up to the partition pins (178.3 ps at SS
+and 129.5 ps at FF), while every port arc counts the partitions' own trees,
+so an integrator who balances the SoC's tree against the block must use the
+latest register: 362.7 ps at SS and 254.2 ps at FF in run 18 without OCV,
+and 371.6 and 260.6 ps with the 5% derate that ``write_timing_model``
+leaves out of the model's arcs.
 
 Inside a partition, measured from its own pins, the core tree reaches its
 registers at a mean of 171.5 ps at SS and 110.0 ps at FF (sign-off's mean,
