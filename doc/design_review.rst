@@ -167,7 +167,9 @@ from a second one. Bench runs are named by their ``+test`` argument.
      - Each partition instance counts its measured workload power at the
        top, on its M5 supply pins.
      - the partition's own run gives 12.96 mW (runs 09 and 12) and
-       13.04 mW with cloned clock gates (run 14), entered as its load in the
-       top's configuration; the routed top dropped 1.50% against 1.4% with
-       it (run 11), 1.03% on VDD and 1.06% on VSS once every SRAM lay under
-       two M7 strap pairs (run 13), and 1.03% on VDD and 1.07% on VSS in the release run (run 18)
+       13.03 mW with cloned clock gates (runs 14 and 18), entered as its
+       load in the top's configuration (13.04 mW since run 14, rounded up);
+       the routed top dropped 1.50% against 1.4% with it (run 11), 1.03% on
+       VDD and 1.06% on VSS once every SRAM lay under two M7 strap pairs
+       (run 13), and 1.03% on VDD and 1.07% on VSS in the release run
+       (run 18)
