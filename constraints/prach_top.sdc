@@ -83,7 +83,15 @@ set_input_delay {*}$core_ref -min 0 [get_ports symbol_strobe]
 set fmt_outputs [get_ports {fmt_data[*] fmt_valid fmt_first fmt_last fmt_carrier[*]}]
 set_output_delay {*}$core_ref -max 650 $fmt_outputs
 set_output_delay {*}$core_ref -min 0 $fmt_outputs
-set_input_delay {*}$core_ref -max 650 [get_ports fmt_ready]
+# The top's own mean arrival leaves out the partitions' registers, which are
+# most of the block's and arrive later, so in flat timing fmt_ready's budget
+# counts from a later point than here. The flow may ask for that difference
+# as setup margin (formatter_ready_margin_ps); sign-off times the 650 ps.
+set fmt_ready_budget 650
+if {[info exists ::formatter_ready_margin_ps]} {
+  set fmt_ready_budget [expr {650 + $::formatter_ready_margin_ps}]
+}
+set_input_delay {*}$core_ref -max $fmt_ready_budget [get_ports fmt_ready]
 set_input_delay {*}$core_ref -min 0 [get_ports fmt_ready]
 
 # scan ports

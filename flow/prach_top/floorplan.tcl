@@ -45,7 +45,7 @@ if {[llength $partitions] != 4 || [llength $working] != 2 || $carriers != 4 * $c
 # outline
 # The die is 1.5:1. Its width is the largest of three: the utilization target
 # over the top's cells, SRAMs and partitions, the partition row, and the SRAM
-# row. At three carriers a lane the fourteen SRAMs need 362 um in one row, and
+# row. At three carriers a lane the fourteen SRAMs need 371.4 um in one row, and
 # the die is widened for them rather than given a second row, which would push
 # banks into the middle band.
 lassign [master_size prach_lane] lane_width lane_height

@@ -19,6 +19,14 @@ set design_margin_pct 20
 set partition_hold_margin_ps 15
 set partition_clock_pins {u_lane*/core_clk u_lane*/lane_clk}
 
+# fmt_ready's budget counts from the mean core arrival. The top's mean leaves
+# out the partitions' registers, which flat timing counts: in run 18 the top's
+# sign-off timed fmt_ready into fmt_data[6] from a register at 321.7 ps
+# (slack +17.7 ps at SS) and flat timing from one at 351.4 ps (-12.0 ps).
+# Repair after the tree therefore times fmt_ready 40 ps tighter: the 29.7 ps
+# between the two and 10 ps for what routing takes.
+set formatter_ready_margin_ps 40
+
 # no deliberate clock offsets at the top yet
 set late_clock_registers {}
 set late_clock_buffer BUFx4_ASAP7_75t_L
