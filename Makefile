@@ -190,31 +190,38 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 # make signoff runs its steps side by side where their inputs allow, with
 # every step's threads pinned, so that at most 15 run at once. The times are
 # those of run 18, the release run (a CI run shared the machine for the
-# partition flow's first 26 minutes).
+# partition flow's first 26 minutes). Two steps have changed their threads
+# since: run 18's figure is given with the threads it had, and the bad
+# cases' and measure-timing's with a run by hand on run 18's databases
+# beside run 19's routing, which gave the same figures (run record "Run 19").
 #
-#   step               waits for                     threads   time
-#   lane-flow          -                             8         110 min
-#   top-flow           lane-flow                     8         122 min
-#   lane-signoff       lane-flow                     6         37 min
-#   lane-scan-shift    lane-flow                     1         7 min
-#   top-signoff        top-flow, lane-scan-shift     8         65 min
-#   top-scan-shift     top-flow                      1         31 min
-#   measure-layout     top-flow, lane-signoff        4         1 min
-#   measure-timing     top-signoff, lane-signoff     4         31 min
-#   measure-bad-cases  top-signoff, lane-signoff     4         3 min (failed early)
-#   views              top-signoff, lane-signoff     4         11 min
+#   step               waits for                              threads   time
+#   lane-flow          -                                      8         110 min
+#   top-flow           lane-flow                              8         122 min
+#   lane-signoff       lane-flow                              6         37 min
+#   lane-scan-shift    lane-flow                              1         7 min
+#   top-signoff        top-flow, lane-scan-shift              14        65 min on 8
+#   top-scan-shift     top-flow                               1         31 min
+#   measure-timing     top-signoff, lane-signoff              6         31 min on 4, 15 min on 6
+#   measure-bad-cases  top-signoff, lane-signoff              4         13 min
+#   views              top-signoff, lane-signoff              4         11 min
+#   measure-layout     top-flow, lane-signoff, bad cases      4         1 min
 #
 # The partition's flow runs alone, so it takes eight threads, as in run 09;
 # on four (run 14) its detailed routing took 1 h 59 min against 46 minutes.
 # At most 15 threads can run together: top-flow, lane-signoff and
-# lane-scan-shift, or top-signoff, lane-signoff and top-scan-shift, or the
-# measurements, the views and top-scan-shift at the end. The top's
-# sign-off waits for the lane scan shift, and the layout figures for the
-# lane's sign-off, only to hold that bound. The clock, offset and flat timing
-# figures, the bad cases and the hand-off views (built, read back and set
-# against the routed top) read the netlists and parasitics that the two
-# sign-off runs write, so they wait for both. The longest chain is lane-flow,
-# top-flow, top-signoff and measure-timing, 5 h 28 min in run 18.
+# lane-scan-shift, or top-signoff and top-scan-shift, or the measurements
+# and the views at the end. In run 18 the top's sign-off spent 44 of its 65
+# minutes on the DRC windows, which share its jobs, so it now takes 14 jobs
+# beside the top's scan shift; and measure-timing ran its seven sessions one
+# at a time (the four flat timing sessions 6 to 7 minutes each), so it now
+# runs three at a time on two threads each. The top's sign-off waits for the
+# lane scan shift, and the layout figures for the bad cases, only to hold
+# that bound. The clock, offset and flat timing figures, the bad cases and
+# the hand-off views (built, read back and set against the routed top) read
+# the netlists and parasitics that the two sign-off runs write, so they wait
+# for both. The longest chain is lane-flow, top-flow, top-signoff and
+# measure-timing, 5 h 28 min in run 18 on the threads it had.
 #
 # Both sign-off runs take --record, so that runs/signoff.csv gains the
 # release's figures (commit it afterwards); without it the record check
@@ -245,19 +252,20 @@ $(SIGNOFF_RUN)/lane-scan-shift.status: COMMAND = $(call scan_shift,lane)
 
 $(SIGNOFF_RUN)/top-signoff.status: $(SIGNOFF_RUN)/top-flow.status $(SIGNOFF_RUN)/lane-scan-shift.status
 $(SIGNOFF_RUN)/top-signoff.status: FLOWS = lane-flow top-flow
-$(SIGNOFF_RUN)/top-signoff.status: COMMAND = signoff run signoff/prach_top.toml -j 8 --record --out build/signoff/prach_top
+$(SIGNOFF_RUN)/top-signoff.status: COMMAND = signoff run signoff/prach_top.toml -j 14 --record --out build/signoff/prach_top
 
 $(SIGNOFF_RUN)/top-scan-shift.status: $(SIGNOFF_RUN)/top-flow.status
 $(SIGNOFF_RUN)/top-scan-shift.status: FLOWS = lane-flow top-flow
 $(SIGNOFF_RUN)/top-scan-shift.status: COMMAND = $(call scan_shift,top)
 
-$(SIGNOFF_RUN)/measure-layout.status: $(SIGNOFF_RUN)/top-flow.status $(SIGNOFF_RUN)/lane-signoff.status
+$(SIGNOFF_RUN)/measure-layout.status: $(SIGNOFF_RUN)/top-flow.status $(SIGNOFF_RUN)/lane-signoff.status \
+	$(SIGNOFF_RUN)/measure-bad-cases.status
 $(SIGNOFF_RUN)/measure-layout.status: FLOWS = lane-flow top-flow
 $(SIGNOFF_RUN)/measure-layout.status: COMMAND = $(MAKE) -j1 -k $(MEASURE_LAYOUT)
 
 $(SIGNOFF_RUN)/measure-timing.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status
 $(SIGNOFF_RUN)/measure-timing.status: FLOWS = lane-flow top-flow
-$(SIGNOFF_RUN)/measure-timing.status: COMMAND = $(MAKE) -j1 -k $(MEASURE_TIMING)
+$(SIGNOFF_RUN)/measure-timing.status: COMMAND = $(MAKE) -j3 -k MEASURE_THREADS=2 $(MEASURE_TIMING)
 
 $(SIGNOFF_RUN)/measure-bad-cases.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status
 $(SIGNOFF_RUN)/measure-bad-cases.status: FLOWS = lane-flow top-flow

@@ -16,8 +16,10 @@ SKEW_SCHEDULE ?= signoff/skew_schedule.tsv
 MEASURE_LANE_SPEF ?= $(MEASURE_LANE_PARASITICS)/SS.spef
 MEASURE_TOP_SPEF ?= $(MEASURE_TOP_PARASITICS)/SS.spef
 
-MEASURE_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
-MEASURE_STA := sta -no_init -no_splash -threads 4 -exit
+# threads of each OpenROAD or sta session
+MEASURE_THREADS ?= 4
+MEASURE_OPENROAD := openroad -no_init -no_splash -threads $(MEASURE_THREADS) -exit
+MEASURE_STA := sta -no_init -no_splash -threads $(MEASURE_THREADS) -exit
 
 # $(call measure_run,LOG,COMMAND): the command's log goes to LOG, its
 # MEASURE lines to the terminal, and its status to make
@@ -29,7 +31,12 @@ measure_run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; status=$$?; grep -h '^
 # Figures of the routed databases alone, and figures that read the sign-off
 # runs' netlists and parasitics, which make signoff runs after those runs
 MEASURE_LAYOUT := measure-utilization measure-slvt measure-hold-buffers measure-channels
-MEASURE_TIMING := measure-clock measure-offsets measure-flat-timing
+# Flat timing is one sta session a mode and corner, each its own target, so
+# that make -j runs them side by side.
+FLAT_TIMING_RUNS := func_SS func_FF shift_SS shift_FF
+FLAT_TIMING_TARGETS := $(FLAT_TIMING_RUNS:%=measure-flat-timing-%)
+MEASURE_TIMING := measure-clock measure-offsets $(FLAT_TIMING_TARGETS)
+.PHONY: $(FLAT_TIMING_TARGETS)
 
 measure: $(MEASURE_LAYOUT) $(MEASURE_TIMING)
 
@@ -87,18 +94,17 @@ measure-channels:
 	@$(call measure_run,$(MEASURE_OUT)/channels.log,DB=$(MEASURE_TOP_DB) \
 	  $(MEASURE_OPENROAD) scripts/measure/channels.tcl)
 
-# every mode and corner is run, and the target fails if any of them failed
-measure-flat-timing:
-	@failed=0; \
-	for mode in func shift; do \
-	  for corner in SS FF; do \
-	    ( $(call measure_run,$(MEASURE_OUT)/flat_timing_$${mode}_$${corner}.log,MODE=$$mode CORNER=$$corner \
-	      TOP_NETLIST=$(MEASURE_TOP_NETLIST) LANE_NETLIST=$(MEASURE_LANE_NETLIST) \
-	      TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) LANE_PARASITICS=$(MEASURE_LANE_PARASITICS) \
-	      $(MEASURE_STA) scripts/measure/flat_timing.tcl) ) || failed=1; \
-	  done; \
-	done; \
-	exit $$failed
+# Every mode and corner is a target of its own (measure-flat-timing-func_SS
+# and so on); measure-flat-timing runs all four and fails if any of them
+# failed (with -k, after all four have run).
+measure-flat-timing: $(FLAT_TIMING_TARGETS)
+
+$(FLAT_TIMING_TARGETS): measure-flat-timing-%:
+	@$(call measure_run,$(MEASURE_OUT)/flat_timing_$*.log,MODE=$(word 1,$(subst _, ,$*)) \
+	  CORNER=$(word 2,$(subst _, ,$*)) \
+	  TOP_NETLIST=$(MEASURE_TOP_NETLIST) LANE_NETLIST=$(MEASURE_LANE_NETLIST) \
+	  TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) LANE_PARASITICS=$(MEASURE_LANE_PARASITICS) \
+	  $(MEASURE_STA) scripts/measure/flat_timing.tcl)
 
 # Each script must fail on its spoiled input. The databases are spoiled
 # copies of the ones above, written under MEASURE_OUT/cases.
