@@ -5,6 +5,7 @@
 # Usage: scripts/carrier_outline.sh [COUNT ...]   (default 1 2 3)
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/carriers.sh
 
 out=$(realpath -m "${OUTLINE_DIR:-build/carrier_outline}")
 counts=("$@")
@@ -18,11 +19,7 @@ outline() {
   local tree=$out/carriers_$count
   mkdir -p "$tree/build"
   rsync -a --delete --exclude build --exclude .git ./ "$tree/"
-  sed -i -E "s/^(  localparam int CARRIERS_PER_LANE = )[0-9]+;$/\1$count;/" "$tree/rtl/prach_pkg.sv"
-  if [ "$(grep -c "^  localparam int CARRIERS_PER_LANE = $count;$" "$tree/rtl/prach_pkg.sv")" != 1 ]; then
-    echo "carriers $count: CARRIERS_PER_LANE not set in the copy of rtl/prach_pkg.sv"
-    return 1
-  fi
+  set_carriers "$tree/rtl/prach_pkg.sv" "$count" || return 1
   make -C "$tree" -j 2 FLOW_THREADS=1 LANE_VIEW_STAGE=floorplan floorplan-lane floorplan-top \
     > "$tree/make.log" 2>&1 || { tail -n 20 "$tree/make.log"; echo "carriers $count: flow failed"; return 1; }
 }

@@ -3,6 +3,7 @@
 # strobe_reject, each count on its own copy of prach_pkg.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source scripts/carriers.sh
 
 out=build/carrier_range
 jobs=${CARRIER_RANGE_JOBS:-2}
@@ -10,19 +11,17 @@ counts=(1 3)
 runs=(workload reset_lane strobe_reject)
 mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 
-# Verilator as the sign-off bench builds it, with the kit models of tb/models.
-# CARRIERS_PER_LANE is a localparam of the package, so the package is copied
-# with the one line changed; a copy that does not change it is an error.
+# Verilator with the kit models of tb/models, on a copy of the package at
+# the count (scripts/carriers.sh). The options are the project's own, set to
+# those of sign-off's bench build as its build.log.cmd read in run 18; a
+# change on sign-off's side does not reach them.
 build_bench() {
   local count=$1
   local dir=$out/carriers_$count
   rm -rf "$dir"
   mkdir -p "$dir"
-  sed -E "s/^(  localparam int CARRIERS_PER_LANE = )2;$/\1$count;/" rtl/prach_pkg.sv > "$dir/prach_pkg.sv"
-  if [ "$(grep -c "^  localparam int CARRIERS_PER_LANE = $count;$" "$dir/prach_pkg.sv")" != 1 ]; then
-    echo "carriers $count: CARRIERS_PER_LANE not set in the copy of rtl/prach_pkg.sv"
-    return 1
-  fi
+  cp rtl/prach_pkg.sv "$dir/prach_pkg.sv"
+  set_carriers "$dir/prach_pkg.sv" "$count" || return 1
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     --x-initial unique --x-assign unique -j "$jobs" --Mdir "$dir/obj" --top-module prach_tb -o bench \
     "${files[@]/rtl\/prach_pkg.sv/$dir/prach_pkg.sv}" tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \

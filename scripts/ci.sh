@@ -47,18 +47,24 @@ first_failed() {
   done
 }
 
-step_after() {
-  local earlier=$1
-  local name=$2
-  shift 2
+# run_after RUNNER EARLIER NAME COMMAND...: RUNNER is step or step_fails
+run_after() {
+  local runner=$1
+  local earlier=$2
+  local name=$3
+  shift 3
   local missing
   missing=$(first_failed $earlier)
   if [ -z "$missing" ]; then
-    step "$name" "$@"
+    "$runner" "$name" "$@"
   else
     echo "fail" > "$log/$name.status"
     echo "FAIL  $name: not run, because $missing did not pass"
   fi
+}
+
+step_after() {
+  run_after step "$@"
 }
 
 # threads of each branch, 15 in all
@@ -109,13 +115,8 @@ implementation_checks() {
   wait "$top"
   step_after "flow_lane_views flow_top_synth" flow_top_place make place-top LANE_VIEW_STAGE=cts
   step_after flow_top_place check_floorplan make check-floorplan LANE_VIEW_STAGE=cts
-  if [ -z "$(first_failed flow_top_place)" ]; then
-    step_fails check_floorplan_bad_input make check-floorplan LANE_VIEW_STAGE=cts \
-      FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl
-  else
-    echo "fail" > "$log/check_floorplan_bad_input.status"
-    echo "FAIL  check_floorplan_bad_input: not run, because flow_top_place did not pass"
-  fi
+  run_after step_fails flow_top_place check_floorplan_bad_input make check-floorplan LANE_VIEW_STAGE=cts \
+    FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl
   wait "$checks" "$early"
 }
 

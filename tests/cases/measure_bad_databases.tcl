@@ -16,6 +16,24 @@ proc find_master {name} {
   error "no master $name"
 }
 
+# every instance whose name matches PATTERN swapped to BUFx2 (LVT); a
+# pattern that matches nothing is an error, since the case would then leave
+# the database unspoiled
+proc shrink_to_bufx2 {chip_block pattern what} {
+  set small [find_master BUFx2_ASAP7_75t_L]
+  set shrunk 0
+  foreach inst [$chip_block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $inst swapMaster $small
+      incr shrunk
+    }
+  }
+  if {!$shrunk} {
+    error "no instance matches $pattern"
+  }
+  puts "$shrunk $what ($pattern) shrunk to BUFx2"
+}
+
 switch $fault {
   channel {
     # u_lane2 moved 5 um east widens its west channel to about 17 um
@@ -63,29 +81,13 @@ switch $fault {
     # makes every partition register late against the top's. The buffer at
     # u_lane3's pin alone added 23 ps (run 18), which left the window under
     # 100 ps, so this case now spoils the whole branch.
-    set small [find_master BUFx2_ASAP7_75t_L]
-    set shrunk 0
-    foreach inst [$chip_block getInsts] {
-      if {[string match partition_clock_* [$inst getName]]} {
-        $inst swapMaster $small
-        incr shrunk
-      }
-    }
-    if {!$shrunk} {
-      error "no partition_clock_* repeater in the database"
-    }
-    puts "partition_clock: $shrunk repeaters of the partition branch shrunk to BUFx2"
+    shrink_to_bufx2 $chip_block partition_clock_* "repeaters of the partition branch"
   }
   clock_root {
     # every buffer of the core tree shrunk to BUFx2, which makes every core
     # register late, the top's beyond 350 ps (the two at the root alone
     # added only about 30 ps)
-    set small [find_master BUFx2_ASAP7_75t_L]
-    foreach inst [$chip_block getInsts] {
-      if {[string match clkbuf_*core_clk [$inst getName]]} {
-        $inst swapMaster $small
-      }
-    }
+    shrink_to_bufx2 $chip_block clkbuf_*core_clk "buffers of the core tree"
   }
   default {
     error "unknown CASE $fault"
