@@ -30,10 +30,16 @@ Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  D
 17     prach_top   trial tree, GR   +5.1      0.0         +9.7       0         n/a    n/a                    r13_release_run
 18     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r13_release_run
 18     prach_top   sign-off, clean  +8.5      0.0         +3.11      0         0      5,893 / 98,369         r13_release_run
+19     prach_lane  sign-off, reuse  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r14_formatter_port
+19     prach_top   sign-off         +14.1     0.0         +3.34      0         0      5,894 / 98,369         r14_formatter_port
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs
 and the four partitions.
+
+Run 19 began from a copy of run 18's build folder: its partition row is run
+18's databases signed off again, and its top was built again from the
+floorplan.
 
 The RTL freeze, declared after runs 09 to 11, is recorded in
 ``r08_rtl_freeze``.
