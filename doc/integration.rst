@@ -314,3 +314,12 @@ to the flops misses by 12 ps. The top's own sign-off, which times the
 partitions through their views, passes the same budget. Every path between
 registers passes in flat timing (setup +8.5 ps at SS, hold +14.4 ps at SS
 and +2.2 ps at FF in ``func``).
+
+Commit ``a888908``, which is not a release, has the top's flow time
+``fmt_ready`` 40 ps tighter after the clock tree, the gap between the top's
+own mean core arrival and the whole block's. Its run 19 (a ``make
+signoff`` that reused run 18's partition) passed both sign-off runs and
+flat timing in both modes at both corners: ``fmt_ready`` into
+``fmt_data[6]`` reads +24.0 ps at SS, the ``fmt_data`` flops still clocked
+at 277.2 ps, and the worst flat setup path, +14.1 ps, lies between
+registers in the transform (run record "Run 19").

@@ -9,7 +9,7 @@ carrier, transforms each occasion with one shared 256-point FFT and sends 139
 bins per occasion to the fronthaul formatter. AHB-Lite sets the carriers, and
 a symbol strobe starts occasions.
 
-![prach_top by unit, run 18: the four lane partitions along the south edge, the ten SRAMs along the north, the transform and formatter output under them](runs/pictures/prach_top_units.png)
+![prach_top by unit, run 19: the four lane partitions along the south edge, the ten SRAMs along the north, the transform and formatter output under them](runs/pictures/prach_top_units.png)
 
 ## Release 1.0
 
@@ -34,6 +34,24 @@ case was strengthened after the release commit and caught its fault on
 run 18's databases (run record "Runs 16 to 18"); a clean `make signoff`
 with it has not run.
 
+## After release 1.0: run 19
+
+Run 19 is one `make signoff` of commit `a888908`, from 17:15:23 to
+20:52:16 on 2026-12-21, in a clean clone with an empty HOME but with `build/`
+linked to a copy of run 18's build folder, so it is not a clean run: the
+partition's stages, whose inputs had not changed, kept run 18's databases,
+and the top was built again from its floorplan (run record "Run 19"). The
+commit makes the top's flow time `fmt_ready` 40 ps tighter after the clock
+tree, the gap between the top's own mean clock arrival and the whole
+block's that run 18 measured, so that the top's repair sees the budget that
+flat timing counts. Both levels pass sign-off in both modes (SIGNOFF PASS
+prach_lane, 27 passed; SIGNOFF PASS prach_top, 29 passed), flat timing
+passes in both modes at both corners (func setup +14.1 ps at SS, between
+registers in the transform; `fmt_ready` into `fmt_data[6]` +24.0 ps against -12.0 ps in run 18), and
+every step of the command passed (`signoff: every step passed`, 3 h 37 min). `signoff/pending` is empty. Release 1.0 stays commit `6fa0474`
+until a clean `make signoff` of a later commit gives the same; the table
+gives both runs.
+
 ## Targets and results
 
 Slack is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, and
@@ -43,33 +61,33 @@ involves an SRAM is an estimate too. "Flow" marks a figure of the flow's
 own report, and "measured" one of the project's scripts, on sign-off's
 parasitics where timing is concerned (`make signoff` runs both).
 
-| Target | Limit | Run 18, commit `6fa0474` | Met |
-|---|---|---|---|
-| Sign-off, lane partition | SIGNOFF PASS | SIGNOFF PASS prach_lane, 27 passed | yes |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS prach_top, 29 passed | yes |
-| Core clock, routed partition | slack at least 0 | setup +12.1 ps, hold +1.86 ps (sign-off) | yes |
-| Core clock, routed top | slack at least 0 | setup +8.5 ps, hold +3.11 ps (sign-off) | yes |
-| Core clock, placed | WNS at least -50 ps | -6.8 ps partition, -4.0 ps top (flow) | yes |
-| Transform turnaround | at most 2,500 cycles | 2,263 cycles (bench `workload`, sign-off) | yes |
-| Lane samples dropped | 0 | 0 (bench `workload`, sign-off) | yes |
-| Occasion latency | recorded | 17,090 cycles (bench `workload`, sign-off) | |
-| Mutants caught | 85% of all, 70% of control | 30 of 30 and 18 of 20 at the top, 29 of 30 and 18 of 20 in the partition (sign-off) | yes |
-| Line and branch coverage | 90% | 98.9% and 98.1% at the top, 99.5% and 98.7% in the partition (sign-off) | yes |
-| Utilization, partition | 58% at start | 58.5% floorplan, 61.7% placed (flow), 65.0% routed (measured) | |
-| Utilization, top | 54% at start | 54.5% floorplan, 54.9% placed (flow), 55.2% routed (measured) | |
-| SLVT share | at most 35% | 5.0% partition, 3.8% top (measured) | yes |
-| Channels between partitions | at most 12 um | 11.99 um (measured) | yes |
-| Core insertion, top registers | at most 350 ps | 284.3 to 335.0 ps at SS (measured) | yes |
-| Core insertion, partition registers | at most 595 ps | 320.3 to 343.7 ps at SS (measured) | yes |
-| Skew outside the schedule | at most 100 ps | 59.4 ps at SS (measured) | yes |
-| Scheduled offsets | within 20 ps, none over 150 ps | NCO group 32.5 ps at SS and 20.5 ps at FF against 34 and 23 ps written (measured) | yes |
-| Flat timing across the hierarchy | slack at least 0 | func: setup -12.0 ps at SS, hold +2.2 ps at FF; shift: setup +5,989.8 ps at SS, hold +3.1 ps at FF (measured) | no |
-| Hold buffers | under 8% of cell area | 0.73% partition, 2.46% top (measured) | yes |
-| Static IR drop | 1.4% top, 0.5% partition | 1.03% VDD and 1.07% VSS at the top, 0.13% and 0.14% in the partition (sign-off) | yes |
-| Power (workload, TT) | recorded | 13.03 mW a partition, 125.76 mW an instance (sign-off) | |
-| Scan chains flushed | every chain | all 4 of the partition and all 20 of the top, routed netlists (scan shift) | yes |
-| Hand-off views | built and read back | both levels built, read back, seven planted faults caught, top model compared (`views` step) | yes |
-| Cells at synthesis | about 121,000 planned | 40,087 a partition and 38,384 of the top's own, 198,732 in all (sign-off) | 64% over the plan |
+| Target | Limit | Run 18, commit `6fa0474` | Run 19, commit `a888908` | Met in run 19 |
+|---|---|---|---|---|
+| Sign-off, lane partition | SIGNOFF PASS | SIGNOFF PASS prach_lane, 27 passed | SIGNOFF PASS prach_lane, 27 passed | yes |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS prach_top, 29 passed | SIGNOFF PASS prach_top, 29 passed | yes |
+| Core clock, routed partition | slack at least 0 | setup +12.1 ps, hold +1.86 ps (sign-off) | setup +12.1 ps, hold +1.86 ps (sign-off) | yes |
+| Core clock, routed top | slack at least 0 | setup +8.5 ps, hold +3.11 ps (sign-off) | setup +14.1 ps, hold +3.34 ps (sign-off) | yes |
+| Core clock, placed | WNS at least -50 ps | -6.8 ps partition, -4.0 ps top (flow) | -6.8 ps partition, -4.0 ps top (flow) | yes |
+| Transform turnaround | at most 2,500 cycles | 2,263 cycles (bench `workload`, sign-off) | 2,263 cycles | yes |
+| Lane samples dropped | 0 | 0 (bench `workload`, sign-off) | 0 | yes |
+| Occasion latency | recorded | 17,090 cycles (bench `workload`, sign-off) | 17,090 cycles |  |
+| Mutants caught | 85% of all, 70% of control | 30 of 30 and 18 of 20 at the top, 29 of 30 and 18 of 20 in the partition (sign-off) | 30 of 30 and 18 of 20 at the top, 29 of 30 and 18 of 20 in the partition | yes |
+| Line and branch coverage | 90% | 98.9% and 98.1% at the top, 99.5% and 98.7% in the partition (sign-off) | 98.9% and 98.1% at the top, 99.5% and 98.7% in the partition | yes |
+| Utilization, partition | 58% at start | 58.5% floorplan, 61.7% placed (flow), 65.0% routed (measured) | 65.0% routed (measured) |  |
+| Utilization, top | 54% at start | 54.5% floorplan, 54.9% placed (flow), 55.2% routed (measured) | 55.2% routed (measured) |  |
+| SLVT share | at most 35% | 5.0% partition, 3.8% top (measured) | 5.0% partition, 3.9% top (measured) | yes |
+| Channels between partitions | at most 12 um | 11.99 um (measured) | 11.99 um (measured) | yes |
+| Core insertion, top registers | at most 350 ps | 284.3 to 335.0 ps at SS (measured) | 284.3 to 336.2 ps at SS (measured) | yes |
+| Core insertion, partition registers | at most 595 ps | 320.3 to 343.7 ps at SS (measured) | 320.4 to 343.5 ps at SS (measured) | yes |
+| Skew outside the schedule | at most 100 ps | 59.4 ps at SS (measured) | 59.2 ps at SS (measured) | yes |
+| Scheduled offsets | within 20 ps, none over 150 ps | NCO group 32.5 ps at SS and 20.5 ps at FF against 34 and 23 ps written (measured) | 32.5 ps at SS and 20.5 ps at FF against 34 and 23 ps (measured) | yes |
+| Flat timing across the hierarchy | slack at least 0 | func: setup -12.0 ps at SS, hold +2.2 ps at FF; shift: setup +5,989.8 ps at SS, hold +3.1 ps at FF (measured) | func: setup +14.1 ps at SS, hold +2.2 ps at FF; shift: setup +5,989.5 ps at SS, hold +3.3 ps at FF (measured) | yes |
+| Hold buffers | under 8% of cell area | 0.73% partition, 2.46% top (measured) | 0.73% partition, 2.46% top (measured) | yes |
+| Static IR drop | 1.4% top, 0.5% partition | 1.03% VDD and 1.07% VSS at the top, 0.13% and 0.14% in the partition (sign-off) | 1.03% VDD and 1.07% VSS at the top, 0.13% and 0.14% in the partition (sign-off) | yes |
+| Power (workload, TT) | recorded | 13.03 mW a partition, 125.76 mW an instance (sign-off) | 13.03 mW a partition, 125.76 mW an instance (sign-off) |  |
+| Scan chains flushed | every chain | all 4 of the partition and all 20 of the top, routed netlists (scan shift) | all 4 and all 20, routed netlists (scan shift) | yes |
+| Hand-off views | built and read back | both levels built, read back, seven planted faults caught, top model compared (`views` step) | built, read back, seven planted faults caught, top model compared (`views` step) | yes |
+| Cells at synthesis | about 121,000 planned | 40,087 a partition and 38,384 of the top's own, 198,732 in all (sign-off) | 40,087 a partition and 38,384 of the top's own (sign-off) | 64% over the plan |
 
 The RTL is frozen at commit `5a09203` (run record "RTL freeze"). Runs 12
 and 13, the earlier signed-off databases of each level, and runs 14 to 17,
@@ -109,14 +127,22 @@ Closed:
   read back by `make signoff`
 - `make signoff` as one command from a clean checkout, its steps side by
   side within 15 threads (run 18: 5 h 28 min)
+- flat timing across the hierarchy in both modes at both corners (run 19:
+  func setup +14.1 ps at SS, `fmt_ready` into `fmt_data[6]` +24.0 ps), once
+  the top's flow timed `fmt_ready` from the whole block's mean clock
+  arrival; `signoff/pending` is empty
+- the measurements' bad-input cases, the clock case strengthened, all
+  caught in run 19's `make signoff`
 
 Open:
 
-- flat timing across the hierarchy (the row of `signoff/pending`): func
-  setup -12.0 ps at SS at the formatter port, cause above; every
-  register-to-register path and every hold check passes in flat timing
-- run 18's `make signoff` failed its bad-input step on the clock case; the
-  strengthened case has run on run 18's databases only
+- a clean `make signoff` (empty build folder) of a commit with the
+  formatter margin: run 19 reused run 18's build folder, so release 1.0
+  stays commit `6fa0474`; a clean run of this design took 5 h 28 min
+  (run 18)
+- `make signoff`'s newer schedule (measurements three sessions at a time,
+  the top's sign-off on 14 jobs) has not run as a whole; the measurement
+  part was timed by hand on run 18's databases (run record "Run 19")
 - at one carrier per lane the partition's SDC stops on `cfg_enable[*]`,
   which is a one-bit port there (`make carrier-outline`, run record
   "Carrier range")
