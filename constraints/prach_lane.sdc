@@ -71,7 +71,9 @@ set_input_delay {*}$lane_ref -max 3800 $lane_inputs
 set_input_delay {*}$lane_ref -min 0 $lane_inputs
 
 # carrier settings
-set cfg_inputs [get_ports {cfg_enable[*] cfg_channel[*] cfg_nco_word[*]}]
+# At one carrier a lane cfg_enable is a single bit, which the netlist names
+# without an index, so the pattern takes both forms.
+set cfg_inputs [get_ports {cfg_enable* cfg_channel[*] cfg_nco_word[*]}]
 set_input_delay {*}$core_ref -max 350 $cfg_inputs
 set_input_delay {*}$core_ref -min 0 $cfg_inputs
 

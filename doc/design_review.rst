@@ -94,7 +94,8 @@ from a second one. Bench runs are named by their ``+test`` argument.
      - floorplan and placement at 2 (runs 02 and 03); the floorplan script's
        outline at 1 and 3 on synthesized netlists (``make carrier-outline``,
        run record "Carrier range"), not placed; at 1 the partition's SDC
-       stops on ``cfg_enable[*]``, a one-bit port there (open)
+       stopped on ``cfg_enable[*]``, a one-bit port there, until it named
+       ``cfg_enable*`` (run record "Run 19")
    * - R10
      - medium
      - One offset per group could not hold within 20 ps at both corners.

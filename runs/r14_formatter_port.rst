@@ -185,8 +185,23 @@ were not part of run 19:
 The bad cases, run by hand on run 18's databases with the shared
 ``shrink_to_bufx2``, took 13 min 15 s and caught every fault as before.
 
+The partition's constraints at one carrier
+------------------------------------------
+
+After run 19 the partition's SDC names ``cfg_enable*`` in place of
+``cfg_enable[*]``: at one carrier per lane the netlist names that one-bit
+port without an index, and the SDC stopped there (run record "Carrier
+range"). At two carriers the pattern finds the same two ports. ``make
+carrier-outline`` for one and three carriers, run in a scratch folder
+after the change, passed at both counts and gave the outlines of run
+record "Carrier range": at one carrier a 80.73 x 115.31 um partition
+(80.74 um there, from a scratch copy), 36,394 partition cells, 27,042 of
+the top's own and a 373.46 x 249.21 um top; at three, 89.03 x 127.25 um and
+418.82 x 279.45 um. The change is not in run 19, whose partition reused
+run 18's databases.
+
 Pictures
-~~~~~~~~
+--------
 
 Drawn by ``make pictures`` from run 19's final databases:
 

@@ -133,6 +133,10 @@ Closed:
   arrival; `signoff/pending` is empty
 - the measurements' bad-input cases, the clock case strengthened, all
   caught in run 19's `make signoff`
+- the partition's constraints at one carrier per lane, where
+  `cfg_enable` is a single bit: `make carrier-outline` now gives the
+  outline at one and three carriers without a scratch copy (run record
+  "Run 19")
 
 Open:
 
@@ -143,9 +147,6 @@ Open:
 - `make signoff`'s newer schedule (measurements three sessions at a time,
   the top's sign-off on 14 jobs) has not run as a whole; the measurement
   part was timed by hand on run 18's databases (run record "Run 19")
-- at one carrier per lane the partition's SDC stops on `cfg_enable[*]`,
-  which is a one-bit port there (`make carrier-outline`, run record
-  "Carrier range")
 - CI takes 26 to 36 minutes against an aim of 20 (the two runs above)
 - the measured size is 64% above the plan's estimate at two carriers per
   lane (run 01)
