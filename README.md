@@ -92,11 +92,12 @@ parasitics where timing is concerned (`make signoff` runs both).
 The RTL is frozen at commit `5a09203` (run record "RTL freeze"). Runs 12
 and 13, the earlier signed-off databases of each level, and runs 14 to 17,
 the first builds of the present clock trees, are recorded in `runs/` with
-their own figures. The last clean-clone CI run with an empty HOME, of
-commit `6fa0474`, passed 16 of 16 steps in 26 min 24 s while run 18's
-partition flow loaded the machine, and the one of commit `32513db`, which
-holds this README's figures, passed 16 of 16 in 36 min 8 s with the machine
-otherwise idle.
+their own figures. Clean-clone CI runs with an empty HOME: commit
+`6fa0474` passed 16 of 16 steps in 26 min 24 s while run 18's partition
+flow loaded the machine, commit `32513db` 16 of 16 in 36 min 8 s on an
+otherwise idle machine, and commit `018a983`, the last that changes code or
+constraints, 16 of 16 in 31 min 10 s (a trial of the top's sign-off on 14
+jobs shared its last nine minutes).
 
 ## What is closed and what is open
 
@@ -147,7 +148,7 @@ Open:
 - `make signoff`'s newer schedule (measurements three sessions at a time,
   the top's sign-off on 14 jobs) has not run as a whole; the measurement
   part was timed by hand on run 18's databases (run record "Run 19")
-- CI takes 26 to 36 minutes against an aim of 20 (the two runs above)
+- CI takes 26 to 36 minutes against an aim of 20 (the three runs above)
 - the measured size is 64% above the plan's estimate at two carriers per
   lane (run 01)
 
