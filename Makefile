@@ -191,16 +191,17 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 # every step's threads pinned, so that at most 15 run at once. The times are
 # those of run 18, the release run (a CI run shared the machine for the
 # partition flow's first 26 minutes). Two steps have changed their threads
-# since: run 18's figure is given with the threads it had, and the bad
-# cases' and measure-timing's with a run by hand on run 18's databases
-# beside run 19's routing, which gave the same figures (run record "Run 19").
+# since: run 18's figure is given with the threads it had, beside the time
+# of a run by hand with the new count (the measurements on run 18's
+# databases, the top's sign-off on run 19's), which gave the same figures
+# (run record "Run 19").
 #
 #   step               waits for                              threads   time
 #   lane-flow          -                                      8         110 min
 #   top-flow           lane-flow                              8         122 min
 #   lane-signoff       lane-flow                              6         37 min
 #   lane-scan-shift    lane-flow                              1         7 min
-#   top-signoff        top-flow, lane-scan-shift              14        65 min on 8
+#   top-signoff        top-flow, lane-scan-shift              14        65 min on 8, 40 min on 14
 #   top-scan-shift     top-flow                               1         31 min
 #   measure-timing     top-signoff, lane-signoff              6         31 min on 4, 15 min on 6
 #   measure-bad-cases  top-signoff, lane-signoff              4         13 min
@@ -221,7 +222,8 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 # the hand-off views (built, read back and set against the routed top) read
 # the netlists and parasitics that the two sign-off runs write, so they wait
 # for both. The longest chain is lane-flow, top-flow, top-signoff and
-# measure-timing, 5 h 28 min in run 18 on the threads it had.
+# measure-timing, 5 h 28 min in run 18 on the threads it had; with the times
+# above it adds up to about 4 h 50 min, which no whole run has shown yet.
 #
 # Both sign-off runs take --record, so that runs/signoff.csv gains the
 # release's figures (commit it afterwards); without it the record check

@@ -180,7 +180,15 @@ were not part of run 19:
   every MEASURE line equalled run 18's.
 - The top's sign-off takes 14 jobs in place of 8, since its DRC windows
   share them (in run 18 the windows ran for 44 of its 65 minutes; run 19's
-  top sign-off took 60 minutes on 8). The change has not been timed.
+  top sign-off took 60 minutes on 8). Run by hand on run 19's databases
+  with 14 jobs and its own output folder, from 21:31 to 22:10 (a CI run
+  shared its first nine minutes), it took 39 min 34 s, DRC 39 min of it,
+  and gave SIGNOFF PASS prach_top with the same figures; it passed 30
+  checks, since without ``--record`` the record check compares the figures
+  with ``runs/signoff.csv`` and passed.
+
+With both changes the longest chain of ``make signoff`` adds up to about
+4 h 50 min (110 + 122 + 40 + 15 minutes); no whole run has shown it.
 
 The bad cases, run by hand on run 18's databases with the shared
 ``shrink_to_bufx2``, took 13 min 15 s and caught every fault as before.

@@ -146,8 +146,9 @@ Open:
   stays commit `6fa0474`; a clean run of this design took 5 h 28 min
   (run 18)
 - `make signoff`'s newer schedule (measurements three sessions at a time,
-  the top's sign-off on 14 jobs) has not run as a whole; the measurement
-  part was timed by hand on run 18's databases (run record "Run 19")
+  the top's sign-off on 14 jobs) has not run as a whole; each part was run
+  and timed by hand (15 and 40 minutes, against 31 and 60), which adds up
+  to about 4 h 50 min for the whole (run record "Run 19")
 - CI takes 26 to 36 minutes against an aim of 20 (the three runs above)
 - the measured size is 64% above the plan's estimate at two carriers per
   lane (run 01)
