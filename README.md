@@ -16,12 +16,12 @@ a symbol strobe starts occasions.
 Release 1.0 is commit `6fa0474`. Its release run is run 18, one
 `make signoff` of that commit from a clean clone, with `build/` linked to
 an empty folder and an empty HOME, from 10:17:44 to 15:45:23 on 2026-12-21
-(run record "Runs 16 to 18"). Every figure in the table below comes from
-that run.
+(run record "Runs 16 to 18"). Every figure in the table's run 18 column
+comes from that run.
 
 Both levels pass sign-off in both modes: SIGNOFF PASS prach_lane with 27
 passed and SIGNOFF PASS prach_top with 29 passed. The block is still not
-signed off, because one row stays in `signoff/pending`: flat timing across
+signed off at that commit, because one row stood in `signoff/pending`: flat timing across
 the hierarchy misses by 12.0 ps of setup at SS at the formatter port
 (`fmt_ready` into the `fmt_data` flops). The cause is that the port budget
 counts from a partition register near the flat mean clock arrival
@@ -42,15 +42,17 @@ linked to a copy of run 18's build folder, so it is not a clean run: the
 partition's stages, whose inputs had not changed, kept run 18's databases,
 and the top was built again from its floorplan (run record "Run 19"). The
 commit makes the top's flow time `fmt_ready` 40 ps tighter after the clock
-tree, the gap between the top's own mean clock arrival and the whole
-block's that run 18 measured, so that the top's repair sees the budget that
-flat timing counts. Both levels pass sign-off in both modes (SIGNOFF PASS
-prach_lane, 27 passed; SIGNOFF PASS prach_top, 29 passed), flat timing
-passes in both modes at both corners (func setup +14.1 ps at SS, between
-registers in the transform; `fmt_ready` into `fmt_data[6]` +24.0 ps against -12.0 ps in run 18), and
-every step of the command passed (`signoff: every step passed`, 3 h 37 min). `signoff/pending` is empty. Release 1.0 stays commit `6fa0474`
-until a clean `make signoff` of a later commit gives the same; the table
-gives both runs.
+tree: 29.7 ps, the gap between the top's own mean clock arrival and the
+whole block's that run 18 measured, and 10 ps for routing, so that the
+top's repair sees the budget that flat timing counts. Both levels pass
+sign-off in both modes (SIGNOFF PASS prach_lane, 27 passed; SIGNOFF PASS
+prach_top, 29 passed), flat timing passes in both modes at both corners
+(func setup +14.1 ps at SS, between registers in the transform; `fmt_ready`
+into `fmt_data[6]` +24.0 ps against -12.0 ps in run 18), and every step of
+the command passed (`signoff: every step passed`, 3 h 37 min).
+`signoff/pending` is empty. Release 1.0 stays commit `6fa0474` until a
+clean `make signoff` of a later commit gives the same; the table gives
+both runs.
 
 ## Targets and results
 
