@@ -152,6 +152,12 @@ Open:
   and timed by hand (15 and 40 minutes, against 31 and 60), which adds up
   to about 4 h 50 min for the whole (run record "Run 19")
 - CI takes 26 to 36 minutes against an aim of 20 (the three runs above)
+- the ECO's slew step judges the worst pin of each net, so it reports
+  `unrepaired slew` on nets that sign-off passes: in run 19 a tie cell's net
+  (697.9 ps) and the nets from the `scan_in` port buffers to the
+  partitions' `scan_in` pins (up to 536.7 ps), which the flow times with
+  the scan pins free; sign-off's electrical group passed all 13 items,
+  worst pin 291.3 ps against 320 ps
 - the measured size is 64% above the plan's estimate at two carriers per
   lane (run 01)
 
