@@ -155,9 +155,9 @@ Open:
 - the ECO's slew step judges the worst pin of each net, so it reports
   `unrepaired slew` on nets that sign-off passes: in run 19 a tie cell's net
   (697.9 ps) and the nets from the `scan_in` port buffers to the
-  partitions' `scan_in` pins (up to 536.7 ps), which the flow times with
-  the scan pins free; sign-off's electrical group passed all 13 items,
-  worst pin 291.3 ps against 320 ps
+  partitions' `scan_in` pins (up to 536.7 ps), while sign-off's electrical
+  group passed all 13 items, worst pin 291.3 ps against 320 ps; why
+  sign-off does not hold those pins was not read
 - the measured size is 64% above the plan's estimate at two carriers per
   lane (run 01)
 
