@@ -97,9 +97,10 @@ the first builds of the present clock trees, are recorded in `runs/` with
 their own figures. Clean-clone CI runs with an empty HOME: commit
 `6fa0474` passed 16 of 16 steps in 26 min 24 s while run 18's partition
 flow loaded the machine, commit `32513db` 16 of 16 in 36 min 8 s on an
-otherwise idle machine, and commit `018a983`, the last that changes code or
+otherwise idle machine, commit `018a983`, the last that changes code or
 constraints, 16 of 16 in 31 min 10 s (a trial of the top's sign-off on 14
-jobs shared its last nine minutes).
+jobs shared its last nine minutes), and commit `4a1ab7d` 16 of 16 in
+27 min 39 s on an otherwise idle machine.
 
 ## What is closed and what is open
 
