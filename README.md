@@ -152,7 +152,7 @@ Open:
   the top's sign-off on 14 jobs) has not run as a whole; each part was run
   and timed by hand (15 and 40 minutes, against 31 and 60), which adds up
   to about 4 h 50 min for the whole (run record "Run 19")
-- CI takes 26 to 36 minutes against an aim of 20 (the three runs above)
+- CI takes 26 to 36 minutes against an aim of 20 (the four runs above)
 - the ECO's slew step judges the worst pin of each net, so it reports
   `unrepaired slew` on nets that sign-off passes: in run 19 a tie cell's net
   (697.9 ps) and the nets from the `scan_in` port buffers to the
