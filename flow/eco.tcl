@@ -139,6 +139,9 @@ if {![llength $failing]} {
   } else {
     file copy -force $build/route.odb $build/eco.odb.partial
     file rename -force $build/eco.odb.partial $build/eco.odb
+    # file copy keeps route.odb's date cut to whole seconds, which reads
+    # older than route.odb and would make make rerun this stage each time
+    exec touch $build/eco.odb
     report_routing_stage eco
     append_report [concat {"eco none"} [slack_lines before $before] $partition_lines $slew_lines \
       [list "unrepaired [expr {$slew_missed ? "slew" : "none"}]"]]
