@@ -112,7 +112,7 @@ abstract-lane: $(LANE)/views/prach_lane.lef
 # unrouted tree, so that the top can be placed before the lane is routed.
 LANE_VIEW_STAGE ?= final
 
-$(LANE)/abstract.sum: $(LANE)/$(LANE_VIEW_STAGE).sum flow/abstract.tcl FORCE
+$(LANE)/abstract.sum: $(LANE)/$(LANE_VIEW_STAGE).sum flow/abstract.tcl flow/lib/views.tcl FORCE
 	$(stamp)
 
 $(LANE)/views/prach_lane.lef: $(LANE)/abstract.sum $(LANE)/$(LANE_VIEW_STAGE).odb

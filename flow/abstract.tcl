@@ -1,6 +1,7 @@
 # Hand-off views of the partition for the top: netlist, LEF, or one corner's Liberty
 
 source [file dirname [info script]]/lib/flow.tcl
+source $root/flow/lib/views.tcl
 set view $::env(VIEW)
 set stage $::env(VIEW_STAGE)
 set corner [expr {$view in {netlist lef} ? "SS" : [string toupper $view]}]
@@ -24,5 +25,5 @@ if {$view eq "netlist"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$block.lef
 } else {
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${block}_$view $build/views/${block}_$view.lib
+  write_liberty_view ${block}_$view $build/views/${block}_$view.lib
 }

@@ -37,7 +37,7 @@ endef
 # $(call view_written,BLOCK,VIEW,STAGE,INPUTS,SETTINGS): a view that
 # write_view.tcl writes from the routed database
 define view_written
-$(VIEWS_OUT)/$(1)/$(3).sum: $(VIEWS_FLOW)/$(1)/final.odb $(4) scripts/views/write_view.tcl \
+$(VIEWS_OUT)/$(1)/$(3).sum: $(VIEWS_FLOW)/$(1)/final.odb $(4) scripts/views/write_view.tcl flow/lib/views.tcl \
 	$$(FLOW_LIB) flow/$(1)/setup.tcl FORCE
 	$$(stamp)
 

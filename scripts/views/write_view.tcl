@@ -2,6 +2,7 @@
 # its SDC in one mode
 
 source [file normalize [file dirname [info script]]/../../flow/lib/flow.tcl]
+source $root/flow/lib/views.tcl
 set view $::env(VIEW)
 set output $::env(OUTPUT)
 file mkdir [file dirname $output]
@@ -27,8 +28,7 @@ if {$view eq "liberty"} {
   open_stage final $corner
   read_spef $::env(SPEF)
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${block}_[string tolower $corner] $output.partial
-  file rename -force $output.partial $output
+  write_liberty_view ${block}_[string tolower $corner] $output
   exit
 }
 
