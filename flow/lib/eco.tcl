@@ -360,12 +360,17 @@ proc slew_nets {target_ps} {
     # a clock net that the database does not mark as one
     set pins [get_pins -quiet -of_objects $net]
     if {![llength $pins] || [llength [get_property [lindex $pins 0] clocks]]} continue
+    set driver ""
+    set master ""
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $pin]
+      set driver [get_full_name $cell]
+      set master [get_property $cell ref_name]
+    }
+    # a tie cell's net never switches, so it has no slew to hold
+    if {[string match TIE* $master]} continue
     set slew [net_max_slew $net]
     if {$slew <= $target_ps} continue
-    set driver ""
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set driver [get_full_name [get_cells -of_objects $pin]]
-    }
     lappend found [list [get_full_name $net] $driver $slew]
   }
   return [lsort -real -decreasing -index 2 $found]
