@@ -32,6 +32,9 @@ Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  D
 18     prach_top   sign-off, clean  +8.5      0.0         +3.11      0         0      5,893 / 98,369         r13_release_run
 19     prach_lane  sign-off, reuse  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r14_formatter_port
 19     prach_top   sign-off         +14.1     0.0         +3.34      0         0      5,894 / 98,369         r14_formatter_port
+20     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r15_release_1_1
+20     prach_top   sign-off, clean  +14.1     0.0         +3.34      0         0      5,894 / 98,369         r15_release_1_1
+21     prach_top   trial, routed    +11.9     0.0         +3.24      0         n/a    5,905 / 98,369         r15_release_1_1
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs
@@ -40,6 +43,12 @@ and the four partitions.
 Run 19 began from a copy of run 18's build folder: its partition row is run
 18's databases signed off again, and its top was built again from the
 floorplan.
+
+Run 20 is the release run of release 1.1. Run 21 is a trial in a scratch
+folder on run 19's databases with input slew limits in the partition's
+views: its slack is from a sign-off run of only the slack, electrical and
+clocks groups, and its DRC was not checked by sign-off (detailed routing
+ended with no violations).
 
 The RTL freeze, declared after runs 09 to 11, is recorded in
 ``r08_rtl_freeze``.
