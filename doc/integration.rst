@@ -8,9 +8,12 @@ The instances share nothing inside, and each has its own clocks, resets,
 register slave, formatter port and scan ports. Ports and registers are in the
 interface document, and the function behind them in the specification.
 
-Figures below name their run. Run 18 is the release run, one ``make
-signoff`` of release 1.0 from a clean checkout, and the hand-off views come
-from its routed databases. Runs 12 (partition) and 13 (top) are the earlier
+Figures below name their run. Run 20 is the release run, one ``make
+signoff`` of release 1.1 from a clean checkout, and the hand-off views come
+from its routed databases. It rebuilt the partition of run 18, the previous
+release run, byte for byte, and the top of run 19, which differs from run
+18's after the clock tree, so a figure that names run 18 describes the same
+partition, and the same top up to its clock tree. Runs 12 (partition) and 13 (top) are the earlier
 signed-off databases, named where a figure was not measured again. Figures
 that involve an SRAM rest on the kit's typical-only SRAM model and are
 estimates.
@@ -170,7 +173,8 @@ Ports                               Clock      ``func``                ``shift``
 
 A scan port is timed on its chain's clock. The formatter flops keep 350 ps of
 the core period inside the block, so the wire to the formatter and its own
-setup get 650 ps. In ``func`` the scan outputs show the last flop of each
+setup get 650 ps. Every input must switch with at most 300 ps of slew,
+which the Liberty views give each input as its ``max_transition``. In ``func`` the scan outputs show the last flop of each
 chain and must not be sampled.
 
 Resets
@@ -293,33 +297,22 @@ layout, so its cell is empty in the stream. The SRAM timing is the kit's
 typical-only model, so the constraints derate it by 10% each way and every
 figure that rests on it is an estimate.
 
-Not signed off
---------------
+Known limits
+------------
 
-Both levels pass their sign-off runs in run 18 (SIGNOFF PASS prach_lane,
-27 passed; SIGNOFF PASS prach_top, 29 passed). One target of the
-specification, which the project's own scripts measure, is still missed.
+Release 1.1 passes both sign-off runs and every one of the project's
+measurements in run 20 (SIGNOFF PASS prach_lane, 27 passed; SIGNOFF PASS
+prach_top, 29 passed; flat timing in both modes at both corners). The
+``fmt_ready`` budget counts from the whole block's mean core arrival
+(351.4 ps at SS in flat timing), while the ``fmt_data`` flops are clocked at
+277.2 ps, so the top's flow times that input 40 ps tighter than its
+0.65 ns. In flat timing ``fmt_ready`` into ``fmt_data[6]`` reads +24.0 ps at
+SS, and the worst setup path, +14.1 ps, lies between registers in the
+transform.
 
-==============================  =======================================================  ========
-Target                          Figure                                                   Run
-==============================  =======================================================  ========
-Flat timing, formatter port     setup -12.0 ps at SS in ``func``, ``fmt_ready`` into     run 18
-                                ``fmt_data[6]``; ``shift`` passes
-==============================  =======================================================  ========
-
-The budget of ``fmt_ready`` counts from a partition register near the flat
-mean core arrival (351.4 ps at SS), while the ``fmt_data`` flops are clocked
-at 277.2 ps, early in the top's band, so the 218 ps of logic from the pin
-to the flops misses by 12 ps. The top's own sign-off, which times the
-partitions through their views, passes the same budget. Every path between
-registers passes in flat timing (setup +8.5 ps at SS, hold +14.4 ps at SS
-and +2.2 ps at FF in ``func``).
-
-Commit ``a888908``, which is not a release, has the top's flow time
-``fmt_ready`` 40 ps tighter after the clock tree, the gap between the top's
-own mean core arrival and the whole block's. Its run 19 (a ``make
-signoff`` that reused run 18's partition) passed both sign-off runs and
-flat timing in both modes at both corners: ``fmt_ready`` into
-``fmt_data[6]`` reads +24.0 ps at SS, the ``fmt_data`` flops still clocked
-at 277.2 ps, and the worst flat setup path, +14.1 ps, lies between
-registers in the transform (run record "Run 19").
+Release 1.1's partition views give the partition inputs no slew limit, so
+the top drives nine of them over long wires with more than the kit's
+320 ps, up to 536.8 ps at SS. Each of these carries scan data or a
+``cfg_nco`` word, and flat timing passes them. Later views give every
+input of both levels a 300 ps ``max_transition``. An SoC that takes
+release 1.1's views must hold its own drivers into ``prach_top`` to 300 ps.
