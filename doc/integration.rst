@@ -13,8 +13,9 @@ signoff`` of release 1.1 from a clean checkout, and the hand-off views come
 from its routed databases. It rebuilt the partition of run 18, the previous
 release run, byte for byte, and the top of run 19, which differs from run
 18's after the clock tree, so a figure that names run 18 describes the same
-partition, and the same top up to its clock tree. Runs 12 (partition) and 13 (top) are the earlier
-signed-off databases, named where a figure was not measured again. Figures
+partition, and the same top up to its clock tree. Runs 12 (partition) and
+13 (top) are the earlier signed-off databases, named where a figure was not
+measured again. Figures
 that involve an SRAM rest on the kit's typical-only SRAM model and are
 estimates.
 
@@ -174,8 +175,9 @@ Ports                               Clock      ``func``                ``shift``
 A scan port is timed on its chain's clock. The formatter flops keep 350 ps of
 the core period inside the block, so the wire to the formatter and its own
 setup get 650 ps. Every input must switch with at most 300 ps of slew,
-which the Liberty views give each input as its ``max_transition``. In ``func`` the scan outputs show the last flop of each
-chain and must not be sampled.
+which the Liberty views give each input as its ``max_transition``. In
+``func`` the scan outputs show the last flop of each chain and must not be
+sampled.
 
 Resets
 ------
@@ -307,12 +309,14 @@ prach_top, 29 passed; flat timing in both modes at both corners). The
 (351.4 ps at SS in flat timing), while the ``fmt_data`` flops are clocked at
 277.2 ps, so the top's flow times that input 40 ps tighter than its
 0.65 ns. In flat timing ``fmt_ready`` into ``fmt_data[6]`` reads +24.0 ps at
-SS, and the worst setup path, +14.1 ps, lies between registers in the
+SS (read by hand on run 19's netlists, which run 20 rebuilt unchanged), and
+the worst setup path, +14.1 ps, lies between registers in the
 transform.
 
 Release 1.1's partition views give the partition inputs no slew limit, so
 the top drives nine of them over long wires with more than the kit's
-320 ps, up to 536.8 ps at SS. Each of these carries scan data or a
-``cfg_nco`` word, and flat timing passes them. Later views give every
-input of both levels a 300 ps ``max_transition``. An SoC that takes
+320 ps, up to 536.8 ps at SS (read by hand on run 19's netlists). Each of
+these carries scan data or a ``cfg_nco`` word, and flat timing passes them.
+Views from commit ``7def54a`` on give every input of both levels a 300 ps
+``max_transition``, but no release has been built with them yet. An SoC that takes
 release 1.1's views must hold its own drivers into ``prach_top`` to 300 ps.

@@ -9,50 +9,52 @@ carrier, transforms each occasion with one shared 256-point FFT and sends 139
 bins per occasion to the fronthaul formatter. AHB-Lite sets the carriers, and
 a symbol strobe starts occasions.
 
-![prach_top by unit, run 19: the four lane partitions along the south edge, the ten SRAMs along the north, the transform and formatter output under them](runs/pictures/prach_top_units.png)
+![prach_top by unit, run 20: the four lane partitions along the south edge, the ten SRAMs along the north, the transform and formatter output under them](runs/pictures/prach_top_units.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `6fa0474`. Its release run is run 18, one
+Release 1.1 is commit `4a8f6d7`. Its release run is run 20, one
 `make signoff` of that commit from a clean clone, with `build/` linked to
-an empty folder and an empty HOME, from 10:17:44 to 15:45:23 on 2026-12-21
-(run record "Runs 16 to 18"). Every figure in the table's run 18 column
-comes from that run.
+an empty folder and an empty HOME, from 23:09:30 on 2026-12-21 to 03:05:47
+on 2026-12-22 (3 h 56 min, run record "Run 20"). Every step of the
+command passed (`signoff: every step passed`). Both levels pass sign-off in
+both modes, SIGNOFF PASS prach_lane with 27 passed and SIGNOFF PASS
+prach_top with 29 passed, and every one of the project's own measurements
+passes, flat timing across the hierarchy among them. `signoff/pending` is
+empty, so the block is signed off at this commit. Every figure in the table below comes from run 20.
 
-Both levels pass sign-off in both modes: SIGNOFF PASS prach_lane with 27
-passed and SIGNOFF PASS prach_top with 29 passed. The block is still not
-signed off at that commit, because one row stood in `signoff/pending`: flat timing across
-the hierarchy misses by 12.0 ps of setup at SS at the formatter port
-(`fmt_ready` into the `fmt_data` flops). The cause is that the port budget
-counts from a partition register near the flat mean clock arrival
-(351.4 ps), while the formatter flops sit early in the top's band
-(277.2 ps). The run's `make signoff` ended with two failed steps:
-`measure-timing`, on that flat-timing figure, and `measure-bad-cases`,
-where the clock measurement's bad input, one buffer shrunk in front of a
-partition, no longer took the new tree's 59.4 ps window over 100 ps. That
-case was strengthened after the release commit and caught its fault on
-run 18's databases (run record "Runs 16 to 18"); a clean `make signoff`
-with it has not run.
+Release 1.0 (commit `6fa0474`, run 18) missed flat timing at the formatter
+port by 12.0 ps. Release 1.1 closes it: after the clock tree the top's flow
+times `fmt_ready` 40 ps tighter than its 650 ps budget, the 29.7 ps by which
+the whole block's mean clock arrival trails the top's own and 10 ps for
+routing, while sign-off and the delivered constraints keep 650 ps (run
+record "Run 19").
 
-## After release 1.0: run 19
+## After release 1.1: input slew at the partitions
 
-Run 19 is one `make signoff` of commit `a888908`, from 17:15:23 to
-20:52:16 on 2026-12-21, in a clean clone with an empty HOME but with `build/`
-linked to a copy of run 18's build folder, so it is not a clean run: the
-partition's stages, whose inputs had not changed, kept run 18's databases,
-and the top was built again from its floorplan (run record "Run 19"). The
-commit makes the top's flow time `fmt_ready` 40 ps tighter after the clock
-tree: 29.7 ps, the gap between the top's own mean clock arrival and the
-whole block's that run 18 measured, and 10 ps for routing, so that the
-top's repair sees the budget that flat timing counts. Both levels pass
-sign-off in both modes (SIGNOFF PASS prach_lane, 27 passed; SIGNOFF PASS
-prach_top, 29 passed), flat timing passes in both modes at both corners
-(func setup +14.1 ps at SS, between registers in the transform; `fmt_ready`
-into `fmt_data[6]` +24.0 ps against -12.0 ps in run 18), and every step of
-the command passed (`signoff: every step passed`, 3 h 37 min).
-`signoff/pending` is empty. Release 1.0 stays commit `6fa0474` until a
-clean `make signoff` of a later commit gives the same; the table gives
-both runs.
+While run 20 ran, a flat read of run 19's sign-off netlists and
+parasitics (run 20 rebuilt the same netlists, and its measurement logs
+equal run 19's) found nine cells inside the partitions whose input slew
+exceeds the kit's 320 ps, up to 536.8 ps at `u_lane0/scan_in_buffer_3/A`.
+Each is the first cell behind a partition input, driven over a long wire
+from the top. The top's repair and its sign-off did not see them, because
+the partition's Liberty views give their inputs no slew limit. The nets carry scan data and
+`cfg_nco` words, and flat timing passes them, but their slews lie beyond
+the cells' characterized range. Release 1.1's views carry the same gap.
+
+Commit `7def54a` gives every input of both levels' Liberty views a 300 ps
+`max_transition`, and `deef82b` has the ECO's slew step leave out tie
+cells' nets, which never switch. A trial of both on run 19's databases in
+a scratch folder (run 21) took the top from its tree through routing. Its ECO wrote
+`unrepaired none`, and sign-off's slack, electrical and clocks groups
+passed (setup +11.9 ps, hold +3.24 ps), the worst partition input at
+262.8 ps against the new 300 ps. A flat read of the trial found no
+partition input over 320 ps, but one top pin behind a partition output,
+`_42130_/B` on `sts_lane_reset[0]`, at 321.0 ps (302.8 ps in run 19). The
+partition's SDC puts 10 fF on each output, and the top's wire loads this
+one with 27.2 fF, so the outputs likely need a load limit in the views as
+the inputs now have a slew limit; that is not done. Neither commit has been through a clean `make signoff`
+yet (run record "Run 20").
 
 ## Targets and results
 
@@ -63,102 +65,91 @@ involves an SRAM is an estimate too. "Flow" marks a figure of the flow's
 own report, and "measured" one of the project's scripts, on sign-off's
 parasitics where timing is concerned (`make signoff` runs both).
 
-| Target | Limit | Run 18, commit `6fa0474` | Run 19, commit `a888908` | Met in run 19 |
-|---|---|---|---|---|
-| Sign-off, lane partition | SIGNOFF PASS | SIGNOFF PASS prach_lane, 27 passed | SIGNOFF PASS prach_lane, 27 passed | yes |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS prach_top, 29 passed | SIGNOFF PASS prach_top, 29 passed | yes |
-| Core clock, routed partition | slack at least 0 | setup +12.1 ps, hold +1.86 ps (sign-off) | setup +12.1 ps, hold +1.86 ps (sign-off) | yes |
-| Core clock, routed top | slack at least 0 | setup +8.5 ps, hold +3.11 ps (sign-off) | setup +14.1 ps, hold +3.34 ps (sign-off) | yes |
-| Core clock, placed | WNS at least -50 ps | -6.8 ps partition, -4.0 ps top (flow) | -6.8 ps partition, -4.0 ps top (flow) | yes |
-| Transform turnaround | at most 2,500 cycles | 2,263 cycles (bench `workload`, sign-off) | 2,263 cycles | yes |
-| Lane samples dropped | 0 | 0 (bench `workload`, sign-off) | 0 | yes |
-| Occasion latency | recorded | 17,090 cycles (bench `workload`, sign-off) | 17,090 cycles |  |
-| Mutants caught | 85% of all, 70% of control | 30 of 30 and 18 of 20 at the top, 29 of 30 and 18 of 20 in the partition (sign-off) | 30 of 30 and 18 of 20 at the top, 29 of 30 and 18 of 20 in the partition | yes |
-| Line and branch coverage | 90% | 98.9% and 98.1% at the top, 99.5% and 98.7% in the partition (sign-off) | 98.9% and 98.1% at the top, 99.5% and 98.7% in the partition | yes |
-| Utilization, partition | 58% at start | 58.5% floorplan, 61.7% placed (flow), 65.0% routed (measured) | 65.0% routed (measured) |  |
-| Utilization, top | 54% at start | 54.5% floorplan, 54.9% placed (flow), 55.2% routed (measured) | 55.2% routed (measured) |  |
-| SLVT share | at most 35% | 5.0% partition, 3.8% top (measured) | 5.0% partition, 3.9% top (measured) | yes |
-| Channels between partitions | at most 12 um | 11.99 um (measured) | 11.99 um (measured) | yes |
-| Core insertion, top registers | at most 350 ps | 284.3 to 335.0 ps at SS (measured) | 284.3 to 336.2 ps at SS (measured) | yes |
-| Core insertion, partition registers | at most 595 ps | 320.3 to 343.7 ps at SS (measured) | 320.4 to 343.5 ps at SS (measured) | yes |
-| Skew outside the schedule | at most 100 ps | 59.4 ps at SS (measured) | 59.2 ps at SS (measured) | yes |
-| Scheduled offsets | within 20 ps, none over 150 ps | NCO group 32.5 ps at SS and 20.5 ps at FF against 34 and 23 ps written (measured) | 32.5 ps at SS and 20.5 ps at FF against 34 and 23 ps (measured) | yes |
-| Flat timing across the hierarchy | slack at least 0 | func: setup -12.0 ps at SS, hold +2.2 ps at FF; shift: setup +5,989.8 ps at SS, hold +3.1 ps at FF (measured) | func: setup +14.1 ps at SS, hold +2.2 ps at FF; shift: setup +5,989.5 ps at SS, hold +3.3 ps at FF (measured) | yes |
-| Hold buffers | under 8% of cell area | 0.73% partition, 2.46% top (measured) | 0.73% partition, 2.46% top (measured) | yes |
-| Static IR drop | 1.4% top, 0.5% partition | 1.03% VDD and 1.07% VSS at the top, 0.13% and 0.14% in the partition (sign-off) | 1.03% VDD and 1.07% VSS at the top, 0.13% and 0.14% in the partition (sign-off) | yes |
-| Power (workload, TT) | recorded | 13.03 mW a partition, 125.76 mW an instance (sign-off) | 13.03 mW a partition, 125.76 mW an instance (sign-off) |  |
-| Scan chains flushed | every chain | all 4 of the partition and all 20 of the top, routed netlists (scan shift) | all 4 and all 20, routed netlists (scan shift) | yes |
-| Hand-off views | built and read back | both levels built, read back, seven planted faults caught, top model compared (`views` step) | built, read back, seven planted faults caught, top model compared (`views` step) | yes |
-| Cells at synthesis | about 121,000 planned | 40,087 a partition and 38,384 of the top's own, 198,732 in all (sign-off) | 40,087 a partition and 38,384 of the top's own (sign-off) | 64% over the plan |
+| Target | Limit | Run 20, commit `4a8f6d7` | Met |
+|---|---|---|---|
+| Sign-off, lane partition | SIGNOFF PASS | SIGNOFF PASS prach_lane, 27 passed | yes |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS prach_top, 29 passed | yes |
+| Core clock, routed partition | slack at least 0 | setup +12.1 ps, hold +1.86 ps (sign-off) | yes |
+| Core clock, routed top | slack at least 0 | setup +14.1 ps, hold +3.34 ps (sign-off) | yes |
+| Core clock, placed | WNS at least -50 ps | -6.8 ps partition, -4.0 ps top (flow) | yes |
+| Transform turnaround | at most 2,500 cycles | 2,263 cycles (bench `workload`, sign-off) | yes |
+| Lane samples dropped | 0 | 0 (bench `workload`, sign-off) | yes |
+| Occasion latency | recorded | 17,090 cycles (bench `workload`, sign-off) |  |
+| Mutants caught | 85% of all, 70% of control | 30 of 30 and 18 of 20 at the top, 29 of 30 and 18 of 20 in the partition (sign-off) | yes |
+| Line and branch coverage | 90% | 98.9% and 98.1% at the top, 99.5% and 98.7% in the partition (sign-off) | yes |
+| Utilization, partition | 58% at start | 58.5% floorplan, 61.7% placed (flow), 65.0% routed (measured) |  |
+| Utilization, top | 54% at start | 54.5% floorplan, 54.9% placed (flow), 55.2% routed (measured) |  |
+| SLVT share | at most 35% | 5.0% partition, 3.9% top (measured) | yes |
+| Channels between partitions | at most 12 um | 11.99 um (measured) | yes |
+| Core insertion, top registers | at most 350 ps | 284.3 to 336.2 ps at SS (measured) | yes |
+| Core insertion, partition registers | at most 595 ps | 320.4 to 343.5 ps at SS (measured) | yes |
+| Skew outside the schedule | at most 100 ps | 59.2 ps at SS (measured) | yes |
+| Scheduled offsets | within 20 ps, none over 150 ps | NCO group 32.5 ps at SS and 20.5 ps at FF against 34 and 23 ps written (measured) | yes |
+| Flat timing across the hierarchy | slack at least 0 | func: setup +14.1 ps at SS, hold +2.2 ps at FF; shift: setup +5,989.5 ps at SS, hold +3.3 ps at FF (measured) | yes |
+| Hold buffers | under 8% of cell area | 0.73% partition, 2.46% top (measured) | yes |
+| Static IR drop | 1.4% top, 0.5% partition | 1.03% VDD and 1.07% VSS at the top, 0.13% and 0.14% in the partition (sign-off) | yes |
+| Power (workload, TT) | recorded | 13.03 mW a partition, 125.76 mW an instance (sign-off) |  |
+| Scan chains flushed | every chain | all 4 of the partition and all 20 of the top, routed netlists (scan shift) | yes |
+| Hand-off views | built and read back | both levels built, read back, seven planted faults caught, top model compared (`views` step) | yes |
+| Cells at synthesis | about 121,000 planned | 40,087 a partition and 38,384 of the top's own, 198,732 in all (sign-off) | 64% over the plan |
 
 The RTL is frozen at commit `5a09203` (run record "RTL freeze"). Runs 12
-and 13, the earlier signed-off databases of each level, and runs 14 to 17,
-the first builds of the present clock trees, are recorded in `runs/` with
+and 13, the earlier signed-off databases of each level, runs 14 to 17, the
+first builds of the present clock trees, and runs 18 and 19, release 1.0's
+run and the first with the formatter margin, are recorded in `runs/` with
 their own figures. Clean-clone CI runs with an empty HOME: commit
 `6fa0474` passed 16 of 16 steps in 26 min 24 s while run 18's partition
 flow loaded the machine, commit `32513db` 16 of 16 in 36 min 8 s on an
-otherwise idle machine, commit `018a983`, the last that changes code or
-constraints, 16 of 16 in 31 min 10 s (a trial of the top's sign-off on 14
-jobs shared its last nine minutes), and commit `4a1ab7d` 16 of 16 in
-27 min 39 s on an otherwise idle machine.
+otherwise idle machine, commit `018a983` 16 of 16 in 31 min 10 s (a trial
+of the top's sign-off on 14 jobs shared its last nine minutes), and commit
+`4a1ab7d` 16 of 16 in 27 min 39 s on an otherwise idle machine.
 
 ## What is closed and what is open
 
 Closed:
 
 - specification, interface, design review and integration notes in `doc/`,
-  with the delivered skew schedule and the achieved offsets of run 18
+  with the delivered skew schedule and the achieved offsets of run 20
   (`doc/skew_schedule.rst`, generated by `make skew-schedule-doc`)
 - bit-accurate reference model with its own check against floating point
 - the whole RTL at two carriers per lane (ten SRAMs), frozen since commit
   `5a09203`; the top bench's workload, `reset_lane` and `strobe_reject` pass
   at one and three carriers per lane as well (`make carrier-range`, in CI)
-- the testbench: twelve runs, all passing in run 18's sign-off
+- the testbench: twelve runs, all passing in run 20's sign-off
 - constraints for both levels and both modes, held by `signoff run --early`
-  in CI
+  in CI; the partition's also read at one carrier per lane, where
+  `cfg_enable` is a single bit (`make carrier-outline`)
 - one core clock window across the hierarchy: cloned clock gates in the
   partition, a trunk and H-tree to the four partition pins, and a root delay
-  in front of the top's own tree, 59.4 ps against 100 ps with every
-  insertion limit met (run 18)
+  in front of the top's own tree, 59.2 ps against 100 ps with every
+  insertion limit met (run 20)
 - scan chains stitched by location at both levels and flushed through the
   routed netlists in simulation
 - the scripted ECO stage, with a settings file per block; the top's ECO
-  swaps drivers to SLVT in place for slew, which cleared run 16's one slew
-  miss
-- both levels routed to GDS with SIGNOFF PASS in both modes from one clean
-  `make signoff` (run 18)
-- the hand-off views of both levels, built from the release databases and
-  read back by `make signoff`
+  swaps drivers to SLVT in place for slew
+- both levels routed to GDS with SIGNOFF PASS in both modes, flat timing
+  across the hierarchy in both modes at both corners, every measurement and
+  its bad-input cases, the scan shift and the hand-off views, all from one
+  clean `make signoff` with `signoff/pending` empty (run 20, release 1.1)
 - `make signoff` as one command from a clean checkout, its steps side by
-  side within 15 threads (run 18: 5 h 28 min)
-- flat timing across the hierarchy in both modes at both corners (run 19:
-  func setup +14.1 ps at SS, `fmt_ready` into `fmt_data[6]` +24.0 ps), once
-  the top's flow timed `fmt_ready` from the whole block's mean clock
-  arrival; `signoff/pending` is empty
-- the measurements' bad-input cases, the clock case strengthened, all
-  caught in run 19's `make signoff`
-- the partition's constraints at one carrier per lane, where
-  `cfg_enable` is a single bit: `make carrier-outline` now gives the
-  outline at one and three carriers without a scratch copy (run record
-  "Run 19")
+  side within 15 threads (3 h 56 min in run 20)
 
 Open:
 
-- a clean `make signoff` (empty build folder) of a commit with the
-  formatter margin: run 19 reused run 18's build folder, so release 1.0
-  stays commit `6fa0474`; a clean run of this design took 5 h 28 min
-  (run 18)
-- `make signoff`'s newer schedule (measurements three sessions at a time,
-  the top's sign-off on 14 jobs) has not run as a whole; each part was run
-  and timed by hand (15 and 40 minutes, against 31 and 60), which adds up
-  to about 4 h 50 min for the whole (run record "Run 19")
-- CI takes 26 to 36 minutes against an aim of 20 (the four runs above)
-- the ECO's slew step judges the worst pin of each net, so it reports
-  `unrepaired slew` on nets that sign-off passes: in run 19 a tie cell's net
-  (697.9 ps) and the nets from the `scan_in` port buffers to the
-  partitions' `scan_in` pins (up to 536.7 ps), while sign-off's electrical
-  group passed all 13 items, worst pin 291.3 ps against 320 ps; why
-  sign-off does not hold those pins was not read
+- the partitions' inputs had no slew limit in their Liberty views, so nine
+  cells behind them see more than 320 ps in release 1.1 (up to 536.8 ps);
+  the fix (`7def54a`, with `deef82b`) has been tried in a scratch folder
+  but not yet built by a clean `make signoff` (see "After release 1.1")
+- the partitions' outputs have no load limit in their views: in that trial
+  one top pin behind a partition output reads 321.0 ps in a flat read,
+  where the top's own timing reads 210.2 ps
+- no project script reads slew in the flat netlist; the figures above come
+  from sessions run by hand
+- CI takes 26 to 36 minutes against an aim of 20 (the CI runs above). Its
+  longest chain is the partition's flow into the top's placement. One
+  trial of the top's global placement on 12 threads, beside a partition
+  flow, took 461 s against 410 s on 4 threads in CI, so more threads were
+  not pursued
 - the measured size is 64% above the plan's estimate at two carriers per
   lane (run 01)
 
