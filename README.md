@@ -101,8 +101,10 @@ their own figures. Clean-clone CI runs with an empty HOME: commit
 `6fa0474` passed 16 of 16 steps in 26 min 24 s while run 18's partition
 flow loaded the machine, commit `32513db` 16 of 16 in 36 min 8 s on an
 otherwise idle machine, commit `018a983` 16 of 16 in 31 min 10 s (a trial
-of the top's sign-off on 14 jobs shared its last nine minutes), and commit
-`4a1ab7d` 16 of 16 in 27 min 39 s on an otherwise idle machine.
+of the top's sign-off on 14 jobs shared its last nine minutes), commit
+`4a1ab7d` 16 of 16 in 27 min 39 s on an otherwise idle machine, and commit
+`ec20b31`, the last that changes what CI reads, 16 of 16 in 25 min 22 s on
+an otherwise idle machine.
 
 ## What is closed and what is open
 
@@ -145,7 +147,7 @@ Open:
   where the top's own timing reads 210.2 ps
 - no project script reads slew in the flat netlist; the figures above come
   from sessions run by hand
-- CI takes 26 to 36 minutes against an aim of 20 (the CI runs above). Its
+- CI takes 25 to 36 minutes against an aim of 20 (the CI runs above). Its
   longest chain is the partition's flow into the top's placement. One
   trial of the top's global placement on 12 threads, beside a partition
   flow, took 461 s against 410 s on 4 threads in CI, so more threads were
