@@ -35,6 +35,7 @@ Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  D
 20     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r15_release_1_1
 20     prach_top   sign-off, clean  +14.1     0.0         +3.34      0         0      5,894 / 98,369         r15_release_1_1
 21     prach_top   trial, routed    +11.9     0.0         +3.24      0         n/a    5,905 / 98,369         r15_release_1_1
+22     prach_top   trial, GR        +5.1      0.0         +9.7       0         n/a    5,912 / 98,369         r15_release_1_1
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs
@@ -48,7 +49,8 @@ Run 20 is the release run of release 1.1. Run 21 is a trial in a scratch
 folder on run 19's databases with input slew limits in the partition's
 views: its slack is from a sign-off run of only the slack, electrical and
 clocks groups, and its DRC was not checked by sign-off (detailed routing
-ended with no violations).
+ended with no violations). Run 22 adds a load limit on the partition's
+outputs to run 21 and stops at global routing.
 
 The RTL freeze, declared after runs 09 to 11, is recorded in
 ``r08_rtl_freeze``.

@@ -215,8 +215,25 @@ The partition drives this output with a BUFx2 (``output146``). Its SDC puts
 was not read. The outputs likely need the same kind of contract as the
 inputs, a ``max_capacitance`` of the partition's 10 fF budget on each
 output of its view, so that the top buffers such nets near the partition. That
-change would add buffers on the ``car_*`` and ``sts_*`` paths, and it has
-not been made or tried.
+change adds buffers on the ``car_*`` and ``sts_*`` paths.
+
+Run 22 tried it to global route only, after run 20 had ended and on an
+otherwise idle machine: a copy of run 21's folder, the partition's views
+written again with two more statements in ``write_liberty_view`` (not
+committed),
+and the top from its tree on eight threads::
+
+  set output_max_capacitance_ff 10
+  regsub -all -line {^([ \t]*)direction : output;$} $text \
+    "&\n\\1max_capacitance : $output_max_capacitance_ff;" text
+
+Post-tree repair found 81 capacitance violations beside the 57 slew
+violations and inserted 161 buffers on 132 nets (run 21: 106 on 52). At
+global route setup read +5.1 ps at SS and hold +9.7 ps at FF, as in run 21,
+with 45,348 cells (run 21: 45,282) and no overflow. ``sts_lane_reset[0]``
+now leaves ``u_lane0`` into a BUFx4f (``wire14260``), and the partition's
+output reads 149.9 ps on estimated wires, where run 21's AND2 input read
+199.8 ps. Neither the routed top nor the flat slews of run 22 were read.
 
 Pictures
 --------

@@ -144,7 +144,9 @@ Open:
   but not yet built by a clean `make signoff` (see "After release 1.1")
 - the partitions' outputs have no load limit in their views: in that trial
   one top pin behind a partition output reads 321.0 ps in a flat read,
-  where the top's own timing reads 210.2 ps
+  where the top's own timing reads 210.2 ps. A 10 fF limit, tried to global
+  route only (run 22), buffered 132 nets near the partitions with timing
+  unchanged; it is not committed
 - no project script reads slew in the flat netlist; the figures above come
   from sessions run by hand
 - CI takes 25 to 36 minutes against an aim of 20 (the CI runs above). Its
