@@ -360,6 +360,8 @@ proc slew_nets {target_ps} {
     # a clock net that the database does not mark as one
     set pins [get_pins -quiet -of_objects $net]
     if {![llength $pins] || [llength [get_property [lindex $pins 0] clocks]]} continue
+    set slew [net_max_slew $net]
+    if {$slew <= $target_ps} continue
     set driver ""
     set master ""
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -369,8 +371,6 @@ proc slew_nets {target_ps} {
     }
     # a tie cell's net never switches, so it has no slew to hold
     if {[string match TIE* $master]} continue
-    set slew [net_max_slew $net]
-    if {$slew <= $target_ps} continue
     lappend found [list [get_full_name $net] $driver $slew]
   }
   return [lsort -real -decreasing -index 2 $found]
