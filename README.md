@@ -102,9 +102,10 @@ their own figures. Clean-clone CI runs with an empty HOME: commit
 flow loaded the machine, commit `32513db` 16 of 16 in 36 min 8 s on an
 otherwise idle machine, commit `018a983` 16 of 16 in 31 min 10 s (a trial
 of the top's sign-off on 14 jobs shared its last nine minutes), commit
-`4a1ab7d` 16 of 16 in 27 min 39 s on an otherwise idle machine, and commit
-`ec20b31`, the last that changes what CI reads, 16 of 16 in 25 min 22 s on
-an otherwise idle machine.
+`4a1ab7d` 16 of 16 in 27 min 39 s on an otherwise idle machine, commit
+`ec20b31` 16 of 16 in 25 min 22 s on an otherwise idle machine, and commit
+`0648fed`, the last that changes code, 16 of 16 in 28 min 13 s on an
+otherwise idle machine.
 
 ## What is closed and what is open
 
