@@ -48,9 +48,35 @@ if {!([info exists ::scan_pins_free] && $::scan_pins_free)} {
   set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }
 
+# pin budgets, in ps of slew at an input and fF of load on an output
+# The views carry them as max_transition and max_capacitance, so that the
+# SoC is held to them. The first pattern that matches a port gives its
+# figure.
+set ::input_slew_budget {{fmt_ready symbol_strobe} 40 {core_clk lane*_clk fabric_clk} 60 * 300}
+set ::output_load_budget {* 10}
+proc pin_budget {budget port} {
+  set name [get_name $port]
+  foreach {patterns figure} $budget {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $figure
+      }
+    }
+  }
+  error "no budget for $name"
+}
+
 # outside drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# The port budgets' BUFx4 drives every input. It gives less slew than the
+# budgets allow, which costs fmt_ready 2.5 ps at 40 ps (sta on run 20). A
+# view leaves the drivers out, because write_timing_model would count the
+# clock port's driver into every arc.
+if {!([info exists ::abstract_view] && $::abstract_view)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+foreach port [all_outputs] {
+  set_load [pin_budget $::output_load_budget $port] $port
+}
 
 # port budgets, from the mean clock arrival
 set core_ref [at_mean_arrival core]

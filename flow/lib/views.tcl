@@ -1,24 +1,56 @@
 # Liberty views of a block for the level above
 
-# write_timing_model gives the inputs no slew limit, so the level above
-# could drive them with any slew and neither its repair nor its sign-off
-# would see it. Every input gets the kit's 320 ps less 20 ps for the wire
-# from the pin to the first cell, which sits at the pin.
-set input_max_transition_ps 300
-
+# write_timing_model gives the pins no slew or load limit, so the level above
+# could drive an input with any slew, or load an output with any wire, and
+# neither its repair nor its sign-off would see it. Each signal pin gets the
+# figure that the block's SDC gives it (pin_budget, with ::input_slew_budget
+# and ::output_load_budget). The supply pins, which the model lists as
+# inputs, get none.
 proc write_liberty_view {library_name path} {
-  global input_max_transition_ps
+  foreach name {input_slew_budget output_load_budget} {
+    if {![info exists ::$name]} {
+      error "the SDC sets no $name"
+    }
+  }
+  set limits [dict create]
+  foreach port [all_inputs] {
+    dict set limits [get_name $port] \
+      "max_transition : [pin_budget $::input_slew_budget $port];"
+  }
+  foreach port [all_outputs] {
+    dict set limits [get_name $port] \
+      "max_capacitance : [pin_budget $::output_load_budget $port];"
+  }
+
   write_timing_model -library_name $library_name $path.partial
   set channel [open $path.partial]
-  set text [read $channel]
+  set lines [split [read $channel] \n]
   close $channel
-  set inputs [regsub -all -line {^([ \t]*)direction : input;$} $text \
-    "&\n\\1max_transition : $input_max_transition_ps;" text]
-  if {!$inputs} {
-    error "$path.partial has no input pin"
+
+  set text {}
+  set pin ""
+  set written {}
+  foreach line $lines {
+    lappend text $line
+    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
+      continue
+    }
+    if {$pin ne "" && [dict exists $limits $pin]
+        && [regexp {^(\s*)direction : (input|output);$} $line -> indent]} {
+      lappend text "$indent[dict get $limits $pin]"
+      lappend written $pin
+    }
+    set pin ""
   }
+  set missing [lsort [lmap name [dict keys $limits] {
+    expr {$name in $written ? [continue] : $name}
+  }]]
+  if {[llength $missing]} {
+    error "$path.partial lacks the pins [lrange $missing 0 9] ([llength $missing] in all)"
+  }
+
   set channel [open $path.partial w]
-  puts -nonewline $channel $text
+  puts -nonewline $channel [join $text \n]
   close $channel
   file rename -force $path.partial $path
 }

@@ -2,6 +2,107 @@
 
 source [file dirname [info script]]/measure.tcl
 
+# pin limits of the partition's view, as {pin {max_transition 40} ...}
+proc view_limits {path} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set limits [dict create]
+  set pin ""
+  set direction ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
+      set direction ""
+      continue
+    }
+    if {$pin ne "" && [regexp {^\s*direction : (input|output);$} $line -> direction]} {
+      continue
+    }
+    if {$pin ne "" && $direction ne ""
+        && [regexp {^\s*(max_transition|max_capacitance) : ([0-9.]+);$} $line -> kind figure]} {
+      dict set limits $pin [list $kind $figure]
+    }
+    set pin ""
+    set direction ""
+  }
+  if {![dict size $limits]} {
+    error "$path gives no pin a limit"
+  }
+  return $limits
+}
+
+proc leaf_pins {net} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {![get_property $pin is_hierarchical]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Partition pins against the budgets in the partition's view: the slew at
+# the cells behind an input, and the top's load on an output. Each pin within
+# 10% of its limit is listed. Returns the number over their limits.
+proc read_boundary {partitions limits} {
+  set scene [sta::cmd_scene]
+  set over 0
+  set worst {input {0 {}} output {0 {}}}
+  foreach partition $partitions {
+    set instance [get_full_name $partition]
+    foreach boundary_pin [get_pins -of_objects $partition] {
+      set name [get_property $boundary_pin lib_pin_name]
+      if {![dict exists $limits $name]} {
+        error "the view gives $name no limit"
+      }
+      lassign [dict get $limits $name] kind limit
+      set outer [lindex [get_nets -quiet -of_objects $boundary_pin] 0]
+      set inner [lindex [get_nets -quiet $instance/$name] 0]
+      if {$outer eq "" || $inner eq ""} {
+        error "[get_full_name $boundary_pin] is not connected on both sides"
+      }
+      if {$kind eq "max_transition"} {
+        set figure 0.0
+        set at ""
+        foreach pin [leaf_pins $inner] {
+          if {[get_property $pin direction] ne "input"} {
+            continue
+          }
+          set slew [get_property $pin slew_max]
+          if {$slew > $figure} {
+            set figure $slew
+            set at [get_full_name $pin]
+          }
+        }
+        set what "input slew"
+        set unit ps
+        set side input
+      } else {
+        set figure [expr {[$outer capacitance $scene max] * 1e15}]
+        set at [get_full_name $outer]
+        set what "output load"
+        set unit fF
+        set side output
+      }
+      set line [format "%s %s %.1f %s, limit %s, at %s" [get_full_name $boundary_pin] $what \
+        $figure $unit $limit $at]
+      if {$figure > $limit} {
+        incr over
+        puts "boundary over its limit: $line"
+      } elseif {$figure > 0.9 * $limit} {
+        puts "boundary within 10% of its limit: $line"
+      }
+      if {$figure / $limit > [lindex [dict get $worst $side] 0]} {
+        dict set worst $side [list [expr {$figure / $limit}] $line]
+      }
+    }
+  }
+  foreach side {input output} {
+    puts "worst boundary $side: [lindex [dict get $worst $side] 1]"
+  }
+  return $over
+}
+
 measure_main {
   set mode [measure_setting MODE]
   set corner [measure_setting CORNER]
@@ -39,6 +140,22 @@ measure_main {
   measure_read_sdc prach_top $mode
   measure_report flat_setup_slack_ps_${mode}_$corner [format %.1f [worst_slack -max]] 0 min
   measure_report flat_hold_slack_ps_${mode}_$corner [format %.1f [worst_slack -min]] 0 min
+
+  # electrical limits
+  # Liberty's and the SDC's limits over the whole netlist, then the
+  # partition pins against their budgets, which in the flat netlist are no
+  # cell's limit. At a partition pin sta takes the top's parasitics for the
+  # whole net, so the partition's own wire to or from the pin is left out.
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+  measure_report flat_slew_violations_${mode}_$corner [sta::max_slew_violation_count] 0
+  measure_report flat_capacitance_violations_${mode}_$corner [sta::max_capacitance_violation_count] 0
+  if {[sta::max_fanout_check_limit] > 1e29} {
+    puts "fanout: neither Liberty nor the SDC sets a limit"
+  }
+  measure_report flat_fanout_violations_${mode}_$corner [sta::max_fanout_violation_count] 0
+  set view [measure_setting LANE_VIEWS]/prach_lane_[string tolower $corner].lib
+  measure_report flat_boundary_violations_${mode}_$corner \
+    [read_boundary $partitions [view_limits $view]] 0
   # Port budgets count from the mean core arrival, which in the flat netlist
   # takes in the partitions' late registers. The worst paths between
   # registers are shown apart, since that mean does not touch them.

@@ -104,7 +104,7 @@ $(FLAT_TIMING_TARGETS): measure-flat-timing-%:
 	  CORNER=$(word 2,$(subst _, ,$*)) \
 	  TOP_NETLIST=$(MEASURE_TOP_NETLIST) LANE_NETLIST=$(MEASURE_LANE_NETLIST) \
 	  TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) LANE_PARASITICS=$(MEASURE_LANE_PARASITICS) \
-	  $(MEASURE_STA) scripts/measure/flat_timing.tcl)
+	  LANE_VIEWS=$(MEASURE_LANE_VIEWS) $(MEASURE_STA) scripts/measure/flat_timing.tcl)
 
 # Each script must fail on its spoiled input. The databases are spoiled
 # copies of the ones above, written under MEASURE_OUT/cases.
@@ -159,4 +159,12 @@ measure-bad-cases:
 	  $(MEASURE_OPENROAD) scripts/measure/channels.tcl)
 	@$(call measure_bad_figure,flat_timing,flat_missing_spef_func_SS,MODE=func CORNER=SS TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
 	  LANE_NETLIST=$(MEASURE_LANE_NETLIST) TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) \
-	  LANE_PARASITICS=$(MEASURE_CASES)/no_parasitics $(MEASURE_STA) scripts/measure/flat_timing.tcl)
+	  LANE_PARASITICS=$(MEASURE_CASES)/no_parasitics LANE_VIEWS=$(MEASURE_LANE_VIEWS) \
+	  $(MEASURE_STA) scripts/measure/flat_timing.tcl)
+	@mkdir -p $(MEASURE_CASES)/tight_views
+	@sed -E 's/(max_transition|max_capacitance) : [0-9.]+;/\1 : 1;/' $(MEASURE_LANE_VIEWS)/prach_lane_ss.lib \
+	  > $(MEASURE_CASES)/tight_views/prach_lane_ss.lib
+	@$(call measure_bad_figure,flat_boundary,flat_boundary_violations_func_SS,MODE=func CORNER=SS \
+	  TOP_NETLIST=$(MEASURE_TOP_NETLIST) LANE_NETLIST=$(MEASURE_LANE_NETLIST) \
+	  TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) LANE_PARASITICS=$(MEASURE_LANE_PARASITICS) \
+	  LANE_VIEWS=$(MEASURE_CASES)/tight_views $(MEASURE_STA) scripts/measure/flat_timing.tcl)

@@ -16,13 +16,9 @@ if {$view eq "lef"} {
 }
 
 # Liberty, as the partition's views for the top are written
-# The top's SDC gives every input a driving cell, which write_timing_model
-# would count into every arc, so the command is dropped while the SDC is read.
-# The partition's SDC leaves it out by itself.
+# Both SDCs leave the outside drivers out of a view (abstract_view).
 if {$view eq "liberty"} {
   set corner $::env(CORNER)
-  rename ::set_driving_cell {}
-  proc ::set_driving_cell {args} {}
   set ::abstract_view 1
   set ::clock_tree_built 1
   open_stage final $corner
