@@ -44,8 +44,9 @@ if {!([info exists ::scan_pins_free] && $::scan_pins_free)} {
 # pin budgets, in ps of slew at an input and fF of load on an output
 # The views carry them as max_transition and max_capacitance, so that the
 # top's repair and sign-off hold the top's side of every pin. The first
-# pattern that matches a port gives its figure.
-set ::input_slew_budget {{cfg_*} 40 {core_clk lane_clk} 60 * 300}
+# pattern that matches a port gives its figure. core_rst_n's first cell
+# lies far from its pin, and its wire adds 31 ps to the slew.
+set ::input_slew_budget {{cfg_*} 40 {core_clk lane_clk} 60 core_rst_n 250 * 300}
 set ::output_load_budget {* 10}
 proc pin_budget {budget port} {
   set name [get_name $port]
@@ -60,26 +61,15 @@ proc pin_budget {budget port} {
 }
 
 # outside drivers and loads
-# A view written for the top leaves the drivers out, because
-# write_timing_model would count the clock port's driver into every arc.
-# Early paths see a BUFx4 at every input, and late paths see the budget's
-# slew at every input but the clocks, whose BUFx4 the clock plan counts.
-# The flow keeps the BUFx4 on late paths too: the partition was laid out
-# and closed with it, and at the budgets its slack falls from 12.1 to 9.0 ps
-# on the NCO accumulators (sta on run 20's sign-off netlist and parasitics).
+# A BUFx4 drives every input, in every edge and at both corners, because
+# sign-off takes a driving cell and no bare input transition. It gives less
+# slew than the budgets allow; at the budgets the NCO accumulators keep
+# 8.9 ps of setup slack instead of 12.1 ps (sta on run 20's sign-off netlist
+# and parasitics), and the top's timing and flat timing read the real slew.
+# A view leaves the drivers out, because write_timing_model would count the
+# clock port's driver into every arc.
 if {!([info exists ::abstract_view] && $::abstract_view)} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk lane_clk}]
-  foreach port [all_inputs] {
-    if {[get_name $port] in {core_clk lane_clk}} {
-      continue
-    }
-    if {[info exists ::scan_pins_free] && $::scan_pins_free} {
-      set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $port
-      continue
-    }
-    set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_R -pin Y $port
-    set_input_transition -max [pin_budget $::input_slew_budget $port] $port
-  }
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 foreach port [all_outputs] {
   set_load [pin_budget $::output_load_budget $port] $port
