@@ -26,10 +26,12 @@ all: place-lane place-top
 
 # Each stage's .sum holds the hashes of its inputs and is rewritten only when
 # they change, so a stage reruns on a change of content and never on a touch.
+# The hashes go to a file of the shell's own, because CI runs two makes that
+# stamp the partition's early stages at once.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # Every stage of a block: $(1) is the block, $(2) its build folder, $(3) what

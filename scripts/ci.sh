@@ -67,13 +67,14 @@ step_after() {
   run_after step "$@"
 }
 
-# threads of each branch, 15 in all
+# threads of each branch, 15 in all while the function checks run
 #   top function checks (bench, coverage, mutants)            5
 #   small function checks, one after another                  2
 #   top synthesis, then its early sign-off                    2
-#   partition flow, then top placement                        4
-#   partition checks beside its repair, early sign-off
-#   beside its tree                                           2
+#   partition flow to placement, then its early sign-off      4
+#   partition views, then top placement                       4
+#   partition checks beside its repair                        1
+# The two flow branches overlap the function checks by about three minutes.
 FLOW_THREADS=4
 export FLOW_THREADS
 
@@ -98,26 +99,43 @@ top_synthesis() {
     --out build/signoff/ci_top_early
 }
 
-implementation_checks() {
-  top_synthesis &
-  local top=$!
-
-  step flow_lane_global_place make build/flow/prach_lane/global_place.odb
+# The top is placed with the partition's views from its floorplan, which has
+# the partition's outline, pins and grid but no placement, so that the top's
+# placement does not wait for the partition's. The top's timing there reads
+# the partition without wires; CI judges the floorplan and scan targets of
+# the placed top, not its timing.
+partition_flow() {
+  step_after flow_lane_floorplan flow_lane_global_place make build/flow/prach_lane/global_place.odb
   step_after flow_lane_global_place lane_global_place_checks make ci-checks FLOW_THREADS=1 &
   local checks=$!
   step_after flow_lane_global_place flow_lane_place make place-lane
   step_after flow_lane_place early_lane signoff run signoff/prach_lane.toml --early build/flow/prach_lane/place.odb \
-    -j 2 --out build/signoff/ci_lane_early &
-  local early=$!
-  step_after flow_lane_place flow_lane_views make abstract-lane LANE_VIEW_STAGE=cts
+    -j 2 --out build/signoff/ci_lane_early
+  wait "$checks"
+}
+
+top_placement() {
+  local top=$1
+  step_after flow_lane_floorplan flow_lane_views make abstract-lane LANE_VIEW_STAGE=floorplan
 
   # no second make on the top's stamps while its synthesis runs
   wait "$top"
-  step_after "flow_lane_views flow_top_synth" flow_top_place make place-top LANE_VIEW_STAGE=cts
-  step_after flow_top_place check_floorplan make check-floorplan LANE_VIEW_STAGE=cts
-  run_after step_fails flow_top_place check_floorplan_bad_input make check-floorplan LANE_VIEW_STAGE=cts \
-    FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl
-  wait "$checks" "$early"
+  step_after "flow_lane_views flow_top_synth" flow_top_place make place-top LANE_VIEW_STAGE=floorplan
+}
+
+implementation_checks() {
+  top_synthesis &
+  local top=$!
+
+  step flow_lane_floorplan make floorplan-lane
+  partition_flow &
+  local partition=$!
+  top_placement "$top"
+  wait "$partition"
+
+  step_after "flow_top_place flow_lane_place" check_floorplan make check-floorplan LANE_VIEW_STAGE=floorplan
+  run_after step_fails "flow_top_place flow_lane_place" check_floorplan_bad_input make check-floorplan \
+    LANE_VIEW_STAGE=floorplan FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl
 }
 
 function_checks &
