@@ -118,11 +118,15 @@ $(LANE)/abstract.sum: $(LANE)/$(LANE_VIEW_STAGE).sum flow/abstract.tcl flow/lib/
 	$(stamp)
 
 $(LANE)/views/prach_lane.lef: $(LANE)/abstract.sum $(LANE)/$(LANE_VIEW_STAGE).odb
+	@pids=""; \
 	for view in netlist lef ss tt ff; do \
-	  VIEW=$$view VIEW_STAGE=$(LANE_VIEW_STAGE) BLOCK=prach_lane BUILD_DIR=$(abspath $(LANE)) \
-	    openroad -no_init -no_splash -exit flow/abstract.tcl > $(LANE)/abstract_$$view.log 2>&1 \
-	    || (tail -5 $(LANE)/abstract_$$view.log; exit 1) || exit 1; \
-	done
+	  VIEW=$$view VIEW_STAGE=$(LANE_VIEW_STAGE) BLOCK=prach_lane BUILD_DIR=$(abspath $(LANE)) FLOW_THREADS=1 \
+	    openroad -no_init -no_splash -exit flow/abstract.tcl > $(LANE)/abstract_$$view.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then tail -n 3 $(LANE)/abstract_*.log; exit 1; fi
 
 # top
 prach_top_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/lane/*.sv)

@@ -174,10 +174,30 @@ Ports                               Clock      ``func``                ``shift``
 
 A scan port is timed on its chain's clock. The formatter flops keep 350 ps of
 the core period inside the block, so the wire to the formatter and its own
-setup get 650 ps. Every input must switch with at most 300 ps of slew,
-which the Liberty views give each input as its ``max_transition``. In
-``func`` the scan outputs show the last flop of each chain and must not be
-sampled.
+setup get 650 ps. In ``func`` the scan outputs show the last flop of each
+chain and must not be sampled.
+
+Every port also has an electrical limit, which the delivered Liberty views
+carry as ``max_transition`` on each input and ``max_capacitance`` on each
+output, so that the SoC's own repair and sign-off hold it. The block's own
+timing uses the BUFx4 above, which gives less slew than these limits; the
+SoC's timing through the views reads its own.
+
+======================================  ==========================
+Ports                                   Limit
+======================================  ==========================
+``fmt_ready``, ``symbol_strobe``        40 ps of input slew
+``core_clk``, ``lane<N>_clk``,          60 ps of input slew
+``fabric_clk``
+every other input                       300 ps of input slew
+every output                            10 fF of load
+======================================  ==========================
+
+Inside the block each partition pin has a budget of the same kind, held by
+the partition's views on the top's side and read across the hierarchy by
+flat timing: 40 ps at the ``cfg_*`` pins, 60 ps at the clock pins, 250 ps
+at ``core_rst_n``, 300 ps at every other input and 10 fF on every output.
+The specification derives them under "Pin electrical budgets".
 
 Resets
 ------

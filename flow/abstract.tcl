@@ -12,6 +12,15 @@ set ::abstract_view 1
 set ::clock_tree_built 1
 open_stage $stage $corner
 set_parasitic_layers
+
+# A floorplan has no port buffers yet, so an input would show its whole
+# fan-out as its pin load (7,197 fF on scan_en). CI places the top on these
+# views, so the ports are buffered here as global placement buffers them.
+if {$stage eq "floorplan"} {
+  set_dont_use $dont_use_cells
+  set_dont_use *_ASAP7_75t_SL
+  buffer_ports -inputs -outputs
+}
 if {[file exists $build/$stage.spef]} {
   read_spef $build/$stage.spef
 } else {
