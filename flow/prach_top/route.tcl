@@ -10,8 +10,13 @@ set hold_buffer_percent 8
 
 # In run 11 the NCO words' INVx1 drivers met the slew limit on global-route
 # estimates and missed it routed (16 pins, worst 0.44 ns against 0.32 ns),
-# so design repair keeps a fifth in hand.
-set design_margin_pct 20
+# and in run 16, with a fifth kept in hand (256 ps aimed for), sign-off read
+# one top driver at 339.2 ps: 32% above the aim. The partition pins' budgets
+# (40 ps at cfg_*, 10 fF at the outputs, in the specification's partition
+# budget section) are read by the top's sign-off through the partition's
+# views, so design repair keeps 35% in hand: an overshoot of 32% on the aim
+# still ends at 86% of each limit.
+set design_margin_pct 35
 
 # In run 11 the scan inputs into the partitions had +5 ps of hold at global
 # route and -8 ps routed at FF, so hold repair aims 15 ps higher at the
