@@ -193,6 +193,11 @@ every other input                       300 ps of input slew
 every output                            10 fF of load
 ======================================  ==========================
 
+The 10 fF is the SoC's own load. Where the view gives an output pin
+capacitance of its own (the block's wire to the port), its
+``max_capacitance`` is that capacitance plus 10 fF, because sta counts the
+pin's capacitance in the load that it holds to the limit.
+
 Inside the block each partition pin has a budget of the same kind, held by
 the partition's views on the top's side and read across the hierarchy by
 flat timing: 40 ps at the ``cfg_*`` pins, 60 ps at the clock pins, 250 ps

@@ -6,26 +6,49 @@
 # figure that the block's SDC gives it (pin_budget, with ::input_slew_budget
 # and ::output_load_budget). The supply pins, which the model lists as
 # inputs, get none.
+#
+# The model gives an output the block's own wire to it as pin capacitance,
+# and sta counts that capacitance in the load that it holds to
+# max_capacitance, so an output's limit is its budget plus that capacitance.
+# With the budget alone, sts_lane_reset (15.5 fF of the partition's own wire)
+# could never be met at the top.
 proc write_liberty_view {library_name path} {
   foreach name {input_slew_budget output_load_budget} {
     if {![info exists ::$name]} {
       error "the SDC sets no $name"
     }
   }
+  write_timing_model -library_name $library_name $path.partial
+  set channel [open $path.partial]
+  set lines [split [read $channel] \n]
+  close $channel
+
+  # own capacitance of each pin in the model
+  set own [dict create]
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
+      continue
+    }
+    if {$pin ne "" && [regexp {^\s*capacitance : ([0-9.eE+-]+);$} $line -> figure]} {
+      dict set own $pin $figure
+      set pin ""
+    }
+  }
+
   set limits [dict create]
   foreach port [all_inputs] {
     dict set limits [get_name $port] \
       "max_transition : [pin_budget $::input_slew_budget $port];"
   }
   foreach port [all_outputs] {
-    dict set limits [get_name $port] \
-      "max_capacitance : [pin_budget $::output_load_budget $port];"
+    set name [get_name $port]
+    if {![dict exists $own $name]} {
+      error "$path.partial gives the output $name no capacitance"
+    }
+    set limit [expr {[pin_budget $::output_load_budget $port] + [dict get $own $name]}]
+    dict set limits $name [format "max_capacitance : %.4f;" $limit]
   }
-
-  write_timing_model -library_name $library_name $path.partial
-  set channel [open $path.partial]
-  set lines [split [read $channel] \n]
-  close $channel
 
   set text {}
   set pin ""

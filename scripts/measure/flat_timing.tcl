@@ -2,28 +2,37 @@
 
 source [file dirname [info script]]/measure.tcl
 
-# pin limits of the partition's view, as {pin {max_transition 40} ...}
+# pin limits of the partition's view, as {pin {max_transition 40} ...}. An
+# output's max_capacitance counts the partition's own wire to the pin, which
+# the view gives as the pin's capacitance, and the flat netlist reads that
+# wire inside the partition, so an output's limit here is the view's less
+# that capacitance: the budget that the top may load it with.
 proc view_limits {path} {
   set channel [open $path]
   set lines [split [read $channel] \n]
   close $channel
-  set limits [dict create]
+  set found [dict create]
   set pin ""
-  set direction ""
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
-      set direction ""
       continue
     }
-    if {$pin ne "" && [regexp {^\s*direction : (input|output);$} $line -> direction]} {
-      continue
+    if {$pin ne "" && [regexp {^\s*(direction|max_transition|max_capacitance|capacitance) : ([^;]+);$} \
+        $line -> key value]} {
+      dict set found $pin $key $value
     }
-    if {$pin ne "" && $direction ne ""
-        && [regexp {^\s*(max_transition|max_capacitance) : ([0-9.]+);$} $line -> kind figure]} {
-      dict set limits $pin [list $kind $figure]
+  }
+  set limits [dict create]
+  dict for {pin keys} $found {
+    if {[dict exists $keys max_transition]} {
+      dict set limits $pin [list max_transition [dict get $keys max_transition]]
+    } elseif {[dict exists $keys max_capacitance]} {
+      if {![dict exists $keys capacitance]} {
+        error "$path gives the output $pin no capacitance"
+      }
+      dict set limits $pin [list max_capacitance \
+        [expr {[dict get $keys max_capacitance] - [dict get $keys capacitance]}]]
     }
-    set pin ""
-    set direction ""
   }
   if {![dict size $limits]} {
     error "$path gives no pin a limit"
@@ -84,16 +93,17 @@ proc read_boundary {partitions limits} {
         set unit fF
         set side output
       }
-      set line [format "%s %s %.1f %s, limit %s, at %s" [get_full_name $boundary_pin] $what \
-        $figure $unit $limit $at]
+      set line [format "%s %s %.1f %s, limit %.1f %s, at %s" [get_full_name $boundary_pin] $what \
+        $figure $unit $limit $unit $at]
       if {$figure > $limit} {
         incr over
         puts "boundary over its limit: $line"
       } elseif {$figure > 0.9 * $limit} {
         puts "boundary within 10% of its limit: $line"
       }
-      if {$figure / $limit > [lindex [dict get $worst $side] 0]} {
-        dict set worst $side [list [expr {$figure / $limit}] $line]
+      set ratio [expr {$limit > 0 ? $figure / $limit : inf}]
+      if {$ratio > [lindex [dict get $worst $side] 0]} {
+        dict set worst $side [list $ratio $line]
       }
     }
   }
