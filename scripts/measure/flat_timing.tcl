@@ -3,10 +3,10 @@
 source [file dirname [info script]]/measure.tcl
 
 # pin limits of the partition's view, as {pin {max_transition 40} ...}. An
-# output's max_capacitance counts the partition's own wire to the pin, which
-# the view gives as the pin's capacitance, and the flat netlist reads that
-# wire inside the partition, so an output's limit here is the view's less
-# that capacitance: the budget that the top may load it with.
+# output's max_capacitance is the top's budget plus the pin's capacitance in
+# the view, and the flat load on the partition's driver takes in that
+# capacitance too (sts_lane_reset[0] in run 25: 27.4 fF flat, 27.44 fF at
+# the top's sign-off), so the view's figure is the limit here as it is there.
 proc view_limits {path} {
   set channel [open $path]
   set lines [split [read $channel] \n]
@@ -17,8 +17,7 @@ proc view_limits {path} {
     if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
       continue
     }
-    if {$pin ne "" && [regexp {^\s*(direction|max_transition|max_capacitance|capacitance) : ([^;]+);$} \
-        $line -> key value]} {
+    if {$pin ne "" && [regexp {^\s*(max_transition|max_capacitance) : ([^;]+);$} $line -> key value]} {
       dict set found $pin $key $value
     }
   }
@@ -27,11 +26,7 @@ proc view_limits {path} {
     if {[dict exists $keys max_transition]} {
       dict set limits $pin [list max_transition [dict get $keys max_transition]]
     } elseif {[dict exists $keys max_capacitance]} {
-      if {![dict exists $keys capacitance]} {
-        error "$path gives the output $pin no capacitance"
-      }
-      dict set limits $pin [list max_capacitance \
-        [expr {[dict get $keys max_capacitance] - [dict get $keys capacitance]}]]
+      dict set limits $pin [list max_capacitance [dict get $keys max_capacitance]]
     }
   }
   if {![dict size $limits]} {
@@ -154,8 +149,9 @@ measure_main {
   # electrical limits
   # Liberty's and the SDC's limits over the whole netlist, then the
   # partition pins against their budgets, which in the flat netlist are no
-  # cell's limit. At a partition pin sta takes the top's parasitics for the
-  # whole net, so the partition's own wire to or from the pin is left out.
+  # cell's limit. At a partition input sta takes the top's parasitics for the
+  # slew of the whole net, so the partition's own wire from the pin is left
+  # out of the slew at the cells behind it.
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
   measure_report flat_slew_violations_${mode}_$corner [sta::max_slew_violation_count] 0
   measure_report flat_capacitance_violations_${mode}_$corner [sta::max_capacitance_violation_count] 0
