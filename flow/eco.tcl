@@ -69,6 +69,41 @@ if {[info exists eco_max_slew_ps]} {
   set judged [corner_slacks]
 }
 
+# partition outputs over their load limit, by a buffer at each pin
+set load_lines {}
+set load_edited 0
+set load_missed 0
+if {[info exists eco_load_buffer]} {
+  set overloads [block_output_overloads]
+  foreach item $overloads {
+    puts "ECO: partition output over its load limit (pin, fF, limit in fF): $item"
+  }
+  lappend load_lines "block_outputs_over_load_limit [llength $overloads]"
+  if {[llength $overloads]} {
+    set edit [edit_and_reroute {
+      set load_buffers [buffer_block_outputs $overloads $eco_load_buffer]
+    }]
+    foreach entry $load_buffers {
+      puts "ECO: buffer at the partition output (pin, buffer): $entry"
+    }
+    set load_lines [concat $load_lines [dict get $edit lines]]
+    if {[dict get $edit violations] > 0} {
+      append_report [concat {"eco load_buffer"} [slack_lines before $before] $load_lines]
+      puts "ECO: detailed route ended with [dict get $edit violations] violations, database left in eco_unclean.odb"
+      exit 1
+    }
+    set load_edited 1
+    extract_corners eco $build/eco_routed.spef
+    set overloads [block_output_overloads]
+    foreach item $overloads {
+      puts "ECO: partition output still over its load limit (pin, fF, limit in fF): $item"
+    }
+    lappend load_lines "block_outputs_over_load_limit_after [llength $overloads]"
+    set load_missed [expr {[llength $overloads] > 0}]
+    set judged [corner_slacks]
+  }
+}
+
 set failing {}
 foreach corner {SS FF} {
   if {[dict get $judged setup_$corner] < 0} {
@@ -106,7 +141,7 @@ if {[lsearch -glob $failing setup_*] < 0 && [llength $failing]} {
     save_stage eco
     report_routing_stage eco
     set lines [concat {"eco vt_swap"} [slack_lines before $before] [slack_lines after $after_swap] \
-      $partition_lines $slew_lines]
+      $partition_lines $slew_lines $load_lines]
     lappend lines "eco_cells_swapped [llength $swapped]"
     set missed {}
     if {!$swaps_enough} {
@@ -114,6 +149,9 @@ if {[lsearch -glob $failing setup_*] < 0 && [llength $failing]} {
     }
     if {$slew_missed} {
       lappend missed slew
+    }
+    if {$load_missed} {
+      lappend missed load
     }
     lappend lines "unrepaired [expr {[llength $missed] ? [join $missed ,] : "none"}]"
     append_report $lines
@@ -129,12 +167,20 @@ if {[llength $held]} {
 # no timing to repair: the routed database goes on as it is, or with the
 # slew swaps alone
 if {![llength $failing]} {
-  if {$slew_changed} {
+  set missed {}
+  if {$slew_missed} {
+    lappend missed slew
+  }
+  if {$load_missed} {
+    lappend missed load
+  }
+  if {$slew_changed || $load_edited} {
     global_connect
     save_stage eco
     report_routing_stage eco
-    append_report [concat {"eco slew_swap"} [slack_lines before $before] [slack_lines after [corner_slacks]] \
-      $partition_lines $slew_lines [list "unrepaired [expr {$slew_missed ? "slew" : "none"}]"]]
+    append_report [concat [list [expr {$load_edited ? "eco load_buffer" : "eco slew_swap"}]] \
+      [slack_lines before $before] [slack_lines after [corner_slacks]] $partition_lines $slew_lines \
+      $load_lines [list "unrepaired [expr {[llength $missed] ? [join $missed ,] : "none"}]"]]
     puts "ECO: no setup or hold violation at SS or FF, $slew_changed drivers swapped to SL for slew"
   } else {
     file copy -force $build/route.odb $build/eco.odb.partial
@@ -144,7 +190,7 @@ if {![llength $failing]} {
     exec touch $build/eco.odb
     report_routing_stage eco
     append_report [concat {"eco none"} [slack_lines before $before] $partition_lines $slew_lines \
-      [list "unrepaired [expr {$slew_missed ? "slew" : "none"}]"]]
+      $load_lines [list "unrepaired [expr {[llength $missed] ? [join $missed ,] : "none"}]"]]
     puts "ECO: no setup or hold violation at SS or FF, eco.odb is route.odb unchanged"
   }
   puts [exec cat $build/eco.rpt]
@@ -180,8 +226,11 @@ if {[info exists eco_max_slew_ps]} {
     lappend missed slew
   }
 }
+if {$load_missed} {
+  lappend missed load
+}
 set lines [concat {"eco repair"} [slack_lines before $before] [dict get $repair lines] $partition_lines \
-  $slew_lines]
+  $slew_lines $load_lines]
 lappend lines "unrepaired [expr {[llength $missed] ? [join $missed ,] : "none"}]"
 append_report $lines
 puts [exec cat $build/eco.rpt]

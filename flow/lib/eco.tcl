@@ -167,13 +167,31 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Setup and hold repair with new buffers, then legalization and an
-# incremental route of the nets that changed. Pin hold margins (a list of
-# pins and a margin, or empty) are held during the hold repair. Returns the
-# router's violation count and the report lines of the changes. A route that
-# ends with violations is saved as eco_unclean.odb instead of eco.odb.
+# Setup and hold repair with new buffers. Pin hold margins (a list of pins
+# and a margin, or empty) are held during the hold repair.
 proc repair_with_buffers {partition_hold} {
-  global build setup_margin_ps hold_margin_ps hold_buffer_percent route_iterations
+  global setup_margin_ps hold_margin_ps hold_buffer_percent
+  return [edit_and_reroute {
+    repair_timing -setup -setup_margin $setup_margin_ps
+    set held {}
+    if {[llength $partition_hold]} {
+      set held [hold_partition_pins {*}$partition_hold]
+    }
+    repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 \
+      -max_buffer_percent $hold_buffer_percent
+    if {[llength $held]} {
+      release_partition_pins $held
+    }
+  }]
+}
+
+# An edit of the routed database (the body, run in the caller's frame),
+# then legalization of the new and resized cells and an incremental route of
+# the nets that changed. Returns the router's violation count and the report
+# lines of the changes. A route that ends with violations is saved as
+# eco_unclean.odb instead of eco.odb.
+proc edit_and_reroute {body} {
+  global build route_iterations
   set block_db [ord::get_db_block]
 
   set cells_before [dict create]
@@ -187,18 +205,8 @@ proc repair_with_buffers {partition_hold} {
     }
   }
 
-  # repair
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin_ps
-  set held {}
-  if {[llength $partition_hold]} {
-    set held [hold_partition_pins {*}$partition_hold]
-  }
-  repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 \
-    -max_buffer_percent $hold_buffer_percent
-  if {[llength $held]} {
-    release_partition_pins $held
-  }
+  uplevel 1 $body
 
   # Unchanged cells are locked, so that only new and resized cells move.
   set locked {}
@@ -428,4 +436,58 @@ proc swap_slew_drivers {target_ps hold_target_ps} {
     lappend swapped [format "%s %s %.1f %.1f" $driver $master $slew_was $slew_now]
   }
   return [list $swapped $left]
+}
+
+# partition outputs over their load limit
+# The view's max_capacitance on a partition output is the top's load budget
+# plus the partition's own wire to the pin. Design repair can leave such a
+# net over it once routed (run 25: u_lane0/sts_lane_reset at 27.4 fF against
+# 25.5 fF at sign-off, one AND2 about 90 um away), so the ECO puts a buffer
+# at the pin and the partition then drives only the buffer. Returns the
+# violators of block output pins as {pin cap limit}.
+proc block_output_overloads {} {
+  tee -quiet -variable report {report_check_types -max_capacitance -violators -digits 2}
+  set found {}
+  set rows 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin limit cap]} {
+      continue
+    }
+    incr rows
+    set separator [string last / $pin]
+    if {$separator < 0} continue
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$separator - 1}]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      lappend found [list $pin $cap $limit]
+    }
+  }
+  if {$rows != [sta::max_capacitance_violation_count]} {
+    error "ECO: read $rows capacitance violations, sta counts [sta::max_capacitance_violation_count]"
+  }
+  return $found
+}
+
+# a buffer at each overloaded partition output, inside an edit of the
+# routed database
+proc buffer_block_outputs {overloads buffer_cell} {
+  set block_db [ord::get_db_block]
+  set added {}
+  foreach item $overloads {
+    set pin [lindex $item 0]
+    set separator [string last / $pin]
+    set inst [$block_db findInst [string range $pin 0 [expr {$separator - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "ECO: $pin has no shape to put a buffer at"
+    }
+    set units [$block_db getDbUnitsPerMicron]
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    # insert_buffer crashes in OpenROAD 26Q2 when it makes up the names itself
+    set name eco_load[llength $added]
+    insert_buffer -net $net -buffer_cell $buffer_cell -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    lappend added "$pin $name"
+  }
+  return $added
 }

@@ -23,3 +23,8 @@ set eco_buffers 0
 # the target keeps 15% in hand.
 set eco_slew_limit_ps 320
 set eco_max_slew_ps 272
+
+# Load: a partition output whose routed net still exceeds the view's
+# max_capacitance (the top's 10 fF budget plus the partition's own wire to
+# the pin) gets this buffer at the pin.
+set eco_load_buffer BUFx4_ASAP7_75t_R
