@@ -170,6 +170,7 @@ check-floorplan: $(LANE)/place.odb $(TOP)/place.odb
 include scripts/measure/measure.mk
 include scripts/views/views.mk
 include scripts/pictures.mk
+include eco/turnaround_late/eco.mk
 
 SIGNOFF_JOBS ?= 8
 
