@@ -13,8 +13,9 @@ TOP := $(BUILD)/prach_top
 PACKAGES := rtl/prach_pkg.sv rtl/prach_tables_pkg.sv
 
 FLOW_LIB := flow/lib/asap7.tcl flow/lib/flow.tcl flow/lib/scan_stitch.tcl
-OPENROAD = BLOCK=$(1) BUILD_DIR=$(abspath $(BUILD)/$(1)) openroad -no_init -no_splash -exit \
-	  flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -5 $(BUILD)/$(1)/$(2).log; exit 1)
+# $(call OPENROAD,BLOCK,FOLDER,SCRIPT): flow/SCRIPT.tcl on the block's build folder
+OPENROAD = BLOCK=$(1) BUILD_DIR=$(abspath $(2)) openroad -no_init -no_splash -exit \
+	  flow/$(3).tcl > $(2)/$(notdir $(3)).log 2>&1 || (tail -5 $(2)/$(notdir $(3)).log; exit 1)
 
 .PHONY: all synth-lane floorplan-lane place-lane cts-lane cts-repair-lane global-route-lane route-lane \
 	fill-lane final-lane gds-lane abstract-lane synth-top floorplan-top place-top cts-top cts-repair-top \
@@ -49,7 +50,7 @@ $(2)/floorplan.sum: $(2)/synth.sum $(3) flow/floorplan.tcl flow/lib/scan.tcl flo
 	$$(stamp)
 
 $(2)/floorplan.odb: $(2)/floorplan.sum $(2)/synth.v
-	$$(call OPENROAD,$(1),floorplan)
+	$$(call OPENROAD,$(1),$(2),floorplan)
 
 $(call stage,$(1),$(2),global_place,floorplan,flow/global_place.tcl)
 $(call stage,$(1),$(2),repair,global_place,flow/repair.tcl)
@@ -68,15 +69,19 @@ $(call stage,$(1),$(2),route,global_route,flow/detail_route.tcl,detail_route)
 $(call stage,$(1),$(2),eco,route,flow/eco.tcl flow/extract.tcl flow/lib/eco.tcl flow/$(1)/eco.tcl)
 $(call stage,$(1),$(2),fill,eco,flow/fill.tcl)
 $(call stage,$(1),$(2),final,fill,flow/final.tcl)
+$(call stream,$(1),$(2),$(5))
+endef
 
 # The layer properties are generated next to the DEF, because KLayout reads
 # their LEF paths from the DEF's folder and drops vias when they miss. The
-# kit's SRAM has no layout, so its cell stays empty in the stream.
-$(2)/final.gds: $(2)/final.odb $(5)
+# kit's SRAM has no layout, so its cell stays empty in the stream. $(3) is
+# the GDS merged beyond the standard cells.
+define stream
+$(2)/final.gds: $(2)/final.odb $(3)
 	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(ASAP7)/KLayout/asap7.lyt \
 	  --output $(2)/klayout.lyt --reference-dir $(2) --lef-files $$(ASAP7)/lef/asap7_tech_1x_201209.lef \
 	  $$(foreach flavour,L R SL,$$(ASAP7)/lef/asap7sc7p5t_28_$$(flavour)_1x_220121a.lef)
-	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def -rd in_files="$$(CELL_GDS) $(5)" \
+	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def -rd in_files="$$(CELL_GDS) $(3)" \
 	  -rd seal_file= -rd out_file=$(2)/final.partial.gds -rd tech_file=$(2)/klayout.lyt -rd layer_map= \
 	  -r $$(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1 || (tail -5 $(2)/gds.log; exit 1)
 	mv $(2)/final.partial.gds $$@
@@ -89,7 +94,7 @@ $(2)/$(3).sum: $(2)/$(4).sum $(5) FORCE
 	$$(stamp)
 
 $(2)/$(3).odb: $(2)/$(3).sum $(2)/$(4).odb
-	$$(call OPENROAD,$(1),$(if $(6),$(6),$(3)))
+	$$(call OPENROAD,$(1),$(2),$(if $(6),$(6),$(3)))
 endef
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
