@@ -2,7 +2,7 @@
 ECO_TURNAROUND := build/eco/turnaround_late
 ECO_TURNAROUND_PATCHES := $(sort $(wildcard eco/turnaround_late/*.patch))
 ECO_TURNAROUND_SOURCES := $(PACKAGES) $(prach_top_RTL) $(wildcard tb/*.sv tb/models/*.sv) \
-	doc/interface.rst doc/specification.rst doc/design_review.rst design.json
+	doc/interface.rst doc/specification.rst doc/design_review.rst doc/integration.rst design.json
 ECO_TURNAROUND_NETLIST := $(ECO_TURNAROUND)/flow/prach_top/synth.v
 ECO_TURNAROUND_REGISTER := u_regs.u_regs_file.turnaround_late
 ECO_FROZEN_NETLIST ?= $(TOP)/synth.v
@@ -21,7 +21,7 @@ $(ECO_TURNAROUND)/patched.sum: $(ECO_TURNAROUND)/sources.sum
 	rm -rf $(ECO_TURNAROUND)/rtl $(ECO_TURNAROUND)/tb $(ECO_TURNAROUND)/doc
 	mkdir -p $(ECO_TURNAROUND)/doc
 	cp -r rtl tb $(ECO_TURNAROUND)/
-	cp doc/interface.rst doc/specification.rst doc/design_review.rst $(ECO_TURNAROUND)/doc/
+	cp doc/interface.rst doc/specification.rst doc/design_review.rst doc/integration.rst $(ECO_TURNAROUND)/doc/
 	for patch in $(ECO_TURNAROUND_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_TURNAROUND) < $$patch || exit 1; \
@@ -45,8 +45,12 @@ ECO_TURNAROUND_LIBERTY := $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_n
 netlist_diff = python3 eco/turnaround_late/netlist_diff.py --frozen $(ECO_FROZEN_NETLIST) --patched $(1) \
 	--register $(ECO_TURNAROUND_REGISTER) --liberty $(ECO_TURNAROUND_LIBERTY) --black-box prach_lane --out $(2)
 
-eco-turnaround-diff: eco-turnaround-synth $(ECO_FROZEN_NETLIST)
-	$(call netlist_diff,$(ECO_TURNAROUND_NETLIST),$(ECO_TURNAROUND)/new_cells.txt)
+# The phony synthesis step makes this rule run every time, but the list is
+# the same for the same netlists, and the stage below hashes its content.
+$(ECO_TURNAROUND)/new_cells.txt: eco-turnaround-synth $(ECO_FROZEN_NETLIST) eco/turnaround_late/netlist_diff.py
+	$(call netlist_diff,$(ECO_TURNAROUND_NETLIST),$@)
+
+eco-turnaround-diff: $(ECO_TURNAROUND)/new_cells.txt
 
 # The frozen netlist in place of the patched one must fail for want of the
 # new register, and not for any other reason such as a crash.
@@ -55,3 +59,37 @@ eco-turnaround-diff-bad: $(ECO_FROZEN_NETLIST)
 	$(call netlist_diff,$(ECO_FROZEN_NETLIST),$(ECO_TURNAROUND)/new_cells_bad.txt) \
 	  > $(ECO_TURNAROUND)/diff_bad.log; status=$$?; cat $(ECO_TURNAROUND)/diff_bad.log; \
 	  [ $$status -ne 0 ] && grep -q "^FAIL the change must add exactly the register" $(ECO_TURNAROUND)/diff_bad.log
+
+# The ECO on the frozen routed top starts from the frozen ECO stage's
+# database and writes its own eco.odb, so that the frozen fill and final
+# scripts and the stream rule carry it to GDS in the ECO's folder.
+ECO_TURNAROUND_TOP := $(ECO_TURNAROUND)/flow/prach_top
+
+# The synthesis sub-make sees this folder as the top's own, where the frozen
+# rules already name these files.
+ifneq ($(abspath $(TOP)),$(abspath $(ECO_TURNAROUND_TOP)))
+.PHONY: eco-turnaround-route eco-turnaround-gds eco-turnaround-scan-shift eco-turnaround-signoff
+
+$(ECO_TURNAROUND_TOP)/eco.sum: $(TOP)/eco.sum $(ECO_TURNAROUND)/new_cells.txt $(TOP)/scan_chains.txt \
+	flow/prach_top/eco_turnaround.tcl flow/lib/eco_netlist.tcl FORCE
+	$(stamp)
+
+$(ECO_TURNAROUND_TOP)/eco.odb: $(ECO_TURNAROUND_TOP)/eco.sum $(TOP)/eco.odb
+	FROZEN_DIR=$(abspath $(TOP)) ECO_CHANGES=$(abspath $(ECO_TURNAROUND)/new_cells.txt) \
+	  $(call OPENROAD,prach_top,$(ECO_TURNAROUND_TOP),prach_top/eco_turnaround)
+
+$(eval $(call stage,prach_top,$(ECO_TURNAROUND_TOP),fill,eco,flow/fill.tcl))
+$(eval $(call stage,prach_top,$(ECO_TURNAROUND_TOP),final,fill,flow/final.tcl))
+$(eval $(call stream,prach_top,$(ECO_TURNAROUND_TOP),$(LANE)/final.gds))
+
+eco-turnaround-route: $(ECO_TURNAROUND_TOP)/eco.odb
+eco-turnaround-gds: $(ECO_TURNAROUND_TOP)/final.gds
+
+eco-turnaround-signoff: $(ECO_TURNAROUND_TOP)/final.gds
+	signoff run signoff/prach_top_turnaround_late.toml -j $(SIGNOFF_JOBS) --out build/signoff/prach_top_turnaround_late
+
+# every chain of the changed top, with the new flop in its chain
+eco-turnaround-scan-shift: $(ECO_TURNAROUND_TOP)/final.odb
+	scripts/scan_shift.sh --lane-netlist $(LANE)/final.v --top-netlist $(ECO_TURNAROUND_TOP)/final.v \
+	  --top-chains $(ECO_TURNAROUND_TOP)/scan_chains.txt --work build/scan_shift/eco_turnaround_late top
+endif

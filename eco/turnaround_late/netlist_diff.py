@@ -359,6 +359,29 @@ def cone_change(frozen, patched, outputs, sequential, cell_map, net_map, new_reg
     return added, removed, reconnections
 
 
+def frozen_drivers(frozen, outputs, nets):
+    """The frozen driver of each net, and of each buffer's input behind it.
+
+    The back end removes synthesis buffers and renames nets, so a net that
+    the ECO reads may be missing from the routed design. Its driver, or the
+    net in front of a buffer that drives it, then names the signal.
+    """
+    listed = []
+    seen = set()
+    waiting = list(nets)
+    while waiting:
+        net = waiting.pop(0)
+        if net in seen or net not in frozen.driver:
+            continue
+        seen.add(net)
+        name, pin, _ = frozen.driver[net]
+        inputs = frozen.inputs(name, outputs)
+        listed.append((net, name, pin, inputs))
+        if frozen.cells[name][0].startswith("BUF"):
+            waiting.extend(inputs["A"])
+    return listed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--frozen", required=True)
@@ -425,9 +448,13 @@ def main():
             return f"{pin}={shown(nets[0])}"
         return " ".join(f"{pin}[{bit}]={shown(net)}" for bit, net in enumerate(nets))
 
+    read_nets = sorted({net_map[net] for name in added for nets in patched.inputs(name, outputs).values()
+                        for net in nets if net in net_map})
+
     with open(arguments.out, "w") as report:
         report.write(f"# ECO of {arguments.frozen} to the function of {arguments.patched}\n")
-        report.write("# add TYPE NAME PIN=NET ..., reconnect NAME PIN NET, remove TYPE NAME\n")
+        report.write("# add TYPE NAME PIN=NET ..., reconnect NAME PIN NET, remove TYPE NAME,\n")
+        report.write("# driver NET CELL TYPE PIN INPUT=NET ... (frozen drivers of the nets that new cells read)\n")
         for name in added:
             cell_type, pins = patched.cells[name]
             connections = " ".join(connection(pin, nets) for pin, nets in pins.items())
@@ -437,6 +464,12 @@ def main():
             report.write(f"reconnect {old} {pin_name} {shown(new_net)}\n")
         for name in removed:
             report.write(f"remove {frozen.cells[name][0]} {name}\n")
+        for net, name, pin, inputs in frozen_drivers(frozen, outputs, read_nets):
+            cell_type = frozen.cells[name][0]
+            connections = " ".join(f"{input_pin}={nets[0]}" if len(nets) == 1 else
+                                   " ".join(f"{input_pin}[{bit}]={net}" for bit, net in enumerate(nets))
+                                   for input_pin, nets in inputs.items())
+            report.write(f"driver {net} {name} {cell_type} {pin} {connections}\n")
 
     print(f"ECO: {len(added)} cells added, {len(removed)} removed, {len(reconnections)} register inputs moved")
     added_types = collections.Counter(patched.cells[name][0] for name in added)
