@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Write the case files that prach_tb reads, one per bench run.
 
-Usage: python3 tests/cases/gen_cases.py [--carriers N] [CASE ...]   (from the project root)
+Usage: python3 tests/cases/gen_cases.py [--carriers N | --turnaround-late] [CASE ...]   (from the project root)
 
 At the planned two carriers per lane every case is written to tests/cases.
 At one and three, only workload, reset_lane and strobe_reject are written,
 to tests/cases/carriers_N, where prach_tb looks at that CARRIERS_PER_LANE.
+With --turnaround-late every case is written to tests/cases/turnaround_late
+for the design with STATUS bit 8 (TURNAROUND_LATE), whose testbench reads
+them from there.
 """
 import argparse
 import math
@@ -57,6 +60,10 @@ EVENT_WRITE_READ = 12
 EVENT_READ_RANGE = 13
 EVENT_DROPPED_CAPTURE = 14
 EVENT_DROPPED_SAME = 15
+EVENT_RACE = 16
+EVENT_RACE_CHECK = 17
+EVENT_BUDGET = 18
+EVENT_BUDGET_CHECK = 19
 
 SLOT_EXACT = 1
 SLOT_TONE = 2
@@ -65,6 +72,7 @@ SLOT_DROPS = 3
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2
+READY_HOLD_LAST = 3
 
 TONE_QUARTER = 1
 TONE_REAL = 2
@@ -146,6 +154,22 @@ TURNAROUND_CYCLES = 8 * STAGE_CYCLES + UNLOAD_CYCLES
 TURNAROUND_BELOW = 10
 TURNAROUND_ABOVE = 20
 AHB_STEP_NS = 250.0
+
+# STATUS bit 8 is set by an occasion whose turnaround passes the budget. Turnarounds within LATE_MARGIN of it,
+# and ends within LATE_SLACK_NS of a read or a clear, are too close to call from the coarse timing here.
+TURNAROUND_LATE = False
+STATUS_LATE = 1 << 8
+TURNAROUND_BUDGET = 2500
+LATE_MARGIN = 150
+LATE_SLACK_NS = 500.0
+
+# A race releases a held last bin within RACE_NS of its start.
+RACE_NS = 60.0
+
+# The first occasion after an idle transform has counted 2,118 cycles when the bench takes its first bin (a
+# TURNAROUND of 2,493 with the last bin taken 375 cycles after the first, in this bench), so a last bin taken
+# BUDGET_EDGE_CYCLES after the first ends exactly on the budget, and one cycle more passes it.
+BUDGET_EDGE_CYCLES = TURNAROUND_BUDGET - 2118
 
 NCO_ONE_MHZ = 279620267
 NCO_600_KHZ = 167772160
@@ -350,6 +374,8 @@ class Case:
         self.epochs = None
         self.bursts = []
         self.captures = []
+        self.status_reads = []
+        self.races = []
 
     # scheduling
     def at(self, time_ns):
@@ -366,7 +392,10 @@ class Case:
         self.now += AHB_STEP_NS
 
     def read(self, address, expected, mask=0xFFFFFFFF, expect_error=False):
+        """A STATUS read gains the model's bit 8 when the file is written."""
         self.event(EVENT_READ, address, expected, mask, int(expect_error))
+        if address == REG_STATUS and not expect_error:
+            self.status_reads.append((self.now, self.events[-1]))
         self.now += AHB_STEP_NS
 
     def wrong_size(self, address, data, write, size):
@@ -460,6 +489,13 @@ class Case:
         entry = [entry for entry in finished if entry["carrier"] == carrier][occasion]
         return last_output_ns(entry)
 
+    def gap_after(self, time_ns, tries=8):
+        """The first of time_ns and the 300 ns steps after it near which a strobe finds a gap between outputs."""
+        for step in range(tries):
+            if self.best_strobe(time_ns + 300.0 * step)[1] >= 25.0:
+                return time_ns + 300.0 * step
+        raise ValueError(f"{self.name}: no strobe gap in {300.0 * tries:.0f} ns after {time_ns} ns")
+
     def strobe_point(self, time_ns):
         """The strobe time that strobe() picks near time_ns."""
         return self.best_strobe(time_ns)[0]
@@ -492,9 +528,16 @@ class Case:
         lane.add(edge + hold_edges + 1 + pause_edges, LANE_VALID_ON)
         self.lane_resets.append((lane_index, lane.edge_ns(edge), edge + hold_edges))
 
-    def core_reset(self, hold_ns, first_address, first_data, pause_ns=600.0):
-        """Core reset with traffic running; lanes pause around the release so that x(0) is known."""
-        self.event(EVENT_CORE_RESET, hold_ns, first_address, first_data)
+    def core_reset(self, hold_ns, first_address, first_data, pause_ns=600.0, first_read=False):
+        """Core reset with traffic running; lanes pause around the release so that x(0) is known.
+
+        The first fabric cycle after the release carries a write of first_data, or with first_read a read that
+        must return first_data once the core takes it.
+        """
+        if first_read:
+            self.event(EVENT_CORE_RESET, hold_ns, first_address, first_data, 1)
+        else:
+            self.event(EVENT_CORE_RESET, hold_ns, first_address, first_data)
         start = math.floor(self.now) + 1.0
         release = start + hold_ns + 6.0
         self.core_resets.append((start, release))
@@ -684,28 +727,41 @@ class Case:
         self.note(f"carrier {carrier} strobe at {time_ns:.0f} ns rejected")
 
     # transform timing, coarse
-    def ready_rate(self, time_ns):
+    def ready_setting(self, time_ns):
         mode, threshold = READY_HIGH, 256
         for change, new_mode, new_threshold in self.ready_changes:
             if change <= time_ns:
                 mode, threshold = new_mode, new_threshold
+        return mode, threshold
+
+    def ready_rate(self, time_ns):
+        mode, threshold = self.ready_setting(time_ns)
         if mode == READY_LOW:
             return 0.0
         if mode == READY_RANDOM:
             return threshold / 256.0
         return 1.0
 
-    def unload_end(self, start_ns):
+    def unload_end(self, start_ns, releases=None):
+        """End of an unload from start_ns. A last bin held for a race takes the first of releases, which it
+        removes, and the entry's held_ns says when it came to the port."""
         last_change = max(change for change, _, _ in self.ready_changes)
         time_ns = start_ns
         sent = 0.0
         while sent < UNLOAD_CYCLES:
+            if sent >= UNLOAD_CYCLES - 1 and self.ready_setting(time_ns)[0] == READY_HOLD_LAST:
+                if not releases:
+                    return float("inf"), time_ns
+                race = releases.pop(0)
+                if race < time_ns:
+                    raise ValueError(f"{self.name}: race at {race:.0f} ns comes before its last bin ({time_ns:.0f} ns)")
+                return race + RACE_NS, time_ns
             rate = self.ready_rate(time_ns)
             if rate == 0.0 and time_ns > last_change:
-                return float("inf")
+                return float("inf"), None
             sent += rate
             time_ns += 1.0
-        return time_ns
+        return time_ns, None
 
     def schedule(self, finished):
         """Pass finished occasions through the transform, oldest first; mark drops and losses."""
@@ -714,6 +770,7 @@ class Case:
         unload_done = 0.0
         core_epoch = 0
         sent = []
+        releases = list(self.races)
         for entry in queue:
             if entry["core_epoch"] != core_epoch:
                 core_epoch = entry["core_epoch"]
@@ -726,10 +783,12 @@ class Case:
             release = stage1 + STAGE_CYCLES
             stage2 = max(release, unload_done)
             stage8_done = stage2 + 7 * STAGE_CYCLES
-            unload_done = self.unload_end(stage8_done)
+            unload_done, held = self.unload_end(stage8_done, releases)
             stage1_free = stage8_done
             entry["last_bin_ns"] = unload_done
             entry["stage1_ns"] = stage1
+            entry["held_ns"] = held
+            entry["turnaround"] = unload_done - stage1
             reset_ns = entry.get("core_reset_ns")
             if reset_ns is not None and unload_done > reset_ns - 500.0:
                 if unload_done < reset_ns + 500.0:
@@ -822,16 +881,18 @@ class Case:
             self.read(reg_misscount(carrier), 0)
 
     def turnaround_checks(self, sent, core_epoch):
-        """TURNAROUND against the transform timing of the occasions since the last core reset, then its clear."""
+        """TURNAROUND against the transform timing of the occasions since the last core reset and the last
+        clearing write, then its clear."""
         steady = []
         stalled = False
+        cleared = max([landed for _, landed, _ in self.registers.get(REG_TURNAROUND, [])], default=0.0)
         for entry in sent:
-            if entry["core_epoch"] != core_epoch:
+            if entry["core_epoch"] != core_epoch or entry["last_bin_ns"] < cleared:
                 continue
             start = entry["stage1_ns"]
             changes = [change for change, _, _ in self.ready_changes
                        if start - 1000.0 <= change <= entry["last_bin_ns"]]
-            if self.ready_rate(start) == 1.0 and not changes:
+            if self.ready_rate(start) == 1.0 and not changes and entry["held_ns"] is None:
                 steady.append(entry["last_bin_ns"] - start)
             else:
                 stalled = True
@@ -848,6 +909,72 @@ class Case:
         self.clears.append((self.now + AHB_STEP_NS / 2, address, mask))
         self.write(address, mask)
 
+    # STATUS bit 8 and the races that time its event against an access
+    def race(self, write, address, data, mask, cycles, sweep):
+        """Release the held last bin cycles core cycles after the address phase of a read or a write."""
+        self.event(EVENT_RACE, int(write), address, data, mask, cycles, sweep)
+        self.races.append(self.now)
+        steps = 2 if write else 1
+        if write:
+            self.registers.setdefault(address, []).append((self.now, self.now + steps * AHB_STEP_NS, data))
+        self.now += steps * AHB_STEP_NS
+
+    def scheduled(self):
+        """Occasions through the transform as the case stands."""
+        self.build_epochs(self.now + 400000.0)
+        _, finished = self.simulate(until_ns=float("inf"))
+        return self.schedule(finished)
+
+    def budget_edge(self, cycles):
+        """Release the held last bin of an occasion cycles core cycles after its first bin."""
+        held = self.held_occasion()
+        first_bin = held["held_ns"] - 138.0
+        self.at(max(self.now, held["held_ns"] - 100.0))
+        self.event(EVENT_BUDGET, cycles)
+        self.races.append(first_bin + cycles - RACE_NS)
+        self.now = max(self.now, first_bin + cycles) + 2 * AHB_STEP_NS
+
+    def held_occasion(self):
+        """The next occasion that waits on the port with its last bin for a race."""
+        waiting = [entry for entry in self.scheduled() if entry["held_ns"] is not None and
+                   entry["last_bin_ns"] == float("inf")]
+        assert waiting, (self.name, self.now)
+        return waiting[0]
+
+    def late_ends(self, sent):
+        """Ends of occasions that set bit 8, each (earliest, latest, certain); certain is False where the
+        turnaround lies too close to the budget."""
+        ends = []
+        for entry in sent:
+            turnaround = entry["turnaround"]
+            if turnaround < TURNAROUND_BUDGET - LATE_MARGIN or entry["last_bin_ns"] == float("inf"):
+                continue
+            certain = turnaround > TURNAROUND_BUDGET + LATE_MARGIN
+            if entry["held_ns"] is not None:
+                ends.append((entry["last_bin_ns"] - RACE_NS, entry["last_bin_ns"], certain))
+            else:
+                ends.append((entry["last_bin_ns"] - LATE_SLACK_NS, entry["last_bin_ns"] + LATE_SLACK_NS, certain))
+        return ends
+
+    def status_late(self, sent, time_ns):
+        """Bit 8 as a STATUS read at time_ns finds it, after the last core reset and the last write of a one to it."""
+        resets = [start for start, _ in self.core_resets if start <= time_ns]
+        since = max(resets, default=0.0)
+        clears = [(issued, landed) for issued, landed, data in self.registers.get(REG_STATUS, [])
+                  if data & STATUS_LATE and landed <= time_ns and issued >= since]
+        issued, landed = max(clears, key=lambda clear: clear[1], default=(since, since))
+        doubtful = []
+        for earliest, latest, certain in self.late_ends(sent):
+            if latest < issued or latest < since or earliest > time_ns + AHB_STEP_NS:
+                continue
+            if earliest > landed and latest < time_ns and certain:
+                return STATUS_LATE
+            doubtful.append(earliest)
+        if doubtful:
+            raise ValueError(f"{self.name}: STATUS read at {time_ns:.0f} ns is too close to call for bit 8 "
+                             f"(occasion ends from {min(doubtful):.0f} ns)")
+        return 0
+
     def write_file(self):
         self.build_epochs(self.now + 200000.0)
         carriers, finished = self.simulate(until_ns=float("inf"))
@@ -859,6 +986,9 @@ class Case:
             self.now += 6 * AHB_STEP_NS
         checked_ns = self.now
         self.final_checks(carriers, finished, sent)
+        if TURNAROUND_LATE:
+            for time_ns, entry in self.status_reads:
+                entry[3] |= self.status_late(sent, time_ns)
         self.event(EVENT_END)
         end_ns = self.now + 1000.0
         words = {0: MAGIC, 1: 1, 4: int(end_ns), 5: int(PIPELINE_NS)}
@@ -1067,11 +1197,40 @@ def case_reset_core():
     for address in (reg_sent(0), reg_misscount(0), REG_MISSED, REG_TURNAROUND, REG_STATUS):
         case.read(address, 0)
     case.read(REG_ID, MAGIC)
+    if TURNAROUND_LATE:
+        late_reset(case)
 
     # a fresh start after the reset
     program_all(case, [(channel, 1, 16, 8, 0) for channel in CHANNELS])
     case.strobe(case.now + 500.0)
     case.write_file()
+
+
+def late_reset(case):
+    """A second core reset in traffic, with STATUS bit 8 set before it and read in the first cycle after it.
+
+    The first occasion is late because fmt_ready falls for 1.5 us in its unload, and the second waits on the
+    port when the reset comes.
+    """
+    program_all(case, [(channel, 1, 16, 8, 0) for channel in CHANNELS])
+    start = case.strobe(case.now + 500.0)
+    first = min([entry for entry in case.scheduled() if entry["strobe_ns"] == start],
+                key=lambda entry: entry["stage1_ns"])
+    unload = first["stage1_ns"] + 8 * STAGE_CYCLES
+    case.at(unload + 20.0)
+    case.ready(READY_LOW)
+    case.at(unload + 1520.0)
+    case.ready(READY_HIGH)
+    case.at(unload + 1900.0)
+    case.ready(READY_LOW)
+    case.at(unload + 3000.0)
+    case.read(REG_STATUS, 0)
+    case.at(unload + 5000.0)
+    release = case.core_reset(400, REG_STATUS, 0, first_read=True)
+    case.ready(READY_HIGH)
+    case.at(release + 1000.0)
+    case.read(REG_STATUS, 0)
+    case.read(REG_TURNAROUND, 0)
 
 
 def case_reset_lane():
@@ -1237,9 +1396,65 @@ def case_backpressure():
     strobe_again(case, 4, 3, settings, occasion=1)
     case.at(end + 41000.0)
     case.ready(READY_RANDOM, 128)
+    if TURNAROUND_LATE:
+        late_status(case)
     case.write_file()
     dropped = {entry["carrier"] for entry in case.finished if entry.get("dropped")}
     assert dropped == set(range(CARRIERS)), f"backpressure: drops only on carriers {sorted(dropped)}"
+
+
+# Races of the TURNAROUND_LATE design, run in order: the TURNAROUND read and clearing write that give the
+# reference, then the STATUS read and write of bit 8. Each is (write, address, data, mask, first offset, count),
+# and the offsets are core cycles from the access's address phase to the release of the last bin.
+RACE_SWEEPS = [
+    (False, REG_TURNAROUND, 0, 0xFFFF, 6, 3),
+    (True, REG_TURNAROUND, 0, 0xFFFF, 7, 3),
+    (False, REG_STATUS, 0, STATUS_LATE, 5, 4),
+    (True, REG_STATUS, STATUS_LATE, STATUS_LATE, 6, 4),
+]
+
+
+def late_status(case):
+    """STATUS bit 8 after the stall, its W1C clear, and the races of its event against a read and a clear."""
+    case.ready(READY_HIGH)
+    case.at(max(entry["last_bin_ns"] for entry in case.scheduled()) + 2000.0)
+    case.read(REG_STATUS, 0)
+    case.write(REG_STATUS, 0)
+    case.read(REG_STATUS, 0)
+    case.write(REG_STATUS, ~STATUS_LATE)
+    case.read(REG_STATUS, 0)
+    case.clear(REG_STATUS, STATUS_LATE)
+    case.read(REG_STATUS, 0)
+
+    # a strobe of every carrier for each round: the budget edge, then seven races
+    races = [(sweep, write, address, data, mask, first + step)
+             for sweep, (write, address, data, mask, first, count) in enumerate(RACE_SWEEPS)
+             for step in range(count)]
+    per_round = CARRIERS - 1
+    for round_index, round_start in enumerate(range(0, len(races), per_round)):
+        program_all(case, [(channel, 1, 16, 8, 0) for channel in CHANNELS])
+        case.ready(READY_HOLD_LAST)
+        case.strobe(case.gap_after(case.now + 500.0))
+
+        # the first occasion ends exactly on the budget in the first round, and one cycle past it in the second
+        case.write(REG_TURNAROUND, 0)
+        case.clear(REG_STATUS, STATUS_LATE)
+        case.budget_edge(BUDGET_EDGE_CYCLES + round_index)
+        case.clear(REG_STATUS, STATUS_LATE)
+        for sweep, write, address, data, mask, cycles in races[round_start:round_start + per_round]:
+            held = case.held_occasion()
+            due = max(held["held_ns"] + 200.0, held["stage1_ns"] + TURNAROUND_BUDGET + 2 * LATE_MARGIN)
+            if address == REG_TURNAROUND and not write:
+                case.at(max(case.now, due - AHB_STEP_NS))
+                case.write(REG_TURNAROUND, 0)
+            case.at(max(case.now, due))
+            case.race(write, address, data, mask, cycles, sweep)
+            case.clear(REG_STATUS, STATUS_LATE)
+        case.read(REG_STATUS, 0)
+        case.ready(READY_HIGH)
+    case.event(EVENT_RACE_CHECK, 0, 1, 2, 3)
+    case.event(EVENT_BUDGET_CHECK)
+    case.now += AHB_STEP_NS
 
 
 def case_r1_tones():
@@ -1414,6 +1629,15 @@ def case_strobe_reject():
     case.write_file()
 
 
+def use_turnaround_late():
+    """Model STATUS bit 8 and write every case for that design to its own folder."""
+    global TURNAROUND_LATE, OUT_DIR, GENERATOR
+    TURNAROUND_LATE = True
+    OUT_DIR = os.path.join(CASES_DIR, "turnaround_late")
+    GENERATOR = "tests/cases/gen_cases.py --turnaround-late"
+    os.makedirs(OUT_DIR, exist_ok=True)
+
+
 def use_carriers(count):
     """Size every case for count carriers per lane; cases other than the planned size go in their own folder."""
     global CARRIERS_PER_LANE, CARRIERS, CHANNELS, OUT_DIR, GENERATOR
@@ -1430,9 +1654,15 @@ def main():
     parser = argparse.ArgumentParser(description="Write the case files of prach_tb.")
     parser.add_argument("--carriers", type=int, choices=sorted(CHANNELS_BY_COUNT), default=PLANNED_CARRIERS_PER_LANE,
                         help="CARRIERS_PER_LANE of the design under test")
+    parser.add_argument("--turnaround-late", action="store_true",
+                        help="the design with STATUS bit 8, TURNAROUND_LATE (two carriers per lane)")
     parser.add_argument("cases", nargs="*", metavar="CASE")
     arguments = parser.parse_args()
+    if arguments.turnaround_late and arguments.carriers != PLANNED_CARRIERS_PER_LANE:
+        parser.error("--turnaround-late is written for the planned carriers per lane only")
     use_carriers(arguments.carriers)
+    if arguments.turnaround_late:
+        use_turnaround_late()
     builders = {
         "workload": case_workload,
         "reset_core": case_reset_core,
