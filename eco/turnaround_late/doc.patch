@@ -30,3 +30,19 @@
  AHB-Lite slave and settings
  ^^^^^^^^^^^^^^^^^^^^^^^^^^^
  
+--- a/doc/integration.rst
++++ b/doc/integration.rst
+@@ -256,6 +256,13 @@
+ 19 (top)                       ``fabric_clk``   126     no         run 18
+ =============================  ===============  ======  =========  ========
+ 
++The turnaround-late ECO adds one scan flop, the STATUS bit 8 register, to
++the ``core_clk`` top chain that passes nearest to it, between the two flops
++where it adds the least link length. That chain then holds 1,633 flops and
++returns its input inverted, and the other two keep 1,632. The ECO writes the
++changed chain order and lengths to ``scan_chains.txt`` beside its own
++database, and the scan shift of the ECO's netlist reads them from there.
++
+ Chain k enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The longest
+ chain takes 2,170 shift cycles, 21.7 us at 10 ns. All 20 chains of the
+ routed netlists were shifted through in simulation (run 18).
