@@ -1,0 +1,141 @@
+Turnaround-late ECO trial
+=========================
+
+The turnaround-late ECO adds STATUS bit 8 (``TURNAROUND_LATE``) to the
+routed top of release 1.2 without running the top's flow again. We tried it
+once, in a scratch folder, on a copy of run 24's build folder: run 24 is the
+``make signoff`` of commit ``3497501`` that builds release 1.2, and its
+``top-flow`` step had passed when the copy was taken, while its top's
+sign-off was still running. So the start is release 1.2's routed top as
+make rebuilds it, but run 24 had not yet given its own verdict on it, and
+the ECO's stage and sign-off were run by hand, not by ``make signoff``.
+The stand-in top that had been planned for the trial, built on the
+partition's floorplan views, stopped in post-tree repair (``RSZ-0060`` after
+4,422 hold buffers, with -16.5 ns of setup at ``u_lane0/scan_en``), because
+those views give ``scan_en`` a setup time of 25.8 ns.
+
+The change
+----------
+
+``make eco-turnaround-diff`` compares the patched copy's synthesis with the
+frozen netlist, which is byte for byte run 24's:
+
+.. code-block:: text
+
+   registers: 5045 frozen, 5046 patched, new ['u_regs.u_regs_file.turnaround_late'], lost none
+   resynthesis: 38398 cells frozen, 38740 patched, 20815 matched by structure, 17925 not
+   ECO: 24 cells added, 9 removed, 1 register inputs moved
+
+The bounds of the ECO configuration's goals were set from these figures
+before the trial: 48 cells added (the 24, and one repair buffer for each
+new net), none moved or resized, and 101 nets rerouted (77 whose pins
+change, and one net for each repair buffer).
+
+The ECO stage
+-------------
+
+``make eco-turnaround-gds`` on four threads ran only the ECO's own steps,
+from the patch to the stream, in 63 minutes (16:02 to 17:05). Run 24's
+sign-off of the top ran on 14 jobs beside it.
+
+.. code-block:: text
+
+   ECO: u_regs.u_regs_file.turnaround_late$_SDFF_PN0_ clocked by clknet_leaf_368_core_clk, as u_regs.u_regs_file.dropped\[1\]\[13\]$_DFFE_PP_
+   ECO: u_regs.u_regs_file.turnaround_late$_SDFF_PN0_ joins chain 16 as flop 977, ahead of u_regs.u_regs_file.global_read\[2\]$_DFFE_PP_, 0.1 um more link
+   ECO: 24 cells added, 0 resized, 9 removed, 71 nets to reroute
+   ECO: DRT-1231 on u_regs.u_regs_file.miss_clear\[0\]$_SDFF_PN0_/SE, rerouting net15331 too
+
+Repair added no cell. The first detailed route stopped on a pin that a new
+neighbour had cut off, and the second, with that scan enable net rerouted
+as well, ended clean after six iterations (384, 89, 86, 2, 2 and no
+violations). The flow's own figures, from ``final.rpt`` of both folders and
+the ECO's ``eco_turnaround.rpt``:
+
+==============================  ==============  ==============
+Figure (flow)                   Run 24's top    After the ECO
+==============================  ==============  ==============
+Setup, SS                       +13.7 ps        +14.1 ps
+Hold, SS                        +12.5 ps        +12.8 ps
+Hold, FF                        +0.1 ps         +0.1 ps
+Cells                           45,829          45,844
+Cell area                       5,959.3 um2     5,960.9 um2
+Hold buffers                    2,056           2,056
+Cells added, removed, moved                     24, 9, 0
+Nets rerouted                                   72
+Router and antenna violations                   0 and 0
+==============================  ==============  ==============
+
+The new flop's D input has 592.6 ps of setup and 54.2 ps of hold, and
+``global_read[8]``, whose input moved to the new cone, 245.0 ps and
+71.1 ps. On the scan link the new flop's SI has 15.9 ps of hold and the
+flop after it 17.5 ps. The cell count grows by 15, the 24 new cells less
+the nine removed.
+
+Scan
+----
+
+The new flop joined chain 16, which now holds 1,633 flops. The scan shift
+of the ECO's netlist with its own chains file passed all 20 chains
+(``SCAN SHIFT PASS: 20 chains``, 17:09 to 17:34 on one thread), chain 16
+with 666 bits shifted out.
+
+Sign-off
+--------
+
+``make eco-turnaround-signoff`` ran ``signoff/prach_top_turnaround_late.toml``
+on four jobs from 17:07 to 18:10, with a copy of run 24's partition
+sign-off beside it for the levels check. It did not sign off:
+
+.. code-block:: text
+
+   SIGNOFF FAIL prach_top_turnaround_late (not signed off): 28 passed; failed: electrical, goals, record; not applicable: antenna, rebuilt, faults
+   fail nets_rerouted: 140 (at most 101)
+   fail capacitance/func/SS: 4 pins over; worst u_lane3/sts_lane_reset 19.43 fF (at most 10), u_lane1/sts_lane_reset 18.63 fF (at most 10)
+   runs/signoff.csv has no row for prach_top_turnaround_late: run once with --record, and commit it
+
+The frozen check passed every kept item (ports, pins, pin order, outline,
+placement and clock tree), with the nine removed cells and the new flop's
+clock pin allowed by its except list and no entry left unmatched. It counts
+24 cells added, 9 removed, none resized or moved, and 140 nets rerouted.
+
+==============================  ==============================
+Figure (sign-off)               After the ECO
+==============================  ==============================
+Setup, SS                       +15.3 ps
+Hold, FF                        +0.14 ps
+Static IR drop                  1.17%
+Workload power                  125.94 mW
+Bench                           12 of 12 runs
+Lines and branches covered      99.04% and 98.25%
+Mutants, all and control        30 of 30, 18 of 20
+==============================  ==============================
+
+The mutant survivors are numbers 93 and 106, the same as release 1.1's.
+Equivalence with the patched synthesis, the RTL comparison, gate
+simulation, crossings, routing, LVS and DRC (on 203 of the die's 1,014
+windows) passed.
+
+Three items failed:
+
+- ``nets_rerouted`` is 140 against the ECO's own count of 72. Comparing
+  the start and final DEFs of the frozen check, 24 nets are new, 47 changed
+  their pins, and 62 kept their pins but not their wires. Thirteen of
+  those 62 are clock nets, among them the core clock's root trunk
+  (``clknet_0_core_clk``) and leaf 366. The detailed route of the ECO
+  reroutes neighbours that nobody asked it to touch, so the stage does not
+  yet reroute only the touched nets. The bound stays as it was derived.
+- ``electrical`` reads ``sts_lane_reset`` of four partitions at up to
+  19.5 fF against the 10 fF budget of the partition's views. The same
+  check on run 24's routed top alone (``signoff run
+  signoff/prach_top.toml --only electrical``) gave the same four pins and
+  figures, so release 1.2 carries this miss and the ECO did not add it.
+- ``record`` has no row for the new configuration, because a trial must
+  not record.
+
+Not run
+-------
+
+The ECO is not yet a step of ``make signoff``, so flat timing, its
+electrical read and the project's measurements were not run on the ECO's
+database. Sign-off's DRC judged a sample of windows only. Run 24's own
+verdict on its top was not known when this was written.
