@@ -69,24 +69,59 @@ if {[info exists eco_max_slew_ps]} {
   set judged [corner_slacks]
 }
 
-# partition outputs over their load limit, by a buffer at each pin
+# partition outputs over their load limit, or within the block's margin of
+# it, by a buffer at each pin; a pin still over its limit after the reroute
+# gets another round, up to eco_load_rounds in all
 set load_lines {}
 set load_edited 0
 set load_missed 0
 if {[info exists eco_load_buffer]} {
-  set overloads [block_output_overloads]
-  foreach item $overloads {
-    puts "ECO: partition output over its load limit (pin, fF, limit in fF): $item"
-  }
-  lappend load_lines "block_outputs_over_load_limit [llength $overloads]"
-  if {[llength $overloads]} {
-    set edit [edit_and_reroute {
-      set load_buffers [buffer_block_outputs $overloads $eco_load_buffer]
-    }]
-    foreach entry $load_buffers {
-      puts "ECO: buffer at the partition output (pin, buffer): $entry"
+  lappend load_lines "load_margin_pct $eco_load_margin_pct" "load_min_slack_ps $eco_load_min_slack_ps"
+  set round 0
+  set load_buffers {}
+  while 1 {
+    incr round
+    lassign [block_output_overloads $eco_load_masters $eco_load_margin_pct $eco_load_min_slack_ps] chosen left
+    set over 0
+    set taken {}
+    foreach item [concat $chosen $left] {
+      if {[lindex $item 1] > [lindex $item 2]} {
+        incr over
+      }
     }
-    set load_lines [concat $load_lines [dict get $edit lines]]
+    # after a reroute only pins over the limit are taken again
+    foreach item $chosen {
+      if {$round == 1 || [lindex $item 1] > [lindex $item 2]} {
+        lappend taken $item
+      }
+    }
+    set chosen $taken
+    foreach item $chosen {
+      puts "ECO: round $round, partition output over its limit, or within the margin with slack for a buffer (pin, fF, limit in fF, SS setup slack in ps): $item"
+    }
+    foreach item $left {
+      puts "ECO: round $round, partition output within the margin left for its slack (pin, fF, limit in fF, SS setup slack in ps): $item"
+    }
+    if {$round == 1} {
+      lappend load_lines "block_outputs_over_load_limit $over" \
+        "block_outputs_within_margin [expr {[llength $chosen] + [llength $left] - $over}]"
+    } else {
+      lappend load_lines "round_${round}_block_outputs_over_load_limit $over"
+    }
+    if {![llength $chosen] || $round > $eco_load_rounds} {
+      set load_missed [expr {$over > 0}]
+      lappend load_lines "block_outputs_left_within_margin_for_slack [llength $left]"
+      break
+    }
+    set edit [edit_and_reroute {
+      set round_buffers [buffer_block_outputs $chosen $eco_load_buffer]
+    }]
+    foreach entry $round_buffers {
+      puts "ECO: round $round, buffer at the partition output (pin, buffer): $entry"
+    }
+    set load_buffers [concat $load_buffers $round_buffers]
+    set load_lines [concat $load_lines [list "load_round $round" "load_buffers_added [llength $round_buffers]"] \
+      [dict get $edit lines]]
     if {[dict get $edit violations] > 0} {
       append_report [concat {"eco load_buffer"} [slack_lines before $before] $load_lines]
       puts "ECO: detailed route ended with [dict get $edit violations] violations, database left in eco_unclean.odb"
@@ -94,12 +129,8 @@ if {[info exists eco_load_buffer]} {
     }
     set load_edited 1
     extract_corners eco $build/eco_routed.spef
-    set overloads [block_output_overloads]
-    foreach item $overloads {
-      puts "ECO: partition output still over its load limit (pin, fF, limit in fF): $item"
-    }
-    lappend load_lines "block_outputs_over_load_limit_after [llength $overloads]"
-    set load_missed [expr {[llength $overloads] > 0}]
+  }
+  if {$load_edited} {
     set judged [corner_slacks]
   }
 }

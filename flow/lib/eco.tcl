@@ -438,33 +438,74 @@ proc swap_slew_drivers {target_ps hold_target_ps} {
   return [list $swapped $left]
 }
 
-# partition outputs over their load limit
+# partition outputs against their load limit
 # The view's max_capacitance on a partition output is the top's load budget
 # plus the partition's own wire to the pin. Design repair can leave such a
 # net over it once routed (run 25: u_lane0/sts_lane_reset at 27.4 fF against
 # 25.5 fF at sign-off, one AND2 about 90 um away), so the ECO puts a buffer
-# at the pin and the partition then drives only the buffer. Returns the
-# violators of block output pins as {pin cap limit}.
-proc block_output_overloads {} {
-  tee -quiet -variable report {report_check_types -max_capacitance -violators -digits 2}
+# at the pin and the partition then drives only the buffer. The flow's
+# extraction is not sign-off's: on a copy of run 25's top, after one such
+# buffer, sign-off read u_lane0/car_data[27] at 12.27 fF against 11.97 fF
+# where the flow had read it under the limit. Each partition output's load
+# is read on its own net (report_check_types -net, every corner loaded), and
+# a pin whose row is missing stops the ECO. Only instances of the named
+# masters are read (the SRAMs are blocks too). Returns {pin cap limit slack}
+# for every partition output above the given share of its limit, where
+# slack is the pin's setup slack in ps (1e30 where no path is timed).
+proc block_output_loads {masters share} {
+  set block_db [ord::get_db_block]
   set found {}
-  set rows 0
-  foreach line [split $report \n] {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin limit cap]} {
-      continue
-    }
-    incr rows
-    set separator [string last / $pin]
-    if {$separator < 0} continue
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$separator - 1}]]]
-    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-      lappend found [list $pin $cap $limit]
+  set read 0
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
+      set db_net [$iterm getNet]
+      if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] in {POWER GROUND CLOCK}} continue
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      set sta_pin [get_pins $pin]
+      set net [get_nets -of_objects $sta_pin]
+      tee -quiet -variable report [list report_check_types -max_capacitance -net $net -digits 2]
+      set row {}
+      foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> name limit cap]
+            && $name eq $pin} {
+          set row [list $cap $limit]
+        }
+      }
+      if {![llength $row]} {
+        error "ECO: no capacitance row for $pin in:\n$report"
+      }
+      incr read
+      lassign $row cap limit
+      if {$cap <= $share * $limit} continue
+      set slack [get_property $sta_pin slack_max]
+      if {![string is double -strict $slack]} {
+        set slack 1e30
+      }
+      lappend found [list $pin $cap $limit $slack]
     }
   }
-  if {$rows != [sta::max_capacitance_violation_count]} {
-    error "ECO: read $rows capacitance violations, sta counts [sta::max_capacitance_violation_count]"
+  if {!$read} {
+    error "ECO: no partition output found to read"
   }
   return $found
+}
+
+# the pins to buffer: every one over its limit, and those within the margin
+# whose SS setup slack can take a buffer's delay
+proc block_output_overloads {masters margin_pct min_slack_ps} {
+  set chosen {}
+  set left {}
+  foreach item [block_output_loads $masters [expr {1.0 - $margin_pct / 100.0}]] {
+    lassign $item pin cap limit slack
+    if {$cap > $limit || $slack >= $min_slack_ps} {
+      lappend chosen $item
+    } else {
+      lappend left $item
+    }
+  }
+  return [list $chosen $left]
 }
 
 # a buffer at each overloaded partition output, inside an edit of the
@@ -483,11 +524,21 @@ proc buffer_block_outputs {overloads buffer_cell} {
     }
     set units [$block_db getDbUnitsPerMicron]
     set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    # insert_buffer crashes in OpenROAD 26Q2 when it makes up the names itself
-    set name eco_load[llength $added]
-    insert_buffer -net $net -buffer_cell $buffer_cell -buffer_name $name -net_name ${name}_net \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-    lappend added "$pin $name"
+    # insert_buffer crashes in OpenROAD 26Q2 when it makes up the names
+    # itself, and it appends a number to the names that it is given; each
+    # buffer takes a prefix that no cell has yet, and is then found as the
+    # pin's one load
+    set number 0
+    while {[llength [get_cells -quiet eco_load${number}_*]]} {
+      incr number
+    }
+    insert_buffer -net $net -buffer_cell $buffer_cell -buffer_name eco_load${number}_ \
+      -net_name eco_load${number}_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"]
+    if {[llength $loads] != 1 || [get_property [get_cells -of_objects [lindex $loads 0]] ref_name] ne $buffer_cell} {
+      error "ECO: after insert_buffer, $pin does not drive one $buffer_cell alone"
+    }
+    lappend added "$pin [get_full_name [get_cells -of_objects [lindex $loads 0]]]"
   }
   return $added
 }

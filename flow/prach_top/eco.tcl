@@ -28,3 +28,12 @@ set eco_max_slew_ps 272
 # max_capacitance (the top's 10 fF budget plus the partition's own wire to
 # the pin) gets this buffer at the pin.
 set eco_load_buffer BUFx4_ASAP7_75t_R
+# The flow's extraction reads such loads lower than sign-off's (u_lane0/
+# car_data[27]: under 11.97 fF here, 12.27 fF at sign-off, on a copy of run
+# 25's top after one load buffer), so a pin within 10% of its limit is
+# buffered as well, where its SS setup slack holds 10 ps for the buffer's
+# delay. A pin still over its limit after the reroute gets one more round.
+set eco_load_margin_pct 10
+set eco_load_min_slack_ps 10
+set eco_load_rounds 2
+set eco_load_masters {prach_lane}
