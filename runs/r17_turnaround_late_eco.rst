@@ -3,12 +3,12 @@ Turnaround-late ECO trial
 
 The turnaround-late ECO adds STATUS bit 8 (``TURNAROUND_LATE``) to the
 routed top of release 1.2 without running the top's flow again. We tried it
-once, in a scratch folder, on a copy of run 24's build folder: run 24 is the
-``make signoff`` of commit ``3497501`` that builds release 1.2, and its
-``top-flow`` step had passed when the copy was taken, while its top's
-sign-off was still running. So the start is release 1.2's routed top as
-make rebuilds it, but run 24 had not yet given its own verdict on it, and
-the ECO's stage and sign-off were run by hand, not by ``make signoff``.
+once, in a scratch folder, on a copy of run 24's build folder. Run 24 was
+a ``make signoff`` of commit ``3497501``, stopped after its top's flow
+(run record "Runs 23 to 25"). Its top is release 1.2's flow on partition
+views whose output limits ``f287d3b`` then changed, so it is not the
+release run's top, which is run 25's. The ECO's stage and sign-off were
+run by hand, not by ``make signoff``.
 The stand-in top that had been planned for the trial, built on the
 partition's floorplan views, stopped in post-tree repair (``RSZ-0060`` after
 4,422 hold buffers, with -16.5 ns of setup at ``u_lane0/scan_en``), because
@@ -35,8 +35,8 @@ The ECO stage
 -------------
 
 ``make eco-turnaround-gds`` on four threads ran only the ECO's own steps,
-from the patch to the stream, in 63 minutes (16:02 to 17:05). Run 24's
-sign-off of the top ran on 14 jobs beside it.
+from the patch to the stream, in 63 minutes (16:02 to 17:05), beside
+run 25 and a four-job sign-off of run 24's top.
 
 .. code-block:: text
 
@@ -128,7 +128,9 @@ Three items failed:
   19.5 fF against the 10 fF budget of the partition's views. The same
   check on run 24's routed top alone (``signoff run
   signoff/prach_top.toml --only electrical``) gave the same four pins and
-  figures, so release 1.2 carries this miss and the ECO did not add it.
+  figures, so the miss is run 24's and the ECO did not add it. Run 24's
+  views gave those outputs a bare 10 fF, which no top could meet; release
+  1.2's views (``f287d3b``) give the budget plus the pin's own capacitance.
 - ``record`` has no row for the new configuration, because a trial must
   not record.
 
@@ -137,5 +139,5 @@ Not run
 
 The ECO is not yet a step of ``make signoff``, so flat timing, its
 electrical read and the project's measurements were not run on the ECO's
-database. Sign-off's DRC judged a sample of windows only. Run 24's own
-verdict on its top was not known when this was written.
+database. Sign-off's DRC judged a sample of windows only. The ECO has not
+been tried on run 25's top, the release run's.

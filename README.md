@@ -9,52 +9,41 @@ carrier, transforms each occasion with one shared 256-point FFT and sends 139
 bins per occasion to the fronthaul formatter. AHB-Lite sets the carriers, and
 a symbol strobe starts occasions.
 
-![prach_top by unit, run 20: the four lane partitions along the south edge, the ten SRAMs along the north, the transform and formatter output under them](runs/pictures/prach_top_units.png)
+![prach_top by unit, run 25: the four lane partitions along the south edge, the ten SRAMs along the north, the transform and formatter output under them](runs/pictures/prach_top_units.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `4a8f6d7`. Its release run is run 20, one
-`make signoff` of that commit from a clean clone, with `build/` linked to
-an empty folder and an empty HOME, from 23:09:30 on 2026-12-21 to 03:05:47
-on 2026-12-22 (3 h 56 min, run record "Run 20"). Every step of the
-command passed (`signoff: every step passed`). Both levels pass sign-off in
-both modes, SIGNOFF PASS prach_lane with 27 passed and SIGNOFF PASS
-prach_top with 29 passed, and every one of the project's own measurements
-passes, flat timing across the hierarchy among them. `signoff/pending` is
-empty, so the block is signed off at this commit. Every figure in the table below comes from run 20.
+Release 1.2 is commit `f287d3b`, and it is not signed off. Its release run
+is run 25, one `make signoff` of that commit from a clean clone, with
+`build/` linked to an empty folder and an empty HOME, from 15:18:43 to
+17:55:38 on 2026-12-22 (2 h 37 min, run record "Runs 23 to 25"). The
+partition passes (SIGNOFF PASS prach_lane, 27 passed). The top fails one
+group, SIGNOFF FAIL prach_top with 28 passed and electrical failed, on a
+single pin: `u_lane0/sts_lane_reset` carries 27.44 fF at SS against the
+25.52 fF that its view allows, the 10 fF budget plus 15.52 fF of the
+partition's own wire to the pin. The flat read of the measurements fails
+on the same net and, by 0.2 fF, on `car_data[27]`. Every other step of the
+run passed. Both items stand in `signoff/pending` with their figures.
 
-Release 1.0 (commit `6fa0474`, run 18) missed flat timing at the formatter
-port by 12.0 ps. Release 1.1 closes it: after the clock tree the top's flow
-times `fmt_ready` 40 ps tighter than its 650 ps budget, the 29.7 ps by which
-the whole block's mean clock arrival trails the top's own and 10 ps for
-routing, while sign-off and the delivered constraints keep 650 ps (run
-record "Run 19").
+Release 1.2 closes the partition boundary electrically. Each partition pin
+has a slew or load budget (specification, "Pin electrical budgets"): 40 ps
+at the `cfg_*` pins, 60 ps at the clock pins, 250 ps at `core_rst_n`,
+300 ps at the other inputs and 10 fF on each output. The partition's SDC
+states them, its Liberty views carry them, the top's repair and sign-off
+hold them through the views, and flat timing reads every pin against them.
+In run 20 the same flat read found 301 partition pins over these budgets at
+SS, the worst input `cfg_nco_word[36]` at 367.6 ps and the worst output
+`sts_lane_reset[0]` at 25.7 fF of the top's load. In run 25 the worst input
+is `cfg_nco_word[47]` at 29.9 ps against 40 ps, and two outputs remain.
 
-## After release 1.1: input slew at the partitions
+After run 25, the top's ECO gained a load step: a partition output over its
+view's limit on the routed database gets a buffer at the pin (`e46e90f`),
+and from `ca8ba42` so does one within 10% of it where its setup slack holds
+10 ps. The first form was tried on run 25's routed top in a scratch folder
+only (see "Open"); the second has not been through a run.
 
-While run 20 ran, a flat read of run 19's sign-off netlists and
-parasitics (run 20 rebuilt the same netlists, and its measurement logs
-equal run 19's) found nine cells inside the partitions whose input slew
-exceeds the kit's 320 ps, up to 536.8 ps at `u_lane0/scan_in_buffer_3/A`.
-Each is the first cell behind a partition input, driven over a long wire
-from the top. The top's repair and its sign-off did not see them, because
-the partition's Liberty views give their inputs no slew limit. The nets carry scan data and
-`cfg_nco` words, and flat timing passes them, but their slews lie beyond
-the cells' characterized range. Release 1.1's views carry the same gap.
-
-Commit `7def54a` gives every input of both levels' Liberty views a 300 ps
-`max_transition`, and `deef82b` has the ECO's slew step leave out tie
-cells' nets, which never switch. A trial of both on run 19's databases in
-a scratch folder (run 21) took the top from its tree through routing. Its ECO wrote
-`unrepaired none`, and sign-off's slack, electrical and clocks groups
-passed (setup +11.9 ps, hold +3.24 ps), the worst partition input at
-262.8 ps against the new 300 ps. A flat read of the trial found no
-partition input over 320 ps, but one top pin behind a partition output,
-`_42130_/B` on `sts_lane_reset[0]`, at 321.0 ps (302.8 ps in run 19). The
-partition's SDC puts 10 fF on each output, and the top's wire loads this
-one with 27.2 fF, so the outputs likely need a load limit in the views as
-the inputs now have a slew limit; that is not done. Neither commit has been through a clean `make signoff`
-yet (run record "Run 20").
+Releases 1.0 (commit `6fa0474`, run 18) and 1.1 (commit `4a8f6d7`, run 20,
+signed off) are recorded in run records "Runs 16 to 18" and "Run 20".
 
 ## Targets and results
 
@@ -63,100 +52,111 @@ hold at FF (0.77 V, 0 C). Figures before routing use estimated wires. The
 SRAM timing is the kit's typical-only estimate, so every timing figure that
 involves an SRAM is an estimate too. "Flow" marks a figure of the flow's
 own report, and "measured" one of the project's scripts, on sign-off's
-parasitics where timing is concerned (`make signoff` runs both).
+parasitics where timing is concerned (`make signoff` runs both). Every
+figure comes from run 25.
 
-| Target | Limit | Run 20, commit `4a8f6d7` | Met |
+| Target | Limit | Run 25, commit `f287d3b` | Met |
 |---|---|---|---|
 | Sign-off, lane partition | SIGNOFF PASS | SIGNOFF PASS prach_lane, 27 passed | yes |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS prach_top, 29 passed | yes |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL prach_top, 28 passed, electrical failed on one pin (27.44 fF against 25.52 fF) | no |
 | Core clock, routed partition | slack at least 0 | setup +12.1 ps, hold +1.86 ps (sign-off) | yes |
-| Core clock, routed top | slack at least 0 | setup +14.1 ps, hold +3.34 ps (sign-off) | yes |
-| Core clock, placed | WNS at least -50 ps | -6.8 ps partition, -4.0 ps top (flow) | yes |
+| Core clock, routed top | slack at least 0 | setup +6.0 ps, hold +3.75 ps (sign-off) | yes |
+| Core clock, placed | WNS at least -50 ps | -6.8 ps partition, -5.4 ps top (flow) | yes |
 | Transform turnaround | at most 2,500 cycles | 2,263 cycles (bench `workload`, sign-off) | yes |
 | Lane samples dropped | 0 | 0 (bench `workload`, sign-off) | yes |
 | Occasion latency | recorded | 17,090 cycles (bench `workload`, sign-off) |  |
 | Mutants caught | 85% of all, 70% of control | 30 of 30 and 18 of 20 at the top, 29 of 30 and 18 of 20 in the partition (sign-off) | yes |
 | Line and branch coverage | 90% | 98.9% and 98.1% at the top, 99.5% and 98.7% in the partition (sign-off) | yes |
 | Utilization, partition | 58% at start | 58.5% floorplan, 61.7% placed (flow), 65.0% routed (measured) |  |
-| Utilization, top | 54% at start | 54.5% floorplan, 54.9% placed (flow), 55.2% routed (measured) |  |
-| SLVT share | at most 35% | 5.0% partition, 3.9% top (measured) | yes |
+| Utilization, top | 54% at start | 54.5% floorplan, 54.9% placed (flow), 55.3% routed (measured) |  |
+| SLVT share | at most 35% | 5.0% partition, 3.7% top (measured) | yes |
 | Channels between partitions | at most 12 um | 11.99 um (measured) | yes |
-| Core insertion, top registers | at most 350 ps | 284.3 to 336.2 ps at SS (measured) | yes |
-| Core insertion, partition registers | at most 595 ps | 320.4 to 343.5 ps at SS (measured) | yes |
-| Skew outside the schedule | at most 100 ps | 59.2 ps at SS (measured) | yes |
+| Core insertion, top registers | at most 350 ps | 287.5 to 344.4 ps at SS (measured) | yes |
+| Core insertion, partition registers | at most 595 ps | 320.0 to 342.2 ps at SS (measured) | yes |
+| Skew outside the schedule | at most 100 ps | 56.9 ps at SS (measured) | yes |
 | Scheduled offsets | within 20 ps, none over 150 ps | NCO group 32.5 ps at SS and 20.5 ps at FF against 34 and 23 ps written (measured) | yes |
-| Flat timing across the hierarchy | slack at least 0 | func: setup +14.1 ps at SS, hold +2.2 ps at FF; shift: setup +5,989.5 ps at SS, hold +3.3 ps at FF (measured) | yes |
-| Hold buffers | under 8% of cell area | 0.73% partition, 2.46% top (measured) | yes |
-| Static IR drop | 1.4% top, 0.5% partition | 1.03% VDD and 1.07% VSS at the top, 0.13% and 0.14% in the partition (sign-off) | yes |
-| Power (workload, TT) | recorded | 13.03 mW a partition, 125.76 mW an instance (sign-off) |  |
+| Flat timing across the hierarchy | slack at least 0 | func: setup +6.0 ps at SS, hold +2.2 ps at FF; shift: setup +5,989.9 ps at SS, hold +3.7 ps at FF (measured) | yes |
+| Flat electrical read | no pin over its limit | 1 slew violation at SS (`_42130_/B`, 322.8 ps against 320 ps, behind `sts_lane_reset[0]`); 10 partition pins over their budgets at SS and 11 at FF in each mode (measured) | no |
+| Partition pin budgets at the top | every pin within its view's limit | every input; every output but `u_lane0/sts_lane_reset` (sign-off) | no |
+| Hold buffers | under 8% of cell area | 0.73% partition, 2.29% top (measured) | yes |
+| Static IR drop | 1.4% top, 0.5% partition | 1.04% VDD and 1.07% VSS at the top, 0.13% and 0.14% in the partition (sign-off) | yes |
+| Power (workload, TT) | recorded | 13.03 mW a partition, 125.95 mW an instance (sign-off) |  |
 | Scan chains flushed | every chain | all 4 of the partition and all 20 of the top, routed netlists (scan shift) | yes |
-| Hand-off views | built and read back | both levels built, read back, seven planted faults caught, top model compared (`views` step) | yes |
-| Cells at synthesis | about 121,000 planned | 40,087 a partition and 38,384 of the top's own, 198,732 in all (sign-off) | 64% over the plan |
+| Hand-off views | built and read back | both levels built with their pin limits, read back, seven planted faults caught, top model compared (`views` step) | yes |
+| Cells at synthesis | 198,746 planned in the specification: run 01's count at two carriers per lane, which replaced the statement of work's estimate of about 121,000 (run record "Run 01") | 40,087 a partition and 38,384 of the top's own, 198,732 in all (sign-off) | yes; 64% over the statement of work's estimate |
 
-The RTL is frozen at commit `5a09203` (run record "RTL freeze"). Runs 12
-and 13, the earlier signed-off databases of each level, runs 14 to 17, the
-first builds of the present clock trees, and runs 18 and 19, release 1.0's
-run and the first with the formatter margin, are recorded in `runs/` with
-their own figures. Clean-clone CI runs with an empty HOME: commit
-`6fa0474` passed 16 of 16 steps in 26 min 24 s while run 18's partition
-flow loaded the machine, commit `32513db` 16 of 16 in 36 min 8 s on an
-otherwise idle machine, commit `018a983` 16 of 16 in 31 min 10 s (a trial
-of the top's sign-off on 14 jobs shared its last nine minutes), commit
-`4a1ab7d` 16 of 16 in 27 min 39 s on an otherwise idle machine, commit
-`ec20b31` 16 of 16 in 25 min 22 s on an otherwise idle machine, and commit
-`0648fed`, the last that changes code, 16 of 16 in 28 min 13 s on an
-otherwise idle machine.
+The flat electrical read in this table is run 25's, made by commit
+`f287d3b`'s script, which held each output to its budget without the
+partition's own wire; commit `eeee34e` holds it to the view's figure as
+sign-off does, and on run 25's data at SS in `func` it lists two pins,
+`sts_lane_reset[0]` at 27.4 fF against 25.5 fF and `car_data[27]` at
+12.2 fF against 12.0 fF. Its one Liberty slew violation is on the
+`sts_lane_reset[0]` net.
+
+The RTL is frozen at commit `5a09203` (run record "RTL freeze"). Earlier
+runs are recorded in `runs/` with their own figures. Clean-clone CI with an
+empty HOME: commit `e46e90f` passed 17 of 17 steps in 11 min 4 s, beside a
+four-thread trial on the same machine.
 
 ## What is closed and what is open
 
 Closed:
 
 - specification, interface, design review and integration notes in `doc/`,
-  with the delivered skew schedule and the achieved offsets of run 20
+  with the delivered skew schedule and the achieved offsets of run 25
   (`doc/skew_schedule.rst`, generated by `make skew-schedule-doc`)
 - bit-accurate reference model with its own check against floating point
 - the whole RTL at two carriers per lane (ten SRAMs), frozen since commit
   `5a09203`; the top bench's workload, `reset_lane` and `strobe_reject` pass
   at one and three carriers per lane as well (`make carrier-range`, in CI)
-- the testbench: twelve runs, all passing in run 20's sign-off
+- the testbench: twelve runs, all passing in run 25's sign-off
 - constraints for both levels and both modes, held by `signoff run --early`
   in CI; the partition's also read at one carrier per lane, where
   `cfg_enable` is a single bit (`make carrier-outline`)
-- one core clock window across the hierarchy: cloned clock gates in the
-  partition, a trunk and H-tree to the four partition pins, and a root delay
-  in front of the top's own tree, 59.2 ps against 100 ps with every
-  insertion limit met (run 20)
+- one core clock window across the hierarchy, 56.9 ps against 100 ps with
+  every insertion limit met (run 25)
 - scan chains stitched by location at both levels and flushed through the
   routed netlists in simulation
 - the scripted ECO stage, with a settings file per block; the top's ECO
   swaps drivers to SLVT in place for slew
-- both levels routed to GDS with SIGNOFF PASS in both modes, flat timing
-  across the hierarchy in both modes at both corners, every measurement and
-  its bad-input cases, the scan shift and the hand-off views, all from one
-  clean `make signoff` with `signoff/pending` empty (run 20, release 1.1)
+- electrical budgets at every partition pin, held on both sides and in the
+  views of both levels, with the top's own port limits in its hand-off
+  views; every partition input within its budget in run 25
+- a flat electrical read (Liberty and SDC slew, capacitance and fanout
+  limits, and every partition pin against its view) in the flat timing
+  sessions, with a bad-input case that fails
 - `make signoff` as one command from a clean checkout, its steps side by
-  side within 15 threads (3 h 56 min in run 20)
+  side within 15 threads (2 h 37 min in run 25)
+- CI within its 20-minute aim: 11 min 4 s on `e46e90f`, whose longest
+  chain is the partition's floorplan (88 s), its views (17 s) and the
+  top's placement (491 s), with the top's function sign-off (448 s) beside
+  it
 
 Open:
 
-- the partitions' inputs had no slew limit in their Liberty views, so nine
-  cells behind them see more than 320 ps in release 1.1 (up to 536.8 ps);
-  the fix (`7def54a`, with `deef82b`) has been tried in a scratch folder
-  but not yet built by a clean `make signoff` (see "After release 1.1")
-- the partitions' outputs have no load limit in their views: in that trial
-  one top pin behind a partition output reads 321.0 ps in a flat read,
-  where the top's own timing reads 210.2 ps. A 10 fF limit, tried to global
-  route only (run 22), buffered 132 nets near the partitions with timing
-  unchanged; it is not committed
-- no project script reads slew in the flat netlist; the figures above come
-  from sessions run by hand
-- CI takes 25 to 36 minutes against an aim of 20 (the CI runs above). Its
-  longest chain is the partition's flow into the top's placement. One
-  trial of the top's global placement on 12 threads, beside a partition
-  flow, took 461 s against 410 s on 4 threads in CI, so more threads were
-  not pursued
-- the measured size is 64% above the plan's estimate at two carriers per
-  lane (run 01)
+- release 1.2 is not signed off: the top's sign-off fails on
+  `u_lane0/sts_lane_reset` (27.44 fF against 25.52 fF), and the flat read on
+  the same net and on `car_data[27]` (12.2 fF against 12.0 fF, which the
+  top's sign-off passes). The ECO's load step, tried by hand on a copy of
+  run 25's routed top, put one buffer at `u_lane0/sts_lane_reset` and
+  cleared it, but that top's sign-off then failed `u_lane0/car_data[27]`
+  at 12.27 fF against 11.97 fF, which the flow's extraction had read under
+  its limit (run record "Runs 23 to 25"); `ca8ba42` buffers such pins
+  within 10% of the limit as well, and has not been through a run
+- the partition is timed with the BUFx4 driver at its inputs, which gives
+  15 to 22 ps at the `cfg_*` pins, not at their 40 ps budget; at the
+  budget its setup slack reads 8.9 ps against 12.1 ps (sta on run 20's
+  partition). The same holds at `lane_clk`, whose modelled edge (22.7 ps)
+  is faster than its 60 ps budget
+- at a partition input the flat read takes the top's parasitics for the
+  slew of the whole net, so the partition's own wire from the pin is left
+  out of the slew at the cells behind it
+- the ECO's slew step holds every net to an absolute 272 ps; the partition
+  pins' tighter budgets are held by the top's design repair (35% in hand)
+  and by sign-off, not by the ECO
+- the measured size is 64% above the statement of work's estimate at two
+  carriers per lane; the specification's planned size is run 01's count
+  (198,746), which the design meets
 
 ## Layout of the repository
 
