@@ -235,7 +235,9 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 # the netlists and parasitics that the two sign-off runs write, so they wait
 # for both. The longest chain is lane-flow, top-flow, top-signoff and
 # measure-timing, 5 h 28 min in run 18 on the threads it had; with the times
-# above it adds up to about 4 h 50 min, and run 20 took 3 h 56 min.
+# above it adds up to about 4 h 50 min, run 20 took 3 h 56 min, and run 26
+# 2 h 12 min (lane-flow 44 min, top-flow 63 min, top-signoff 18 min and
+# measure-timing 5 min, with little else on the machine).
 #
 # Both sign-off runs take --record, so that runs/signoff.csv gains the
 # release's figures (commit it afterwards); without it the record check

@@ -8,15 +8,16 @@ The instances share nothing inside, and each has its own clocks, resets,
 register slave, formatter port and scan ports. Ports and registers are in the
 interface document, and the function behind them in the specification.
 
-Figures below name their run. Run 20 is the release run, one ``make
-signoff`` of release 1.1 from a clean checkout, and the hand-off views come
-from its routed databases. It rebuilt the partition of run 18, the previous
-release run, byte for byte, and the top of run 19, which differs from run
-18's after the clock tree, so a figure that names run 18 describes the same
-partition, and the same top up to its clock tree. Runs 12 (partition) and
-13 (top) are the earlier signed-off databases, named where a figure was not
-measured again. Figures
-that involve an SRAM rest on the kit's typical-only SRAM model and are
+Figures below name their run. Run 26 is the release run of release 1.2,
+one ``make signoff`` from a clean checkout, and the hand-off views come
+from its routed databases. Its partition's sign-off gives the same slack,
+power, IR drop and cell area as run 20's and run 18's, whose partition
+databases were equal byte for byte (run 26's were not compared with them),
+and its top was built again with release 1.2's boundary budgets on the
+same floorplan and clock plan, so a figure that names run 18 or run 20
+describes that partition, and that top up to its repair. Runs 12 (partition) and 13 (top) are the earlier signed-off
+databases, named where a figure was not measured again. Figures that
+involve an SRAM rest on the kit's typical-only SRAM model and are
 estimates.
 
 Two instances
@@ -327,21 +328,21 @@ figure that rests on it is an estimate.
 Known limits
 ------------
 
-Release 1.1 passes both sign-off runs and every one of the project's
-measurements in run 20 (SIGNOFF PASS prach_lane, 27 passed; SIGNOFF PASS
-prach_top, 29 passed; flat timing in both modes at both corners). The
-``fmt_ready`` budget counts from the whole block's mean core arrival
-(351.4 ps at SS in flat timing), while the ``fmt_data`` flops are clocked at
-277.2 ps, so the top's flow times that input 40 ps tighter than its
-0.65 ns. In flat timing ``fmt_ready`` into ``fmt_data[6]`` reads +24.0 ps at
-SS (read by hand on run 19's netlists, which run 20 rebuilt unchanged), and
-the worst setup path, +14.1 ps, lies between registers in the
-transform.
+Release 1.2 passes both sign-off runs and every one of the project's
+measurements in run 26 (SIGNOFF PASS prach_lane, 27 passed; SIGNOFF PASS
+prach_top, 29 passed; flat timing and its electrical read in both modes at
+both corners). The ``fmt_ready`` budget counts from the whole block's mean
+core arrival, while the ``fmt_data`` flops are clocked earlier (277.2 ps
+against 351.4 ps at SS in flat timing, run 19), so the top's flow times
+that input 40 ps tighter than its 0.65 ns. In run 26 the worst flat setup
+path reads +5.9 ps at SS and the worst flat hold +2.2 ps at FF.
 
-Release 1.1's partition views give the partition inputs no slew limit, so
-the top drives nine of them over long wires with more than the kit's
-320 ps, up to 536.8 ps at SS (read by hand on run 19's netlists). Each of
-these carries scan data or a ``cfg_nco`` word, and flat timing passes them.
-Views from commit ``7def54a`` on give every input of both levels a 300 ps
-``max_transition``, but no release has been built with them yet. An SoC that takes
-release 1.1's views must hold its own drivers into ``prach_top`` to 300 ps.
+Every partition pin is within its budget in run 26, at the top's sign-off
+and in the flat read: the worst input ``u_lane2/cfg_nco_word[47]`` at
+29.9 ps against 40 ps, the worst output ``u_lane2/car_data[14]`` at
+10.9 fF against its view's 12.4 fF. The top's ECO put a BUFx4 at four
+``u_lane0`` outputs (``car_data[11]``, ``car_data[27]``, ``car_data[28]``
+and ``sts_lane_reset``) that the routed top had left over their limit or
+within 10% of it. Release 1.1's views gave the partition inputs no slew
+limit and the outputs no load limit: an SoC that still takes release
+1.1's views must hold its own drivers into ``prach_top`` to 300 ps.

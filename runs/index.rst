@@ -34,11 +34,13 @@ Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  D
 19     prach_top   sign-off         +14.1     0.0         +3.34      0         0      5,894 / 98,369         r14_formatter_port
 20     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r15_release_1_1
 20     prach_top   sign-off, clean  +14.1     0.0         +3.34      0         0      5,894 / 98,369         r15_release_1_1
-24     prach_top   sign-off groups  +13.7     0.0         +0.1       0         n/a    5,959 / 98,369         r16_release_1_2
-25     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r16_release_1_2
-25     prach_top   sign-off, clean  +6.0      0.0         +3.75      0         0      5,955 / 98,369         r16_release_1_2
 21     prach_top   trial, routed    +11.9     0.0         +3.24      0         n/a    5,905 / 98,369         r15_release_1_1
 22     prach_top   trial, GR        +5.1      0.0         +9.7       0         n/a    5,912 / 98,369         r15_release_1_1
+24     prach_top   sign-off groups  +13.7     0.0         +0.1       0         n/a    5,959 / 98,369         r16_release_1_2
+25     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r16_release_1_2
+25     prach_top   sign-off, fail   +6.0      0.0         +3.75      0         0      5,955 / 98,369         r16_release_1_2
+26     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r18_release_1_2_run26
+26     prach_top   sign-off, clean  +5.9      0.0         +3.25      0         0      5,955 / 98,369         r18_release_1_2_run26
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs
@@ -51,8 +53,8 @@ floorplan.
 Run 23, a clean run of release 1.2's first commit, lost its build folder
 with the machine and has no row. Run 24's row is its top's flow figures
 after the ECO (sign-off ran only its timing and layout groups); its
-partition equals run 25's. Run 25 is the release run of release 1.2, whose
-top fails sign-off on one pin's load.
+partition equals run 25's. Run 25, a clean run of ``f287d3b``, failed the
+top's sign-off on one pin's load. Run 26 is the release run of release 1.2.
 
 Run 20 is the release run of release 1.1. Run 21 is a trial in a scratch
 folder on run 19's databases with input slew limits in the partition's

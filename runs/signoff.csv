@@ -18,16 +18,16 @@ prach_lane,wire_length_um,149894
 prach_top,bench_lane_dropped_samples,0
 prach_top,bench_occasion_latency_cycles,17090
 prach_top,bench_turnaround_cycles,2263
-prach_top,cell_area_um2,5954.5
+prach_top,cell_area_um2,5954.91
 prach_top,core_area_um2,98369.4
 prach_top,die_area_um2,101155
 prach_top,excepted_endpoints,384
 prach_top,exceptions,9
-prach_top,hold_slack_ns,0.003747
+prach_top,hold_slack_ns,0.003253
 prach_top,max_delays_ns,11
 prach_top,period_ns,1
 prach_top,power_mw,125.953
-prach_top,setup_slack_ns,0.005958
+prach_top,setup_slack_ns,0.005915
 prach_top,synth_cells,38384
 prach_top,timed_endpoints,22616
-prach_top,wire_length_um,301464
+prach_top,wire_length_um,301466
