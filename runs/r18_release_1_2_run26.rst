@@ -87,9 +87,16 @@ within 10%. ``car_data[27]`` reads 12.37 fF here. In the trial on run 25's
 top, the step that ``e46e90f`` wrote read the pins through
 ``report_check_types -max_capacitance -violators``, which listed only
 ``sts_lane_reset``; the per-net read of ``ca8ba42`` lists both. Why the
-violators report left out ``car_data[27]`` was not read. On a four-cell
-test database the same ``-violators`` report also printed nothing for a
-stand-in block's output over its limit, while ``-net`` gave the row.
+violators report left out ``car_data[27]`` was not found. On a four-cell
+test netlist in sta, with a stand-in block whose outputs carry
+``max_capacitance``, ``report_check_types -max_capacitance -violators``
+and ``sta::max_capacitance_violation_count`` left out an output at
+0.51 fF against 0.50 fF and one at 0.51 fF against 0.30 fF, both loaded by
+one buffer input only (0.36 to 0.51 fF), while ``-net`` gave each as
+violated; with 5 fF of wire load set on the second net, ``-violators``
+listed it. The flat read's capacitance count uses the same violator
+search, so it may miss small overloads of this kind; its partition pin
+read does not use it.
 
 Sign-off
 --------

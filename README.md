@@ -89,8 +89,9 @@ figure comes from run 26.
 
 The RTL is frozen at commit `5a09203` (run record "RTL freeze"). Earlier
 runs are recorded in `runs/` with their own figures. Clean-clone CI with an
-empty HOME: commit `e46e90f` passed 17 of 17 steps in 11 min 4 s, beside a
-four-thread trial on the same machine.
+empty HOME: commit `e46e90f` passed 17 of 17 steps in 11 min 4 s, and
+commit `3f931a1` (the release's code, with documents after it) 17 of 17 in
+8 min 45 s, each beside a four-thread ECO trial on the same machine.
 
 ## What is closed and what is open
 
@@ -128,10 +129,10 @@ Closed:
   1.2)
 - `make signoff` as one command from a clean checkout, its steps side by
   side within 15 threads (2 h 12 min in run 26)
-- CI within its 20-minute aim: 11 min 4 s on `e46e90f`, whose longest
-  chain is the partition's floorplan (88 s), its views (17 s) and the
-  top's placement (491 s), with the top's function sign-off (448 s) beside
-  it
+- CI within its 20-minute aim: 8 min 45 s on `3f931a1` and 11 min 4 s on
+  `e46e90f`; on `e46e90f` the longest chain was the partition's floorplan
+  (88 s), its views (17 s) and the top's placement (491 s), with the top's
+  function sign-off (448 s) beside it
 
 Open:
 
@@ -153,6 +154,11 @@ Open:
   `car_data[27]` under its limit on run 25's top where sign-off read it
   over; the 10% margin covered that gap in run 26, but the two extractions
   have not been compared pin by pin
+- sta's violator search (`report_check_types -violators` and the
+  violation counts) left out small capacitance overloads that a per-net
+  read shows, in a test on a stand-in block (run record "Run 26"); the
+  flat read's capacitance count rests on it, while its partition pin read
+  and the ECO's load step read each net
 - the turnaround-late ECO (STATUS bit 8) has scripts, a bench patch and a
   sign-off configuration, but no release: its trial's sign-off fails (run
   record "Turnaround-late ECO trial")
