@@ -3,11 +3,13 @@ Turnaround-late ECO trial
 
 The turnaround-late ECO adds STATUS bit 8 (``TURNAROUND_LATE``) to the
 routed top of release 1.2 without running the top's flow again. We tried it
-once, in a scratch folder, on a copy of run 24's build folder. Run 24 was
+twice, in scratch folders: first on a copy of run 24's build folder, as
+below, and then on a copy of run 26's, the release run's (section "Second
+trial, on release 1.2's top"). Run 24 was
 a ``make signoff`` of commit ``3497501``, stopped after its top's flow
 (run record "Runs 23 to 25"). Its top is release 1.2's flow on partition
 views whose output limits ``f287d3b`` then changed, so it is not the
-release run's top, which is run 25's. The ECO's stage and sign-off were
+release run's top, which is run 26's. The ECO's stage and sign-off were
 run by hand, not by ``make signoff``.
 The stand-in top that had been planned for the trial, built on the
 partition's floorplan views, stopped in post-tree repair (``RSZ-0060`` after
@@ -134,10 +136,65 @@ Three items failed:
 - ``record`` has no row for the new configuration, because a trial must
   not record.
 
+Second trial, on release 1.2's top
+----------------------------------
+
+The ECO ran again, by hand in a scratch folder, on a copy of run 26's
+build folder (run 26 is release 1.2's release run, commit ``ca8ba42``;
+run record "Run 26"), from a clone of commit ``3f931a1``, which changes
+only documents after ``ca8ba42``, so that make kept every database of
+run 26 and ran only the ECO's own rules.
+
+``make eco-turnaround-gds`` on four threads took 36 minutes (22:10 to
+22:46), the last five beside run 26's measurements and then beside a CI
+run. The new flop took its clock from leaf 376 and joined chain 16 as
+flop 991; 24 cells were added, 9 removed, none resized or moved, and the
+stage rerouted 71 nets. Detailed route ended clean after six iterations
+(319, 62, 40, 1, 1 and no violations), without the pin-access retry of
+the first trial. From the ECO's report: setup at SS +5.9 ps before and
+after, hold at FF +3.3 ps before and after; the new flop's D input has
+590.5 ps of setup and 55.7 ps of hold, its SI 16.8 ps of hold, and the
+flop after it on the chain 20.1 ps. The flow counts 45,760 cells and
+5,956.6 um2 against run 26's 45,745 and 5,954.9 um2.
+
+``make eco-turnaround-signoff`` on 13 jobs (22:54 to 23:13), with run
+26's partition sign-off in the copied build folder for the levels check
+and the lock folder beside the clone:
+
+.. code-block:: text
+
+   SIGNOFF FAIL prach_top_turnaround_late (not signed off): 29 passed; failed: goals, record; not applicable: antenna, rebuilt, faults
+   fail nets_rerouted: 128 (at most 101)
+
+The frozen check passed all seven items (ports, pins, pin order, outline,
+placement, clock tree, and no unmatched except entry). Its goals pass but
+one: 24 cells added (at most 48), none moved or resized, and 128 nets
+rerouted against the bound of 101 derived before the first trial. Setup
++5.923 ps at SS and hold +3.33 ps at FF; electrical, which failed the
+first trial on run 24's views, now passes; bench 12 of 12 runs, lines and
+branches 99.04% and 98.25%, mutants 30 of 30 and 18 of 20, workload power
+125.95 mW; equivalence, the RTL comparison, gate simulation, LVS and DRC
+passed. ``record`` fails because a trial must not record.
+
+So on the release top the ECO misses its configuration only in the nets
+that the detailed router rewires beyond the 71 that the stage reroutes
+(57 more here, 69 in the first trial). Which nets they are was not read
+for this trial. The bound stays as it was derived; holding the untouched
+wires in place, for example by routing the changed nets alone in a
+session where the other nets are fixed, is not done.
+
+The scan shift of the ECO's netlist with its own chains file passed all 20
+chains (``SCAN SHIFT PASS: 20 chains``, 23:11 to 23:30 on one thread), chain 16
+at 1,633 flops with 666 bits shifted out. A
+first start of it at 22:54 stopped at once, because it and the sign-off
+were started as two make commands in one build folder and both rewrote
+the partition views' digest file (``mv: cannot stat ...libs.digest.new``);
+run alone it passed.
+
 Not run
 -------
 
 The ECO is not yet a step of ``make signoff``, so flat timing, its
 electrical read and the project's measurements were not run on the ECO's
-database. Sign-off's DRC judged a sample of windows only. The ECO has not
-been tried on run 25's top, the release run's.
+database, in either trial. In the first trial sign-off's DRC judged a
+sample of windows only; for the second the windows judged were not read.

@@ -32,7 +32,7 @@
  
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -256,6 +256,14 @@
+@@ -256,6 +256,15 @@
  19 (top)                       ``fabric_clk``   126     no         run 18
  =============================  ===============  ======  =========  ========
  
@@ -42,7 +42,8 @@
 +returns its input inverted, and the other two keep 1,632. The ECO writes the
 +changed chain order and lengths to ``scan_chains.txt`` beside its own
 +database, and the scan shift of the ECO's netlist reads them from there. On
-+the routed top of run 24 the flop joined chain 16 as its 977th flop.
++the routed top of run 26 (release 1.2) the flop joined chain 16 as its
++991st flop.
 +
  Chain k enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The longest
  chain takes 2,170 shift cycles, 21.7 us at 10 ns. All 20 chains of the

@@ -160,8 +160,11 @@ Open:
   flat read's capacitance count rests on it, while its partition pin read
   and the ECO's load step read each net
 - the turnaround-late ECO (STATUS bit 8) has scripts, a bench patch and a
-  sign-off configuration, but no release: its trial's sign-off fails (run
-  record "Turnaround-late ECO trial")
+  sign-off configuration, but no release: tried on a copy of release 1.2's
+  routed top, its sign-off passes the frozen check and every group but
+  its goals, where the detailed router rewired 128 nets against the bound
+  of 101 (the stage itself reroutes 71), and the record, which a trial
+  does not write (run record "Turnaround-late ECO trial")
 
 ## Layout of the repository
 
