@@ -200,10 +200,25 @@ capacitance of its own (the block's wire to the port), its
 pin's capacitance in the load that it holds to the limit.
 
 Inside the block each partition pin has a budget of the same kind, held by
-the partition's views on the top's side and read across the hierarchy by
-flat timing: 40 ps at the ``cfg_*`` pins, 60 ps at the clock pins, 250 ps
-at ``core_rst_n``, 300 ps at every other input and 10 fF on every output.
-The specification derives them under "Pin electrical budgets".
+the partition's views on the top's side, met by the top's repair and ECO,
+and read across the hierarchy by flat timing. The specification derives
+them under "Pin electrical budgets".
+
+======================================  ==========================  ==========================
+Partition pins                          Budget                      Worst in run 26
+======================================  ==========================  ==========================
+``cfg_*``                               40 ps of input slew         29.9 ps (``cfg_nco_word[47]``)
+``core_clk``, ``lane_clk``              60 ps of input slew         36.4 ps (``core_clk``, FF)
+``core_rst_n``                          250 ps of input slew        at most 75% of the budget
+every other input                       300 ps of input slew        at most 75% of the budget
+every output                            10 fF of the top's load     10.9 fF of 12.4 fF
+                                        (view: plus the pin's own)  (``car_data[14]``, FF)
+======================================  ==========================  ==========================
+
+The worst figures are those of the flat read, which names the pin of each
+direction that comes nearest its limit and lists every pin within 10% of
+it: in run 26 it lists none, and the nearest input, ``cfg_nco_word[47]``,
+is at 75% of its budget, so every other input is at most 75% of its own.
 
 Resets
 ------
