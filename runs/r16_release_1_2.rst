@@ -180,11 +180,15 @@ rerouted, no router violation, no output over afterwards; setup at SS
 ``signoff run --only timing -j 4`` on the result: slack passes (setup
 +5.915 ps, hold +3.253 ps), but electrical fails on ``u_lane0/car_data[27]``
 at 12.27 to 12.38 fF against 11.97 fF, a pin that run 25's sign-off had
-passed and the flow's extraction read under its limit after the ECO. The
-cause was not read further. The flow's extraction and sign-off's differ by
-a few percent on such a load, so commit ``ca8ba42`` buffers every
-partition output above 90% of its limit where its setup slack holds 10 ps,
-and gives a pin still over after the reroute a second round.
+passed. The step read the loads through ``report_check_types
+-max_capacitance -violators``, which did not list ``car_data[27]`` before
+or after the edit. Taking the difference for one between the flow's
+extraction and sign-off's, commit ``ca8ba42`` buffers every partition
+output above 90% of its limit where its setup slack holds 10 ps, reads
+each pin on its own net, and gives a pin still over after the reroute a
+second round. Run 26 then showed that the flow's own extraction reads
+``car_data[27]`` at 12.37 fF on the same routed top, over its limit: the
+violators report, not the extraction, had missed it (run record "Run 26").
 
 Not done
 --------

@@ -28,11 +28,14 @@ set eco_max_slew_ps 272
 # max_capacitance (the top's 10 fF budget plus the partition's own wire to
 # the pin) gets this buffer at the pin.
 set eco_load_buffer BUFx4_ASAP7_75t_R
-# The flow's extraction reads such loads lower than sign-off's (u_lane0/
-# car_data[27]: under 11.97 fF here, 12.27 fF at sign-off, on a copy of run
-# 25's top after one load buffer), so a pin within 10% of its limit is
-# buffered as well, where its SS setup slack holds 10 ps for the buffer's
-# delay. A pin still over its limit after the reroute gets one more round.
+# A pin within 10% of its limit is buffered as well, where its SS setup
+# slack holds 10 ps for the buffer's delay, since the flow's extraction is
+# not sign-off's and the router may move the net's neighbours after the
+# read (on a copy of run 25's top, after one load buffer, sign-off read
+# u_lane0/car_data[27] at 12.27 fF against 11.97 fF; the first form of this
+# step had not listed it, and the flow reads it at 12.37 fF on run 26's
+# routed top). A pin still over its limit after the reroute gets one more
+# round.
 set eco_load_margin_pct 10
 set eco_load_min_slack_ps 10
 set eco_load_rounds 2

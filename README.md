@@ -150,10 +150,10 @@ Open:
 - the measured size is 64% above the statement of work's estimate at two
   carriers per lane; the specification's planned size is run 01's count
   (198,746), which the design meets
-- the ECO's load step reads loads on the flow's extraction, which read
-  `car_data[27]` under its limit on run 25's top where sign-off read it
-  over; the 10% margin covered that gap in run 26, but the two extractions
-  have not been compared pin by pin
+- the ECO's load step reads loads on the flow's extraction with a 10%
+  margin for sign-off's; the two extractions have not been compared pin by
+  pin (`car_data[27]`: 12.37 fF by the flow on run 26's routed top, 12.27
+  to 12.38 fF at sign-off on run 25's with one load buffer)
 - sta's violator search (`report_check_types -violators` and the
   violation counts) left out small capacitance overloads that a per-net
   read shows, in a test on a stand-in block (run record "Run 26"); the
