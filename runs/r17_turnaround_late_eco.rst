@@ -178,8 +178,18 @@ passed. ``record`` fails because a trial must not record.
 
 So on the release top the ECO misses its configuration only in the nets
 that the detailed router rewires beyond the 71 that the stage reroutes
-(57 more here, 69 in the first trial). Which nets they are was not read
-for this trial. The bound stays as it was derived; holding the untouched
+(57 more here, 69 in the first trial). Comparing the NETS sections of the
+frozen check's start and final DEFs by hand (a short Python read, not a
+project script): 24 nets are new, 47 changed their pins, and 52 kept their
+pins but not their wires. 26 of those 52 are clock nets: the ``core_clk``
+and ``fabric_clk`` port nets, the core clock's root and upper tree
+(``clknet_0_core_clk``, ``clknet_1_0_0``, ``clknet_2_*_0``), the
+partition clock trunk and H-tree (``partition_clock_net_*``), the register
+root nets (``register_root_net_*``), the transform's gated clock and one
+leaf; the other 26 are signal nets. The long clock nets run far from the
+register file, so the rerouting is not confined to the changed area; why
+the router takes them up was not read. These three counts add to 123,
+where sign-off counts 128; the difference was not read either. The bound stays as it was derived; holding the untouched
 wires in place, for example by routing the changed nets alone in a
 session where the other nets are fixed, is not done.
 

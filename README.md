@@ -164,8 +164,9 @@ Open:
 - the turnaround-late ECO (STATUS bit 8) has scripts, a bench patch and a
   sign-off configuration, but no release: tried on a copy of release 1.2's
   routed top, its sign-off passes the frozen check and every group but
-  its goals, where the detailed router rewired 128 nets against the bound
-  of 101 (the stage itself reroutes 71), and the record, which a trial
+  its goals, where the router rewired 128 nets against the bound of 101
+  (the stage itself reroutes 71; of the untouched nets that moved, half
+  are clock trunk and tree nets far from the change), and the record, which a trial
   does not write (run record "Turnaround-late ECO trial")
 
 ## Layout of the repository
