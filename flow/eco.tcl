@@ -78,20 +78,17 @@ set load_missed 0
 if {[info exists eco_load_buffer]} {
   lappend load_lines "load_margin_pct $eco_load_margin_pct" "load_min_slack_ps $eco_load_min_slack_ps"
   set round 0
-  set load_buffers {}
   while 1 {
     incr round
+    # every pin over its limit is in chosen, none in left
     lassign [block_output_overloads $eco_load_masters $eco_load_margin_pct $eco_load_min_slack_ps] chosen left
     set over 0
     set taken {}
-    foreach item [concat $chosen $left] {
-      if {[lindex $item 1] > [lindex $item 2]} {
-        incr over
-      }
-    }
-    # after a reroute only pins over the limit are taken again
     foreach item $chosen {
-      if {$round == 1 || [lindex $item 1] > [lindex $item 2]} {
+      set is_over [expr {[lindex $item 1] > [lindex $item 2]}]
+      incr over $is_over
+      # after a reroute only pins over the limit are taken again
+      if {$round == 1 || $is_over} {
         lappend taken $item
       }
     }
@@ -119,7 +116,6 @@ if {[info exists eco_load_buffer]} {
     foreach entry $round_buffers {
       puts "ECO: round $round, buffer at the partition output (pin, buffer): $entry"
     }
-    set load_buffers [concat $load_buffers $round_buffers]
     set load_lines [concat $load_lines [list "load_round $round" "load_buffers_added [llength $round_buffers]"] \
       [dict get $edit lines]]
     if {[dict get $edit violations] > 0} {

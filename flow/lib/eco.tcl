@@ -448,8 +448,9 @@ proc swap_slew_drivers {target_ps hold_target_ps} {
 # corner loaded), and a pin whose row is missing stops the ECO: the
 # violators report (-violators) did not list u_lane0/car_data[27] on run
 # 25's routed top, which the flow reads at 12.37 fF against 11.97 fF, and on
-# a test netlist it left out small overloads that -net shows. Only instances of the named
-# masters are read (the SRAMs are blocks too). Returns {pin cap limit slack}
+# a test netlist it left out small overloads that -net shows. Only instances
+# of the named masters are read (the SRAMs are blocks too). Returns
+# {pin cap limit slack}
 # for every partition output above the given share of its limit, where
 # slack is the pin's setup slack in ps (1e30 where no path is timed).
 proc block_output_loads {masters share} {
