@@ -92,8 +92,10 @@ runs are recorded in `runs/` with their own figures. Clean-clone CI with an
 empty HOME: commit `e46e90f` passed 17 of 17 steps in 11 min 4 s, and
 commit `3f931a1` (the release's code, with documents after it) 17 of 17 in
 8 min 45 s, each beside a four-thread ECO trial on the same machine, and
-commit `6a93c09`, the last that changes a script (comments only), 17 of 17
-in 8 min 50 s on an otherwise idle machine.
+commit `6a93c09` 17 of 17 in 8 min 50 s on an otherwise idle machine, and
+commit `539cfe9`, the last that changes a script (the ECO's load step
+tidied, its behaviour unchanged), 17 of 17 in 10 min 1 s on an otherwise
+idle machine.
 
 ## What is closed and what is open
 
@@ -131,10 +133,11 @@ Closed:
   1.2)
 - `make signoff` as one command from a clean checkout, its steps side by
   side within 15 threads (2 h 12 min in run 26)
-- CI within its 20-minute aim: 8 min 50 s on `6a93c09`, 8 min 45 s on
-  `3f931a1` and 11 min 4 s on `e46e90f`; on `e46e90f` the longest chain was the partition's floorplan
-  (88 s), its views (17 s) and the top's placement (491 s), with the top's
-  function sign-off (448 s) beside it
+- CI within its 20-minute aim: 10 min 1 s on `539cfe9`, 8 min 50 s on
+  `6a93c09`, 8 min 45 s on `3f931a1` and 11 min 4 s on `e46e90f`; on
+  `e46e90f` the longest chain was the partition's floorplan (88 s), its
+  views (17 s) and the top's placement (491 s), with the top's function
+  sign-off (448 s) beside it
 
 Open:
 
