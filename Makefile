@@ -139,11 +139,13 @@ prach_top_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard
 # later stages the partition's Liberty too, so a partition change that keeps
 # its outline and pins reruns the top from the tree.
 # write_timing_model writes the same arcs in a different order from run to
-# run, so the Liberty views are hashed by their sorted lines.
+# run, so the Liberty views are hashed by their sorted lines. The digest is
+# written under a name of its own process, as stamps are, since make signoff
+# runs several makes in one build folder at once.
 LANE_LIBS := $(foreach corner,ss tt ff,$(LANE)/views/prach_lane_$(corner).lib)
 $(LANE)/views/libs.digest: $(LANE)/views/prach_lane.lef FORCE
-	@for lib in $(LANE_LIBS); do echo "$$(LC_ALL=C sort $$lib | sha256sum | cut -c1-64)  $$lib"; done > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@for lib in $(LANE_LIBS); do echo "$$(LC_ALL=C sort $$lib | sha256sum | cut -c1-64)  $$lib"; done > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 $(eval $(call block_stages,prach_top,$(TOP),$(LANE)/views/prach_lane.lef,$(LANE)/views/libs.digest,$(LANE)/final.gds))
 
 
@@ -250,7 +252,8 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 # target fails at the end, naming every step that failed or was skipped.
 SIGNOFF_RUN := build/signoff_run
 SIGNOFF_STEPS := lane-flow top-flow lane-signoff lane-scan-shift top-signoff top-scan-shift \
-	measure-layout measure-timing measure-bad-cases views
+	measure-layout measure-timing measure-bad-cases views \
+	eco-flow eco-signoff eco-scan-shift eco-measure-timing eco-measure-layout
 
 $(SIGNOFF_RUN)/lane-flow.status: COMMAND = $(MAKE) -j1 FLOW_THREADS=8 gds-lane abstract-lane
 
@@ -268,7 +271,7 @@ $(SIGNOFF_RUN)/lane-scan-shift.status: COMMAND = $(call scan_shift,lane)
 
 $(SIGNOFF_RUN)/top-signoff.status: $(SIGNOFF_RUN)/top-flow.status $(SIGNOFF_RUN)/lane-scan-shift.status
 $(SIGNOFF_RUN)/top-signoff.status: FLOWS = lane-flow top-flow
-$(SIGNOFF_RUN)/top-signoff.status: COMMAND = signoff run signoff/prach_top.toml -j 14 --record --out build/signoff/prach_top
+$(SIGNOFF_RUN)/top-signoff.status: COMMAND = signoff run signoff/prach_top.toml -j 10 --record --out build/signoff/prach_top
 
 $(SIGNOFF_RUN)/top-scan-shift.status: $(SIGNOFF_RUN)/top-flow.status
 $(SIGNOFF_RUN)/top-scan-shift.status: FLOWS = lane-flow top-flow
@@ -283,13 +286,39 @@ $(SIGNOFF_RUN)/measure-timing.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOF
 $(SIGNOFF_RUN)/measure-timing.status: FLOWS = lane-flow top-flow
 $(SIGNOFF_RUN)/measure-timing.status: COMMAND = $(MAKE) -j3 -k MEASURE_THREADS=2 $(MEASURE_TIMING)
 
-$(SIGNOFF_RUN)/measure-bad-cases.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status
+$(SIGNOFF_RUN)/measure-bad-cases.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status \
+	$(SIGNOFF_RUN)/views.status
 $(SIGNOFF_RUN)/measure-bad-cases.status: FLOWS = lane-flow top-flow
 $(SIGNOFF_RUN)/measure-bad-cases.status: COMMAND = $(MAKE) -j1 -k measure-bad-cases
 
-$(SIGNOFF_RUN)/views.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status
+$(SIGNOFF_RUN)/views.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status \
+	$(SIGNOFF_RUN)/measure-timing.status
 $(SIGNOFF_RUN)/views.status: FLOWS = lane-flow top-flow
 $(SIGNOFF_RUN)/views.status: COMMAND = $(MAKE) -j2 views && $(MAKE) -j1 views-check views-check-bad views-compare
+
+# The turnaround-late ECO (STATUS bit 8) on the routed top, its own sign-off
+# (with the frozen check and the ECO's goals), its scan shift, and the
+# project's measurements of the changed top.
+$(SIGNOFF_RUN)/eco-flow.status: $(SIGNOFF_RUN)/top-flow.status
+$(SIGNOFF_RUN)/eco-flow.status: FLOWS = lane-flow top-flow
+$(SIGNOFF_RUN)/eco-flow.status: COMMAND = $(MAKE) -j1 FLOW_THREADS=4 eco-turnaround-gds
+
+$(SIGNOFF_RUN)/eco-signoff.status: $(SIGNOFF_RUN)/eco-flow.status $(SIGNOFF_RUN)/top-signoff.status
+$(SIGNOFF_RUN)/eco-signoff.status: FLOWS = lane-flow top-flow eco-flow
+$(SIGNOFF_RUN)/eco-signoff.status: COMMAND = signoff run signoff/prach_top_turnaround_late.toml -j 8 --record \
+	--out $(ECO_TURNAROUND_SIGNOFF)
+
+$(SIGNOFF_RUN)/eco-scan-shift.status: $(SIGNOFF_RUN)/eco-flow.status
+$(SIGNOFF_RUN)/eco-scan-shift.status: FLOWS = lane-flow top-flow eco-flow
+$(SIGNOFF_RUN)/eco-scan-shift.status: COMMAND = $(MAKE) -j1 eco-turnaround-scan-shift
+
+$(SIGNOFF_RUN)/eco-measure-timing.status: $(SIGNOFF_RUN)/eco-signoff.status $(SIGNOFF_RUN)/lane-signoff.status
+$(SIGNOFF_RUN)/eco-measure-timing.status: FLOWS = lane-flow top-flow eco-flow
+$(SIGNOFF_RUN)/eco-measure-timing.status: COMMAND = $(MAKE) -j3 MEASURE_THREADS=2 eco-turnaround-measure-timing
+
+$(SIGNOFF_RUN)/eco-measure-layout.status: $(SIGNOFF_RUN)/eco-flow.status $(SIGNOFF_RUN)/lane-signoff.status
+$(SIGNOFF_RUN)/eco-measure-layout.status: FLOWS = lane-flow top-flow eco-flow
+$(SIGNOFF_RUN)/eco-measure-layout.status: COMMAND = $(MAKE) -j1 eco-turnaround-measure-layout
 
 # one step: its log, its line in the run log, and pass, fail or skipped in
 # its status file; the recipe itself never fails, so that later steps run

@@ -89,6 +89,7 @@ small_checks() {
   step xcheck_bad_input scripts/xcheck.sh --bad
   step signoff_lane_design signoff run signoff/prach_lane.toml --only lock,design -j 2 --out build/signoff/ci_lane_design
   step carrier_range make carrier-range CARRIER_RANGE_JOBS=2
+  step eco_held_route_checks make eco-held-route-checks
 }
 
 # The top's synthesis is its own make, beside the partition's: the two

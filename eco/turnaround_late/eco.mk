@@ -7,7 +7,12 @@ ECO_TURNAROUND_NETLIST := $(ECO_TURNAROUND)/flow/prach_top/synth.v
 ECO_TURNAROUND_REGISTER := u_regs.u_regs_file.turnaround_late
 ECO_FROZEN_NETLIST ?= $(TOP)/synth.v
 
-.PHONY: eco-turnaround-rtl eco-turnaround-synth eco-turnaround-diff eco-turnaround-diff-bad
+.PHONY: eco-turnaround-rtl eco-turnaround-synth eco-turnaround-diff eco-turnaround-diff-bad eco-held-route-checks
+
+# the held routing's procedures on wires written by the test, with their
+# bad inputs (no build folder needed)
+eco-held-route-checks:
+	openroad -no_init -no_splash -exit tests/cases/eco_held_route_checks.tcl
 
 eco-turnaround-rtl: $(ECO_TURNAROUND)/patched.sum
 
@@ -71,7 +76,7 @@ ifneq ($(abspath $(TOP)),$(abspath $(ECO_TURNAROUND_TOP)))
 .PHONY: eco-turnaround-route eco-turnaround-gds eco-turnaround-scan-shift eco-turnaround-signoff
 
 $(ECO_TURNAROUND_TOP)/eco.sum: $(TOP)/eco.sum $(ECO_TURNAROUND)/new_cells.txt $(TOP)/scan_chains.txt \
-	flow/prach_top/eco_turnaround.tcl flow/lib/eco_netlist.tcl FORCE
+	flow/prach_top/eco_turnaround.tcl flow/lib/eco_netlist.tcl flow/lib/eco_held_route.tcl flow/eco_held_route.tcl FORCE
 	$(stamp)
 
 $(ECO_TURNAROUND_TOP)/eco.odb: $(ECO_TURNAROUND_TOP)/eco.sum $(TOP)/eco.odb
@@ -85,8 +90,25 @@ $(eval $(call stream,prach_top,$(ECO_TURNAROUND_TOP),$(LANE)/final.gds))
 eco-turnaround-route: $(ECO_TURNAROUND_TOP)/eco.odb
 eco-turnaround-gds: $(ECO_TURNAROUND_TOP)/final.gds
 
+ECO_TURNAROUND_SIGNOFF := build/signoff/prach_top_turnaround_late
+
 eco-turnaround-signoff: $(ECO_TURNAROUND_TOP)/final.gds
-	signoff run signoff/prach_top_turnaround_late.toml -j $(SIGNOFF_JOBS) --out build/signoff/prach_top_turnaround_late
+	signoff run signoff/prach_top_turnaround_late.toml -j $(SIGNOFF_JOBS) --out $(ECO_TURNAROUND_SIGNOFF)
+
+# The project's measurements of the changed top: its routed database, and
+# the netlist and parasitics that its sign-off writes, with the frozen
+# partition. The figures go to their own folder.
+ECO_TURNAROUND_MEASURE := MEASURE_OUT=build/measure/eco_turnaround_late \
+	MEASURE_TOP_DB=$(ECO_TURNAROUND_TOP)/final.odb \
+	MEASURE_TOP_NETLIST=$(ECO_TURNAROUND_SIGNOFF)/layout/final.v \
+	MEASURE_TOP_PARASITICS=$(ECO_TURNAROUND_SIGNOFF)/parasitics
+
+.PHONY: eco-turnaround-measure-timing eco-turnaround-measure-layout
+eco-turnaround-measure-timing:
+	$(MAKE) -k $(ECO_TURNAROUND_MEASURE) $(MEASURE_TIMING)
+
+eco-turnaround-measure-layout:
+	$(MAKE) -k $(ECO_TURNAROUND_MEASURE) $(MEASURE_LAYOUT)
 
 # every chain of the changed top, with the new flop in its chain
 eco-turnaround-scan-shift: $(ECO_TURNAROUND_TOP)/final.odb

@@ -5,6 +5,7 @@ source $root/flow/lib/finish.tcl
 source $root/flow/lib/eco.tcl
 source $root/flow/lib/scan_stitch.tcl
 source $root/flow/lib/eco_netlist.tcl
+source $root/flow/lib/eco_held_route.tcl
 source $root/flow/$block/route.tcl
 
 set frozen $::env(FROZEN_DIR)
@@ -41,7 +42,6 @@ foreach net [$block_db getNets] {
 }
 
 # new logic
-global_route -start_incremental
 set added [eco_add_cells $changes]
 eco_place_near $added
 eco_legalize $added
@@ -114,7 +114,7 @@ if {[llength $moved]} {
 
 # Wires go from every net that gained or lost a pin, so that the router
 # connects them afresh. No frozen cell has moved, so no other net needs it.
-set rerouted 0
+set rerouted {}
 foreach net [$block_db getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -122,46 +122,14 @@ foreach net [$block_db getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
+  lappend rerouted $name
 }
-puts "ECO: [llength $new_cells] cells added, $resized resized, $removed removed, $rerouted nets to reroute"
+puts "ECO: [llength $new_cells] cells added, $resized resized, $removed removed, [llength $rerouted] nets to reroute"
 
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
-
-# DRT-1231: a pin that lost its access to a new neighbour stops the router,
-# on a net that was not touched. That net's wires go too, and the route runs
-# again.
-set attempts 0
-set access_nets {}
-while 1 {
-  incr attempts
-  set failed [catch {tee -variable route_output [list detailed_route -output_drc $build/eco_drc.rpt \
-    -output_maze $build/eco_maze.log -droute_end_iter $route_iterations -verbose 1]} message]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
-  if {![string match *DRT-1231* $message] || ![llength $pins] || $attempts == 3} {
-    error "ECO: detailed route failed on attempt $attempts: $message"
-  }
-  foreach {match pin} $pins {
-    set separator [string last / $pin]
-    set owner [string range $pin 0 [expr {$separator - 1}]]
-    set terminal [string range $pin [expr {$separator + 1}] end]
-    if {$owner eq "PIN"} {
-      set net [[$block_db findBTerm $terminal] getNet]
-    } else {
-      set net [[[$block_db findInst $owner] findITerm $terminal] getNet]
-    }
-    puts "ECO: DRT-1231 on $pin, rerouting [$net getName] too"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend access_nets [$net getName]
-    }
-  }
-}
-set violations [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $route_output] end]
-if {$violations eq ""} {
-  error "ECO: no violation count in the detailed route's output"
-}
+# Only those nets are routed, with every other wire held as it is
+# (flow/lib/eco_held_route.tcl).
+# A held net that blocks a routed one is released and routed as well.
+lassign [eco_route_held $rerouted] violations released
 set antennas [check_antennas -report_file $build/eco_antennas.rpt]
 
 global_connect
@@ -189,8 +157,8 @@ foreach endpoint $endpoints {
     [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 lappend lines "eco_cells_added [llength $new_cells]" "eco_cells_resized $resized" "eco_cells_moved 0" \
-  "eco_cells_removed $removed" "eco_nets_rerouted [expr {$rerouted + [llength $access_nets]}]" \
-  "route_attempts $attempts" "access_nets_rerouted [llength $access_nets]" "router_violations $violations" \
+  "eco_cells_removed $removed" "eco_nets_rerouted [expr {[llength $rerouted] + [llength $released]}]" \
+  "nets_released [llength $released] [lsort $released]" "router_violations $violations" \
   "antenna_violations $antennas" "clock_net $clock_net" "scan_chain $chain" "scan_position $position"
 set report [open $build/eco_turnaround.rpt w]
 puts $report [join $lines \n]
