@@ -100,7 +100,11 @@ Address     Name          Type  Fields
 0x008       TURNAROUND    RC    15:0 largest number of core cycles from the
                                 transform's first read of an occasion to the
                                 acceptance of its 139th bin; a write clears it
-0x010       STATUS        W1C   3:0 lane FIFO drop, 7:4 merge queue overflow
+0x010       STATUS        W1C   3:0 lane FIFO drop, 7:4 merge queue overflow,
+                                8 TURNAROUND_LATE (release 1.3; reads zero
+                                in release 1.2): an occasion's turnaround,
+                                counted as in TURNAROUND, exceeded 2,500
+                                core cycles
 0x014       MISSED        W1C   one bit per carrier: occasion rejected or dropped
 0x018       ABORTED       W1C   one bit per carrier: occasion aborted by lane reset
 0x020+4N    DROPPED<N>    RC    15:0 samples lost in lane N (FIFO and queue),
@@ -115,6 +119,13 @@ Address     Name          Type  Fields
 ==========  ============  ====  ================================================
 
 Every RW, RC and W1C register resets to zero with ``core_rst_n``.
+
+As for every STATUS bit, an event in the same cycle as a write that clears
+TURNAROUND_LATE leaves it set. With ``fmt_ready`` held high an occasion
+takes about 2,261 cycles, so the bit stays clear; it is set when the
+formatter holds ``fmt_ready`` low long enough to push an occasion past the
+budget. Release 1.3 is release 1.2 with this bit added as an ECO on the
+routed top; no port changes.
 
 Where requests meet
 -------------------

@@ -1,7 +1,8 @@
 # Scratch session of an ECO's routing (flow/lib/eco_held_route.tcl): the
 # ECO's design from its DEF, every net but the listed ones held as special
 # wiring, the listed ones routed. Run by eco_route_held, with ECO_HELD_DEF,
-# ECO_ROUTE_NETS, ECO_ROUTE_ITERATIONS and ECO_ROUTED_DB set. The session is read from the DEF
+# ECO_ROUTE_NETS, ECO_ROUTE_ITERATIONS, ECO_ROUTE_REGION, ECO_DRC_REPORT,
+# ECO_BLOCKING and ECO_ROUTED_DB set. The session is read from the DEF
 # because the router, run on a database whose nets were made special after
 # it was read, is known to crash.
 
@@ -30,11 +31,13 @@ dict for {name -} $names {
 }
 lassign [eco_hold_other_nets $block_db $names] held shapes
 puts "ECO held route: $held nets held as $shapes special shapes, [dict size $names] nets to route"
+eco_obstruct_held_shapes $block_db $::env(ECO_ROUTE_REGION)
 
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 global_route -congestion_report_file $build/eco_held_congestion.rpt
-tee -variable route_output [list detailed_route -output_drc $build/eco_held_drc.rpt \
+file delete -force $::env(ECO_DRC_REPORT)
+tee -variable route_output [list detailed_route -output_drc $::env(ECO_DRC_REPORT) \
   -output_maze $build/eco_held_maze.log -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 set violations [lindex [regexp -all -inline {Number of violations = ([0-9]+)} $route_output] end]
 if {$violations eq ""} {
@@ -52,5 +55,18 @@ foreach net [$block_db getNets] {
     error "ECO held route: held net [$net getName] gained a wire"
   }
 }
+# held nets that the router reports against the routed ones
+if {[file exists $::env(ECO_DRC_REPORT)]} {
+  set markers [eco_read_markers $::env(ECO_DRC_REPORT)]
+} elseif {$violations == 0} {
+  set markers {}
+} else {
+  error "ECO held route: $violations violations and no report"
+}
+set blocking [eco_held_blockers $block_db $names $markers]
+set file [open $::env(ECO_BLOCKING) w]
+puts $file [join $blocking \n]
+close $file
+
 write_db $::env(ECO_ROUTED_DB)
 puts "ECO held route: router violations $violations"

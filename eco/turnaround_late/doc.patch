@@ -1,17 +1,3 @@
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -100,7 +100,10 @@
- 0x008       TURNAROUND    RC    15:0 largest number of core cycles from the
-                                 transform's first read of an occasion to the
-                                 acceptance of its 139th bin; a write clears it
--0x010       STATUS        W1C   3:0 lane FIFO drop, 7:4 merge queue overflow
-+0x010       STATUS        W1C   3:0 lane FIFO drop, 7:4 merge queue overflow,
-+                                8 TURNAROUND_LATE: an occasion's turnaround,
-+                                counted as in TURNAROUND, exceeded 2,500
-+                                core cycles
- 0x014       MISSED        W1C   one bit per carrier: occasion rejected or dropped
- 0x018       ABORTED       W1C   one bit per carrier: occasion aborted by lane reset
- 0x020+4N    DROPPED<N>    RC    15:0 samples lost in lane N (FIFO and queue),
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -325,6 +325,15 @@

@@ -76,7 +76,7 @@ ifneq ($(abspath $(TOP)),$(abspath $(ECO_TURNAROUND_TOP)))
 .PHONY: eco-turnaround-route eco-turnaround-gds eco-turnaround-scan-shift eco-turnaround-signoff
 
 $(ECO_TURNAROUND_TOP)/eco.sum: $(TOP)/eco.sum $(ECO_TURNAROUND)/new_cells.txt $(TOP)/scan_chains.txt \
-	flow/prach_top/eco_turnaround.tcl flow/lib/eco_netlist.tcl flow/lib/eco_held_route.tcl flow/eco_held_route.tcl FORCE
+	flow/prach_top/eco_turnaround.tcl flow/lib/eco_netlist.tcl flow/lib/eco_held_route.tcl flow/eco_held_route.tcl flow/eco_drc_check.tcl FORCE
 	$(stamp)
 
 $(ECO_TURNAROUND_TOP)/eco.odb: $(ECO_TURNAROUND_TOP)/eco.sum $(TOP)/eco.odb

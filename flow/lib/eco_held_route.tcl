@@ -182,6 +182,135 @@ proc eco_via_boxes {via} {
   return [lsort $boxes]
 }
 
+# The region of an ECO's routing: the bounding box of every cell that a
+# routed net reaches, widened by margin_um, in database units.
+proc eco_route_region {block names margin_um} {
+  set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+  set region {}
+  foreach name $names {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set corners [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      if {![llength $region]} {
+        set region $corners
+      } else {
+        lassign $region x1 y1 x2 y2
+        lassign $corners a b c d
+        set region [list [expr {min($x1, $a)}] [expr {min($y1, $b)}] [expr {max($x2, $c)}] [expr {max($y2, $d)}]]
+      }
+    }
+  }
+  if {![llength $region]} {
+    error "ECO held route: the routed nets reach no cell"
+  }
+  return $region
+}
+
+# The router in the scratch session misses some rules between its wires and
+# special wiring: on the release 1.2 top it left corner-spacing misses and
+# one short against held nets that it did not count, and that sign-off found.
+# Each held shape in the routing region is therefore also written as a
+# routing obstruction, which the router keeps clear of like any other
+# metal. The held shapes there are kept in ::eco_held_shapes (net, layer,
+# box) to name the net behind an obstruction in a violation. Returns the
+# number of obstructions.
+proc eco_obstruct_held_shapes {block region} {
+  lassign $region x1 y1 x2 y2
+  set ::eco_held_shapes {}
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox xMax] < $x1 || [$sbox xMin] > $x2 || [$sbox yMax] < $y1 || [$sbox yMin] > $y2} continue
+        set boxes {}
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] x y
+          foreach box [$via getBoxes] {
+            lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        } else {
+          lappend boxes [list [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+        foreach box $boxes {
+          odb::dbObstruction_create $block {*}$box
+          lset box 0 [[lindex $box 0] getName]
+          lappend ::eco_held_shapes [concat [list [$net getName]] $box]
+          incr count
+        }
+      }
+    }
+  }
+  puts [format "ECO held route: %d obstructions over held wiring in (%.3f %.3f) to (%.3f %.3f) um" $count \
+    [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [expr {$x2 / 1000.0}] [expr {$y2 / 1000.0}]]
+  return $count
+}
+
+# markers of a DRC report (the router's or check_drc's): {type srcs layer
+# x1 y1 x2 y2} with the box in um as written
+proc eco_read_markers {path} {
+  set markers {}
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> text]} {
+      set sources [lsort [regexp -all -inline {\S+} $text]]
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $type $sources $layer $x1 $y1 $x2 $y2]
+    } elseif {[string trim $line] ne ""} {
+      close $file
+      error "ECO held route: unread line in $path: $line"
+    }
+  }
+  close $file
+  return $markers
+}
+
+# Held nets to release after a route: those that a marker names beside a
+# routed net, and, where a marker names an obstruction, the held nets whose
+# shapes on its layer lie within 50 nm of it. Supply nets are never
+# released.
+proc eco_held_blockers {block names markers} {
+  set reach [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
+  set blocking {}
+  foreach marker $markers {
+    lassign $marker type sources layer x1 y1 x2 y2
+    set candidates {}
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name] && ![dict exists $names $name]} {
+        lappend candidates $name
+      }
+    }
+    if {[lsearch -glob $sources obstruction:*] >= 0 && [info exists ::eco_held_shapes]} {
+      set a [expr {round($x1 * 1000) - $reach}]
+      set b [expr {round($y1 * 1000) - $reach}]
+      set c [expr {round($x2 * 1000) + $reach}]
+      set d [expr {round($y2 * 1000) + $reach}]
+      foreach shape $::eco_held_shapes {
+        lassign $shape name shape_layer p q r t
+        if {$shape_layer eq $layer && $p <= $c && $r >= $a && $q <= $d && $t >= $b} {
+          lappend candidates $name
+        }
+      }
+    }
+    foreach name $candidates {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $blocking} {
+        lappend blocking $name
+      }
+    }
+  }
+  return $blocking
+}
+
 # The wire of src_net (in another database) as the wire of dst_net, with
 # the via masters, rules and terminals looked up by name in dst_net's
 # database. Returns the number of decoded opcodes copied.
@@ -323,37 +452,59 @@ proc eco_copy_wire {src_net dst_net} {
   return $copied
 }
 
-# Held nets that the scratch route's DRC report pairs with a routed net:
-# the router could not place the routed net's wire clear of them.
-proc eco_blocking_nets {report names} {
-  set file [open $report]
-  set lines [split [read $file] \n]
-  close $file
-  set blocking {}
-  foreach line $lines {
-    if {![regexp {^\s*srcs:} $line]} continue
-    set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
-    set routed [lmap name $nets {expr {[dict exists $names $name] ? $name : [continue]}}]
-    if {![llength $routed]} {
-      error "ECO held route: a violation between held nets only: $line"
-    }
-    foreach name $nets {
-      if {![dict exists $names $name] && $name ni $blocking} {
-        lappend blocking $name
-      }
+# DRT's checker on the ECO's database over the routing region, against the
+# same check on the frozen database (in a session of its own, by
+# flow/eco_drc_check.tcl): the checker reports some markers on the frozen
+# top that sign-off does not (83 in the region on the release 1.2 top), so
+# only markers that the frozen database lacks count. Returns the new
+# markers, which are written to new_path.
+proc eco_new_markers {region frozen_db report_path baseline_path new_path} {
+  global root
+  set block [ord::get_db_block]
+  if {![file exists $baseline_path]} {
+    set ::env(ECO_CHECK_DB) $frozen_db
+    set ::env(ECO_CHECK_BOX) $region
+    set ::env(ECO_CHECK_REPORT) $baseline_path
+    if {[catch {exec openroad -no_init -no_splash -exit $root/flow/eco_drc_check.tcl \
+        > $baseline_path.log 2>@1} message]} {
+      error "ECO held route: the frozen database's check failed ($message), see $baseline_path.log"
     }
   }
-  return $blocking
+  file delete -force $report_path
+  drt::check_drc -output_file $report_path -box $region -marker_name eco_held_check
+  set category [$block findMarkerCategory eco_held_check]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  if {![file exists $report_path] || ![file exists $baseline_path]} {
+    error "ECO held route: a check report is missing"
+  }
+  set frozen [dict create]
+  foreach marker [eco_read_markers $baseline_path] {
+    dict set frozen $marker 1
+  }
+  set new {}
+  foreach marker [eco_read_markers $report_path] {
+    if {![dict exists $frozen $marker]} {
+      lappend new $marker
+    }
+  }
+  set file [open $new_path w]
+  puts $file [join $new \n]
+  close $file
+  return $new
 }
 
 # Route the named nets with every other wire held, and copy their wiring
-# into the ECO's database. A held net that the router reports in a
-# violation with a routed net is released (its wire goes, and it is routed
-# too) and the scratch route runs again, at most `attempts` times in all,
-# the last with the flow's full count of router iterations.
-# Returns the violation count of the last scratch route and the released
-# nets.
-proc eco_route_held {names {attempts 3}} {
+# into the ECO's database. After each attempt the held nets that block a
+# routed one are released (their wires go, and they are routed too) and the
+# scratch route runs again, at most `attempts` times in all, the last with
+# the flow's full count of router iterations. A held net blocks when the
+# scratch router reports it against a routed net, or, once the wires are
+# copied, when DRT's checker on the ECO's database finds a marker that the
+# frozen database lacks. Returns the scratch route's violation count, the
+# number of new markers on the ECO's database, and the released nets.
+proc eco_route_held {names frozen_db {attempts 4}} {
   global build root
   set block [ord::get_db_block]
   write_def $build/eco_held.def
@@ -361,16 +512,22 @@ proc eco_route_held {names {attempts 3}} {
   set list_path $build/eco_route_nets.txt
   set ::env(ECO_ROUTE_NETS) $list_path
   set ::env(ECO_ROUTED_DB) $build/eco_held_routed.odb
+  set region [eco_route_region $block $names 5.0]
+  set ::env(ECO_ROUTE_REGION) $region
+  set baseline $build/eco_held_check_frozen.rpt
+  file delete -force $baseline
   set released {}
   for {set attempt 1} {1} {incr attempt} {
     set routed [concat $names $released]
     set file [open $list_path w]
     puts $file [join [lsort $routed] \n]
     close $file
-    file delete -force $build/eco_held_routed.odb $build/eco_held_drc.rpt
+    file delete -force $build/eco_held_routed.odb
     # An attempt before the last stops after a few iterations: on the
     # release 1.2 top the count stood still from the fifth on.
     set ::env(ECO_ROUTE_ITERATIONS) [expr {$attempt < $attempts ? 10 : $::route_iterations}]
+    set ::env(ECO_DRC_REPORT) $build/eco_held_drc_$attempt.rpt
+    set ::env(ECO_BLOCKING) $build/eco_held_blocking_$attempt.txt
     set log_path $build/eco_held_route_$attempt.log
     if {[catch {exec openroad -no_init -no_splash -exit $root/flow/eco_held_route.tcl \
         > $log_path 2>@1} message]} {
@@ -382,37 +539,40 @@ proc eco_route_held {names {attempts 3}} {
     if {![regexp {ECO held route: router violations ([0-9]+)} $text -> violations]} {
       error "ECO held route: no violation count in $log_path"
     }
-    puts "ECO held route: attempt $attempt, [llength $routed] nets routed, $violations violations"
-    if {$violations == 0 || $attempt == $attempts} break
+    set blocking [lsort [dict keys [eco_read_names $::env(ECO_BLOCKING)]]]
+    puts "ECO held route: attempt $attempt, [llength $routed] nets routed, $violations violations,\
+      held nets against them: $blocking"
+    if {$violations > 0 && $attempt < $attempts && [llength $blocking]} {
+      lappend released {*}$blocking
+      continue
+    }
+
+    set scratch [odb::dbDatabase_create]
+    odb::read_db $scratch $build/eco_held_routed.odb
+    set scratch_block [[$scratch getChip] getBlock]
+    foreach name $routed {
+      set src [$scratch_block findNet $name]
+      set dst [$block findNet $name]
+      if {$src eq "NULL" || $dst eq "NULL"} {
+        error "ECO held route: net $name is missing from one of the databases"
+      }
+      eco_copy_wire $src $dst
+    }
+    odb::dbDatabase_destroy $scratch
+    set new [eco_new_markers $region $frozen_db $build/eco_held_check_$attempt.rpt $baseline \
+      $build/eco_held_new_markers_$attempt.txt]
+    puts "ECO held route: attempt $attempt, [llength $routed] nets copied, [llength $new] markers that\
+      the frozen database lacks"
+    if {$violations == 0 && ![llength $new]} break
+    if {$attempt == $attempts} break
     set route_names [dict create]
     foreach name $routed {
       dict set route_names $name 1
     }
-    set blocking [eco_blocking_nets $build/eco_held_drc.rpt $route_names]
-    foreach name $blocking {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        error "ECO held route: $name blocks a routed net and cannot be released"
-      }
-    }
+    set blocking [eco_held_blockers $block $route_names $new]
+    if {![llength $blocking]} break
     puts "ECO held route: released for the next attempt: $blocking"
     lappend released {*}$blocking
   }
-
-  set scratch [odb::dbDatabase_create]
-  odb::read_db $scratch $build/eco_held_routed.odb
-  set scratch_block [[$scratch getChip] getBlock]
-  set copied 0
-  foreach name $routed {
-    set src [$scratch_block findNet $name]
-    set dst [$block findNet $name]
-    if {$src eq "NULL" || $dst eq "NULL"} {
-      error "ECO held route: net $name is missing from one of the databases"
-    }
-    eco_copy_wire $src $dst
-    incr copied
-  }
-  odb::dbDatabase_destroy $scratch
-  puts "ECO held route: $copied nets copied from the scratch route, router violations $violations"
-  return [list $violations $released]
+  return [list $violations [llength $new] $released]
 }

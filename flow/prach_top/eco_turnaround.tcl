@@ -129,13 +129,14 @@ puts "ECO: [llength $new_cells] cells added, $resized resized, $removed removed,
 # Only those nets are routed, with every other wire held as it is
 # (flow/lib/eco_held_route.tcl).
 # A held net that blocks a routed one is released and routed as well.
-lassign [eco_route_held $rerouted] violations released
+lassign [eco_route_held $rerouted $frozen/eco.odb] violations new_markers released
 set antennas [check_antennas -report_file $build/eco_antennas.rpt]
 
 global_connect
-if {$violations > 0} {
+if {$violations > 0 || $new_markers > 0} {
   write_db $build/eco_unclean.odb
-  error "ECO: detailed route ended with $violations violations, database left in eco_unclean.odb"
+  error "ECO: routing ended with $violations router violations and $new_markers new checker markers,\
+    database left in eco_unclean.odb"
 }
 save_stage eco
 
@@ -159,6 +160,7 @@ foreach endpoint $endpoints {
 lappend lines "eco_cells_added [llength $new_cells]" "eco_cells_resized $resized" "eco_cells_moved 0" \
   "eco_cells_removed $removed" "eco_nets_rerouted [expr {[llength $rerouted] + [llength $released]}]" \
   "nets_released [llength $released] [lsort $released]" "router_violations $violations" \
+  "new_checker_markers $new_markers" \
   "antenna_violations $antennas" "clock_net $clock_net" "scan_chain $chain" "scan_position $position"
 set report [open $build/eco_turnaround.rpt w]
 puts $report [join $lines \n]

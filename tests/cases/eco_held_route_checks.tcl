@@ -7,8 +7,9 @@
 #     a point moved by 1 nm;
 #   - held as special wiring, the wire gives one special shape for each
 #     shape that the decoder reads, the patch included;
-#   - the DRC report reader names the held nets that meet a routed one, and
-#     stops on a violation between held nets only.
+#   - the DRC report reader and the release choice name the held nets that
+#     meet a routed one, never a supply net, and the reader stops on a line
+#     that it cannot read.
 # Each case prints PASS or FAIL; the script fails if any case failed.
 #   openroad -no_init -no_splash -exit tests/cases/eco_held_route_checks.tcl
 
@@ -110,18 +111,25 @@ foreach swire [$held getSWires] {
 verdict hold [expr {$decoded == 7 && $shapes == $decoded && $boxes == $shapes && [$held isSpecial]
   && [$held getWire] eq "NULL"}] "decoded $decoded, written $shapes, special boxes $boxes"
 
-# DRC report reader
+# DRC report reader and the choice of held nets to release
+foreach name {routed_a routed_b held_a held_b} {
+  odb::dbNet_create $main_block $name
+}
+[odb::dbNet_create $main_block VSS] setSigType GROUND
 set report [file tempfile report_path]
-puts $report "violation type: Short\n\tsrcs: net:routed_a net:held_a\n\tbbox = (1 1) - (2 2) on Layer M2"
-puts $report "violation type: Metal Spacing\n\tsrcs: net:held_b net:routed_b\n\tbbox = (1 1) - (2 2) on Layer M2"
+puts $report "violation type: Short\n\tsrcs: net:routed_a net:held_a\n\tbbox = (1.0000, 1.0000) - (2.0000, 2.0000) on Layer M2"
+puts $report "violation type: Metal Spacing\n\tsrcs: net:held_b net:routed_b\n\tbbox = (1.0000, 1.0000) - (2.0000, 2.0000) on Layer M2"
+puts $report "violation type: Metal Spacing\n\tsrcs: net:VSS net:routed_b\n\tbbox = (1.0000, 1.0000) - (2.0000, 2.0000) on Layer M3"
 close $report
-set failed [catch {eco_blocking_nets $report_path [dict create routed_a 1 routed_b 1]} blocking]
+set failed [catch {
+  eco_held_blockers $main_block [dict create routed_a 1 routed_b 1] [eco_read_markers $report_path]
+} blocking]
 verdict blocking_nets [expr {!$failed && $blocking eq {held_a held_b}}] $blocking
 set report [open $report_path a]
-puts $report "violation type: Short\n\tsrcs: net:held_a net:held_c\n\tbbox = (1 1) - (2 2) on Layer M2"
+puts $report "violation type: Short\n\tsrcs: net:held_a net:held_b\n\tbbox (1.0000, 1.0000) on M2"
 close $report
-set failed [catch {eco_blocking_nets $report_path [dict create routed_a 1 routed_b 1]} message]
-verdict blocking_held_only_refused [expr {$failed && [string match "*between held nets only*" $message]}] $message
+set failed [catch {eco_read_markers $report_path} message]
+verdict report_unread_line_refused [expr {$failed && [string match "*unread line*" $message]}] $message
 file delete $report_path
 
 if {$failures} {
