@@ -516,7 +516,7 @@ proc eco_new_markers {region frozen_db report_path baseline_path new_path} {
 # copied, when DRT's checker on the ECO's database finds a marker that the
 # frozen database lacks. Returns the scratch route's violation count, the
 # number of new markers on the ECO's database, and the released nets.
-proc eco_route_held {names frozen_db {attempts 4}} {
+proc eco_route_held {names frozen_db {attempts 6}} {
   global build root
   set block [ord::get_db_block]
   write_def $build/eco_held.def
