@@ -453,8 +453,8 @@ proc eco_copy_wire {src_net dst_net} {
 }
 
 # DRT's checker on the ECO's database over the routing region, against the
-# same check on the frozen database (in a session of its own, by
-# flow/eco_drc_check.tcl): the checker reports some markers on the frozen
+# same check on the frozen database, each in a session of its own
+# (flow/eco_drc_check.tcl): the checker reports some markers on the frozen
 # top that sign-off does not (83 in the region on the release 1.2 top), so
 # only markers that the frozen database lacks count, and of those only the
 # ones between two sources. Returns the new markers, which are written to
@@ -462,21 +462,28 @@ proc eco_copy_wire {src_net dst_net} {
 proc eco_new_markers {region frozen_db report_path baseline_path new_path} {
   global root
   set block [ord::get_db_block]
+  set ::env(ECO_CHECK_BOX) $region
   if {![file exists $baseline_path]} {
     set ::env(ECO_CHECK_DB) $frozen_db
-    set ::env(ECO_CHECK_BOX) $region
     set ::env(ECO_CHECK_REPORT) $baseline_path
     if {[catch {exec openroad -no_init -no_splash -exit $root/flow/eco_drc_check.tcl \
         > $baseline_path.log 2>@1} message]} {
       error "ECO held route: the frozen database's check failed ($message), see $baseline_path.log"
     }
   }
+  # The checker keeps the design that it first read for later calls in the
+  # same session, so the ECO's database is checked in a session of its own
+  # too, from a copy written for it.
   file delete -force $report_path
-  drt::check_drc -output_file $report_path -box $region -marker_name eco_held_check
-  set category [$block findMarkerCategory eco_held_check]
-  if {$category ne "NULL"} {
-    odb::dbMarkerCategory_destroy $category
+  set copy [file rootname $report_path].odb
+  write_db $copy
+  set ::env(ECO_CHECK_DB) $copy
+  set ::env(ECO_CHECK_REPORT) $report_path
+  if {[catch {exec openroad -no_init -no_splash -exit $root/flow/eco_drc_check.tcl \
+      > $report_path.log 2>@1} message]} {
+    error "ECO held route: the ECO database's check failed ($message), see $report_path.log"
   }
+  file delete -force $copy
   if {![file exists $report_path] || ![file exists $baseline_path]} {
     error "ECO held route: a check report is missing"
   }
