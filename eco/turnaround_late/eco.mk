@@ -110,6 +110,18 @@ eco-turnaround-measure-timing:
 eco-turnaround-measure-layout:
 	$(MAKE) -k $(ECO_TURNAROUND_MEASURE) $(MEASURE_LAYOUT)
 
+# the picture of the ECO's window in runs/pictures, drawn from the ECO's
+# routed database that is there (this target never builds it)
+.PHONY: eco-turnaround-picture
+eco-turnaround-picture:
+	@test -f $(ECO_TURNAROUND_TOP)/eco.odb || { echo "eco picture: no $(ECO_TURNAROUND_TOP)/eco.odb"; exit 1; }
+	mkdir -p $(PICTURES_DATA)
+	DB=$(ECO_TURNAROUND_TOP)/eco.odb CHANGES=$(ECO_TURNAROUND)/new_cells.txt \
+	  ROUTED=$(ECO_TURNAROUND_TOP)/eco_route_nets.txt OUT=$(PICTURES_DATA)/eco_turnaround.tsv \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/eco_picture_data.tcl
+	$(PICTURES_PYTHON) scripts/eco_picture.py --data $(PICTURES_DATA)/eco_turnaround.tsv \
+	  --png runs/pictures/prach_top_eco_turnaround.png
+
 # every chain of the changed top, with the new flop in its chain
 eco-turnaround-scan-shift: $(ECO_TURNAROUND_TOP)/final.odb
 	scripts/scan_shift.sh --lane-netlist $(LANE)/final.v --top-netlist $(ECO_TURNAROUND_TOP)/final.v \
