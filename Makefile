@@ -202,44 +202,42 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 	$(call scan_shift,top)
 
 # make signoff runs its steps side by side where their inputs allow, with
-# every step's threads pinned, so that at most 15 run at once. The times are
-# those of run 18, the release run (a CI run shared the machine for the
-# partition flow's first 26 minutes). Two steps have changed their threads
-# since: run 18's figure is given with the threads it had, beside the time
-# of a run by hand with the new count (the measurements on run 18's
-# databases, the top's sign-off on run 19's), which gave the same figures
-# (run record "Run 19").
+# every step's threads pinned, so that about 15 run at once. The times are
+# those of run 27, the release run of release 1.3, from a clean checkout
+# (a CI run shared the machine for the partition flow's first ten minutes).
 #
-#   step               waits for                              threads   time
-#   lane-flow          -                                      8         110 min
-#   top-flow           lane-flow                              8         122 min
-#   lane-signoff       lane-flow                              6         37 min
-#   lane-scan-shift    lane-flow                              1         7 min
-#   top-signoff        top-flow, lane-scan-shift              14        65 min on 8, 40 min on 14
-#   top-scan-shift     top-flow                               1         31 min
-#   measure-timing     top-signoff, lane-signoff              6         31 min on 4, 15 min on 6
-#   measure-bad-cases  top-signoff, lane-signoff              4         13 min
-#   views              top-signoff, lane-signoff              4         11 min
-#   measure-layout     top-flow, lane-signoff, bad cases      4         1 min
+#   step                waits for                              threads   time
+#   lane-flow           -                                      8         40 min
+#   top-flow            lane-flow                              8         65 min
+#   lane-signoff        lane-flow                              6         18 min
+#   lane-scan-shift     lane-flow                              1         2 min
+#   top-signoff         top-flow, lane-scan-shift              10        22 min
+#   top-scan-shift      top-flow                               1         16 min
+#   eco-flow            top-flow                               4         46 min
+#   measure-timing      top-signoff, lane-signoff              6         5 min
+#   views               top-signoff, lane-signoff, timing      4         5 min
+#   measure-bad-cases   top-signoff, lane-signoff, views       4         6 min
+#   measure-layout      top-flow, lane-signoff, bad cases      4         1 min
+#   eco-signoff         eco-flow, top-signoff                  8         29 min
+#   eco-scan-shift      eco-flow                               1         18 min
+#   eco-measure-timing  eco-signoff, lane-signoff              6         6 min
+#   eco-measure-layout  eco-flow, lane-signoff                 4         1 min
 #
 # The partition's flow runs alone, so it takes eight threads, as in run 09;
 # on four (run 14) its detailed routing took 1 h 59 min against 46 minutes.
-# At most 15 threads can run together: top-flow, lane-signoff and
-# lane-scan-shift, or top-signoff and top-scan-shift, or the measurements
-# and the views at the end. In run 18 the top's sign-off spent 44 of its 65
-# minutes on the DRC windows, which share its jobs, so it now takes 14 jobs
-# beside the top's scan shift; and measure-timing ran its seven sessions one
-# at a time (the four flat timing sessions 6 to 7 minutes each), so it now
-# runs three at a time on two threads each. The top's sign-off waits for the
-# lane scan shift, and the layout figures for the bad cases, only to hold
-# that bound. The clock, offset and flat timing figures, the bad cases and
-# the hand-off views (built, read back and set against the routed top) read
-# the netlists and parasitics that the two sign-off runs write, so they wait
-# for both. The longest chain is lane-flow, top-flow, top-signoff and
-# measure-timing, 5 h 28 min in run 18 on the threads it had; with the times
-# above it adds up to about 4 h 50 min, run 20 took 3 h 56 min, and run 26
-# 2 h 12 min (lane-flow 44 min, top-flow 63 min, top-signoff 18 min and
-# measure-timing 5 min, with little else on the machine).
+# About 15 threads run together: top-flow, lane-signoff and lane-scan-shift;
+# then top-signoff, top-scan-shift and the ECO's flow; then the ECO's
+# sign-off beside the measurements and the views, which run one after
+# another. In run 18 the top's sign-off spent 44 of its 65 minutes on the
+# DRC windows, which share its jobs. measure-timing runs its seven sessions
+# three at a time on two threads each. The top's sign-off waits for the
+# lane scan shift, and the views, bad cases and layout figures for each
+# other, only to hold that bound. The clock, offset and flat timing
+# figures, the bad cases and the hand-off views (built, read back and set
+# against the routed top) read the netlists and parasitics that the two
+# sign-off runs write, so they wait for both; the ECO's timing figures read
+# those of the ECO's sign-off. The longest chain is lane-flow, top-flow,
+# eco-flow, eco-signoff and eco-measure-timing: 3 h 7 min in run 27.
 #
 # Both sign-off runs take --record, so that runs/signoff.csv gains the
 # release's figures (commit it afterwards); without it the record check

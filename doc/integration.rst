@@ -8,6 +8,17 @@ The instances share nothing inside, and each has its own clocks, resets,
 register slave, formatter port and scan ports. Ports and registers are in the
 interface document, and the function behind them in the specification.
 
+Release 1.3 is release 1.2 with one ECO on the routed top, STATUS bit 8
+(``TURNAROUND_LATE``, interface document, "Registers"). It changes no port,
+pin, outline or placement of a frozen cell, and no partition: its 24 new
+cells take free sites near the register file, and only their nets and the
+nets whose pins changed were routed, with every other wire held as it was
+(run record "Release 1.3", run 27). The new register is a scan flop in
+``core_clk`` chain 16, which then holds 1,633 flops and returns its input
+inverted; the scan shift of the ECO's netlist passed all 20 chains in
+run 27. Release 1.3's figures below are release 1.2's unless a line names
+the ECO.
+
 Figures below name their run. Run 26 is the release run of release 1.2,
 one ``make signoff`` from a clean checkout, and the hand-off views come
 from its routed databases. Its partition's sign-off gives the same slack,

@@ -41,6 +41,9 @@ Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  D
 25     prach_top   sign-off, fail   +6.0      0.0         +3.75      0         0      5,955 / 98,369         r16_release_1_2
 26     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r18_release_1_2_run26
 26     prach_top   sign-off, clean  +5.9      0.0         +3.25      0         0      5,955 / 98,369         r18_release_1_2_run26
+27     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r19_release_1_3
+27     prach_top   sign-off, clean  +5.9      0.0         +3.25      0         0      5,955 / 98,369         r19_release_1_3
+27     ECO top     sign-off, clean  +5.9      0.0         +2.87      0         0      5,957 / 98,369         r19_release_1_3
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs
@@ -55,6 +58,10 @@ with the machine and has no row. Run 24's row is its top's flow figures
 after the ECO (sign-off ran only its timing and layout groups); its
 partition equals run 25's. Run 25, a clean run of ``f287d3b``, failed the
 top's sign-off on one pin's load. Run 26 is the release run of release 1.2.
+
+Run 27 is the release run of release 1.3: its partition and top equal run
+26's byte for byte, and its third row is the turnaround-late ECO on that
+top, signed off with its own configuration.
 
 Run 20 is the release run of release 1.1. Run 21 is a trial in a scratch
 folder on run 19's databases with input slew limits in the partition's

@@ -31,3 +31,19 @@ prach_top,setup_slack_ns,0.005915
 prach_top,synth_cells,38384
 prach_top,timed_endpoints,22616
 prach_top,wire_length_um,301466
+prach_top_turnaround_late,bench_lane_dropped_samples,0
+prach_top_turnaround_late,bench_occasion_latency_cycles,17090
+prach_top_turnaround_late,bench_turnaround_cycles,2263
+prach_top_turnaround_late,cell_area_um2,5956.56
+prach_top_turnaround_late,core_area_um2,98369.4
+prach_top_turnaround_late,die_area_um2,101155
+prach_top_turnaround_late,excepted_endpoints,384
+prach_top_turnaround_late,exceptions,9
+prach_top_turnaround_late,hold_slack_ns,0.002865
+prach_top_turnaround_late,max_delays_ns,11
+prach_top_turnaround_late,period_ns,1
+prach_top_turnaround_late,power_mw,125.955
+prach_top_turnaround_late,setup_slack_ns,0.005915
+prach_top_turnaround_late,synth_cells,38726
+prach_top_turnaround_late,timed_endpoints,22620
+prach_top_turnaround_late,wire_length_um,301828

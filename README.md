@@ -11,6 +11,40 @@ a symbol strobe starts occasions.
 
 ![prach_top by unit, run 26: the four lane partitions along the south edge, the ten SRAMs along the north, the transform and formatter output under them](runs/pictures/prach_top_units.png)
 
+## Release 1.3
+
+Release 1.3 is release 1.2 with one ECO, STATUS bit 8 (`TURNAROUND_LATE`,
+interface document, "Registers"), made on release 1.2's routed top. It is
+commit `da9edfd` (the commits after it add the ECO's picture target and
+documents only). Its release run is run 27, one `make signoff` of that
+commit from a clean clone, with `build/` linked to an empty folder and an
+empty HOME, as one command, from 02:58:26 to 06:05:04 on 2026-12-23
+(3 h 7 min, run record "Release 1.3"). Every step of the command passed
+(`signoff: every step passed`): SIGNOFF PASS prach_lane, SIGNOFF PASS
+prach_top and SIGNOFF PASS prach_top_turnaround_late, the ECO's own
+configuration, and every one of the project's measurements on both tops.
+`signoff/pending` is empty, so release 1.3 is signed off at this commit.
+
+Run 27 rebuilt release 1.2's levels byte for byte: the partition's and the
+top's routed databases, netlists and views equal run 26's, and SIGNOFF
+PASS prach_lane (27 passed) and SIGNOFF PASS prach_top (29 passed, setup
++5.9 ps, hold +3.25 ps) give run 26's figures. The ECO then ran on that
+top as a step of the same command. It added 24 cells and
+removed 9, moved and resized none, and rerouted 92 nets by sign-off's
+count against the bound of 101 derived before the first trial: the
+changed nets, the removed cone's, and 12 held nets released where the
+router or DRT's checker found them in the way. Every other wire was held
+as it was. SIGNOFF PASS prach_top_turnaround_late (30 passed): frozen
+check (ports, pins, pin order, outline, placement, clock tree) and goals
+passed, setup +5.915 ps at SS and hold +2.865 ps at FF. Flat timing of the
+changed top passes in both modes at both corners with no electrical or
+boundary violation (func +5.9 ps setup, +2.2 ps hold), and the scan shift
+of its netlist passed all 20 chains, chain 16 at 1,633 flops. The table
+below gives release 1.2's levels, which run 27 rebuilt unchanged; the
+figures are run 26's and run 27's alike.
+
+![the turnaround-late ECO's window on run 27's top: new cells blue, the wires it routed red, held wires grey](runs/pictures/prach_top_eco_turnaround.png)
+
 ## Release 1.2
 
 Release 1.2 is commit `ca8ba42`. Its release run is run 26, one
@@ -55,7 +89,9 @@ SRAM timing is the kit's typical-only estimate, so every timing figure that
 involves an SRAM is an estimate too. "Flow" marks a figure of the flow's
 own report, and "measured" one of the project's scripts, on sign-off's
 parasitics where timing is concerned (`make signoff` runs both). Every
-figure comes from run 26.
+figure comes from run 26; run 27, release 1.3's release run, rebuilt these
+levels byte for byte and its sign-off gives the same figures. The ECO's own
+figures are in the release 1.3 section above.
 
 | Target | Limit | Run 26, commit `ca8ba42` | Met |
 |---|---|---|---|
@@ -87,9 +123,11 @@ figure comes from run 26.
 | Hand-off views | built and read back | both levels built with their pin limits, read back, seven planted faults caught, top model compared (`views` step) | yes |
 | Cells at synthesis | 198,746 planned in the specification: run 01's count at two carriers per lane, which replaced the statement of work's estimate of about 121,000 (run record "Run 01") | 40,087 a partition and 38,384 of the top's own, 198,732 in all (sign-off) | yes; 64% over the statement of work's estimate |
 
-The RTL is frozen at commit `5a09203` (run record "RTL freeze"). Earlier
+The RTL is frozen at commit `5a09203` (run record "RTL freeze"); release
+1.3's one change is the ECO's patch in `eco/turnaround_late/`. Earlier
 runs are recorded in `runs/` with their own figures. Clean-clone CI with an
-empty HOME: commit `e46e90f` passed 17 of 17 steps in 11 min 4 s, and
+empty HOME: commit `da9edfd`, release 1.3's, passed 18 of 18 steps in
+8 min 12 s beside run 27's partition flow; commit `e46e90f` passed 17 of 17 steps in 11 min 4 s, and
 commit `3f931a1` (the release's code, with documents after it) 17 of 17 in
 8 min 45 s, each beside a four-thread ECO trial on the same machine, and
 commit `6a93c09` 17 of 17 in 8 min 50 s on an otherwise idle machine, and
@@ -132,7 +170,10 @@ Closed:
   one clean `make signoff` with `signoff/pending` empty (run 26, release
   1.2)
 - `make signoff` as one command from a clean checkout, its steps side by
-  side within 15 threads (2 h 12 min in run 26)
+  side within about 15 threads (3 h 7 min in run 27, with the ECO)
+- the turnaround-late ECO (STATUS bit 8) on release 1.2's routed top as a
+  step of `make signoff`, with its own sign-off, frozen check and goals,
+  scan shift and measurements (run 27, release 1.3)
 - CI within its 20-minute aim: 10 min 1 s on `539cfe9`, 8 min 50 s on
   `6a93c09`, 8 min 45 s on `3f931a1` and 11 min 4 s on `e46e90f`; on
   `e46e90f` the longest chain was the partition's floorplan (88 s), its
@@ -164,13 +205,18 @@ Open:
   read shows, in a test on a stand-in block (run record "Run 26"); the
   flat read's capacitance count rests on it, while its partition pin read
   and the ECO's load step read each net
-- the turnaround-late ECO (STATUS bit 8) has scripts, a bench patch and a
-  sign-off configuration, but no release: tried on a copy of release 1.2's
-  routed top, its sign-off passes the frozen check and every group but
-  its goals, where the router rewired 128 nets against the bound of 101
-  (the stage itself reroutes 71; of the untouched nets that moved, half
-  are clock trunk and tree nets far from the change), and the record, which a trial
-  does not write (run record "Turnaround-late ECO trial")
+- the ECO's held routing rests on DRT's checker on the real database: the
+  router in the scratch session, where held nets are special wiring,
+  counted no corner-spacing miss or short against them (run record
+  "Release 1.3"). Held wiring near the change is therefore also written as
+  obstructions, and a marker between two sources that the frozen database
+  lacks releases the held nets it names; markers with one source (one net
+  read against itself) are listed and not counted, since the frozen top
+  carries them on dozens of nets. Run 27 released 12 held nets
+  this way, and sign-off's routing, DRC and LVS judged the result
+- the held routing's shape-count check has no bad-input case in CI; it was
+  seen to fail once, on release 1.2's DEF, before the router's patches
+  were converted (run record "Release 1.3")
 
 ## Layout of the repository
 
@@ -183,6 +229,7 @@ Open:
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | the Tcl flow: library in `flow/lib`, settings and floorplan per block |
 | `scripts/` | the project's own checks and measurements, design file list, layout pictures |
+| `eco/` | the turnaround-late ECO: RTL, bench, design review and document patches, the netlist comparison and its make rules |
 | `signoff/` | signoff configurations, locked limits, open items in `signoff/pending` |
 | `doc/` | specification, interface, design review, integration notes, the delivered skew schedule |
 | `runs/` | the run table and a record of each run that decided something |
@@ -201,7 +248,11 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make cts-lane`, `make cts-top` | the clock trees |
 | `make gds-lane`, `make gds-top` | each level through post-tree repair, global and detailed routing, the ECO stage, fill, the final database and GDS |
 | `make abstract-lane` | the partition's LEF, Liberty at SS, TT and FF (one session a corner, side by side) and netlist from the routed database, each pin with its electrical budget; `LANE_VIEW_STAGE=floorplan` takes the floorplan instead, with its ports buffered in memory, as CI does, so that the top can be placed beside the partition's own flow |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, the project's own measurements, their bad-input cases, the scan shift of the routed netlists, and the hand-off views built, read back and compared; the steps run side by side where their inputs allow, within 15 threads, and `build/signoff_run.log` gets a line per step (start, end, status); it takes hours and runs outside CI |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, the project's own measurements, their bad-input cases, the scan shift of the routed netlists, and the hand-off views built, read back and compared; then the turnaround-late ECO on the routed top with its own `signoff run --record`, scan shift and measurements; the steps run side by side where their inputs allow, within about 15 threads, and `build/signoff_run.log` gets a line per step (start, end, status); it takes hours and runs outside CI |
+| `make eco-turnaround-gds` | the turnaround-late ECO (STATUS bit 8): the patches in `eco/turnaround_late/` applied to a copy under `build/eco/`, that copy synthesized and compared with the frozen netlist, the new cells added by name to the routed top, placed, repaired and routed on their own nets with every other wire held, then fill, final database and GDS in `build/eco/turnaround_late/flow/prach_top/` |
+| `make eco-turnaround-signoff`, `make eco-turnaround-scan-shift`, `make eco-turnaround-measure-timing`, `make eco-turnaround-measure-layout` | the ECO's sign-off configuration (`signoff/prach_top_turnaround_late.toml`, with its `[frozen]` table and goals), the scan shift of its netlist, and the project's measurements of the changed top |
+| `make eco-turnaround-picture` | the picture of the ECO's window in `runs/pictures/` from its routed database |
+| `make eco-held-route-checks` | the held routing's procedures on wires written by the test, with their bad inputs (in CI) |
 | `make views`, `make views-check` | the hand-off views of both levels in `build/views/` from the routed databases, and their read-back in the tool that takes each; `make views-check-bad` must catch seven planted faults, and `make views-compare` sets the top's SS model against the routed top's timing at its ports |
 | `make carrier-range`, `make carrier-outline` | the top bench's workload, `reset_lane` and `strobe_reject` at one and three carriers per lane, and the floorplan outline of both levels at one and three carriers from synthesized netlists |
 | `make skew-schedule-doc` | `doc/skew_schedule.rst`, the delivered schedule with the achieved offsets of a measurement run (`MEASURE_RUN` names the run) |
