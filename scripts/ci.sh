@@ -96,8 +96,6 @@ small_checks() {
 # touch no common stamp, so they can run at once.
 top_synthesis() {
   step flow_top_synth make synth-top
-  step_after flow_top_synth early_top signoff run signoff/prach_top.toml --early build/flow/prach_top/synth.v -j 2 \
-    --out build/signoff/ci_top_early
 }
 
 # The top is placed with the partition's views from its floorplan, which has
@@ -121,7 +119,13 @@ top_placement() {
 
   # no second make on the top's stamps while its synthesis runs
   wait "$top"
+  # The top's early sign-off reads the partition's Liberty views, so it
+  # waits for them as well as for the top's netlist.
+  step_after "flow_lane_views flow_top_synth" early_top signoff run signoff/prach_top.toml --early \
+    build/flow/prach_top/synth.v -j 2 --out build/signoff/ci_top_early &
+  local early=$!
   step_after "flow_lane_views flow_top_synth" flow_top_place make place-top LANE_VIEW_STAGE=floorplan
+  wait "$early"
 }
 
 implementation_checks() {
