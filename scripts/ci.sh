@@ -70,9 +70,10 @@ step_after() {
 # threads of each branch, 15 in all while the function checks run
 #   top function checks (bench, coverage, mutants)            5
 #   small function checks, one after another                  2
-#   top synthesis, then its early sign-off                    2
+#   top synthesis                                             2
 #   partition flow to placement, then its early sign-off      4
-#   partition views, then top placement                       4
+#   partition views, then top placement beside the top's
+#   early sign-off (2 more, once both views and netlist are in) 4
 #   partition checks beside its repair                        1
 # The two flow branches overlap the function checks by about three minutes.
 FLOW_THREADS=4

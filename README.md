@@ -126,8 +126,12 @@ figures are in the release 1.3 section above.
 The RTL is frozen at commit `5a09203` (run record "RTL freeze"); release
 1.3's one change is the ECO's patch in `eco/turnaround_late/`. Earlier
 runs are recorded in `runs/` with their own figures. Clean-clone CI with an
-empty HOME: commit `da9edfd`, release 1.3's, passed 18 of 18 steps in
-8 min 12 s beside run 27's partition flow; commit `e46e90f` passed 17 of 17 steps in 11 min 4 s, and
+empty HOME: commit `a851fb3` passed 18 of 18 steps in 9 min 43 s on an
+otherwise idle machine. It makes the top's early sign-off wait for the
+partition's views, which it had read without waiting: on `70b2315` it
+started before they were written and failed (17 of 18). Commit `da9edfd`,
+release 1.3's, passed 18 of 18 in 8 min 12 s beside run 27's partition
+flow; commit `e46e90f` passed 17 of 17 steps in 11 min 4 s, and
 commit `3f931a1` (the release's code, with documents after it) 17 of 17 in
 8 min 45 s, each beside a four-thread ECO trial on the same machine, and
 commit `6a93c09` 17 of 17 in 8 min 50 s on an otherwise idle machine, and
