@@ -279,7 +279,8 @@ proc eco_read_markers {path} {
 # shapes on its layer lie within 50 nm of it. Supply nets are never
 # released.
 proc eco_held_blockers {block names markers} {
-  set reach [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.05 * $dbu)}]
   set blocking {}
   foreach marker $markers {
     lassign $marker type sources layer x1 y1 x2 y2
@@ -290,10 +291,10 @@ proc eco_held_blockers {block names markers} {
       }
     }
     if {[lsearch -glob $sources obstruction:*] >= 0 && [info exists ::eco_held_shapes]} {
-      set a [expr {round($x1 * 1000) - $reach}]
-      set b [expr {round($y1 * 1000) - $reach}]
-      set c [expr {round($x2 * 1000) + $reach}]
-      set d [expr {round($y2 * 1000) + $reach}]
+      set a [expr {round($x1 * $dbu) - $reach}]
+      set b [expr {round($y1 * $dbu) - $reach}]
+      set c [expr {round($x2 * $dbu) + $reach}]
+      set d [expr {round($y2 * $dbu) + $reach}]
       foreach shape $::eco_held_shapes {
         lassign $shape name shape_layer p q r t
         if {$shape_layer eq $layer && $p <= $c && $r >= $a && $q <= $d && $t >= $b} {
@@ -452,6 +453,20 @@ proc eco_copy_wire {src_net dst_net} {
   return $copied
 }
 
+# DRT's checker on one database over a box, in an OpenROAD session of its
+# own (flow/eco_drc_check.tcl), written to report_path
+proc eco_check_database {db box report_path} {
+  global root
+  file delete -force $report_path
+  set ::env(ECO_CHECK_DB) $db
+  set ::env(ECO_CHECK_BOX) $box
+  set ::env(ECO_CHECK_REPORT) $report_path
+  if {[catch {exec openroad -no_init -no_splash -exit $root/flow/eco_drc_check.tcl \
+      > $report_path.log 2>@1} message]} {
+    error "ECO held route: the check of $db failed ($message), see $report_path.log"
+  }
+}
+
 # DRT's checker on the ECO's database over the routing region, against the
 # same check on the frozen database, each in a session of its own
 # (flow/eco_drc_check.tcl): the checker reports some markers on the frozen
@@ -460,29 +475,15 @@ proc eco_copy_wire {src_net dst_net} {
 # ones between two sources. Returns the new markers, which are written to
 # new_path with the uncounted ones after them.
 proc eco_new_markers {region frozen_db report_path baseline_path new_path} {
-  global root
-  set block [ord::get_db_block]
-  set ::env(ECO_CHECK_BOX) $region
   if {![file exists $baseline_path]} {
-    set ::env(ECO_CHECK_DB) $frozen_db
-    set ::env(ECO_CHECK_REPORT) $baseline_path
-    if {[catch {exec openroad -no_init -no_splash -exit $root/flow/eco_drc_check.tcl \
-        > $baseline_path.log 2>@1} message]} {
-      error "ECO held route: the frozen database's check failed ($message), see $baseline_path.log"
-    }
+    eco_check_database $frozen_db $region $baseline_path
   }
   # The checker keeps the design that it first read for later calls in the
   # same session, so the ECO's database is checked in a session of its own
   # too, from a copy written for it.
-  file delete -force $report_path
   set copy [file rootname $report_path].odb
   write_db $copy
-  set ::env(ECO_CHECK_DB) $copy
-  set ::env(ECO_CHECK_REPORT) $report_path
-  if {[catch {exec openroad -no_init -no_splash -exit $root/flow/eco_drc_check.tcl \
-      > $report_path.log 2>@1} message]} {
-    error "ECO held route: the ECO database's check failed ($message), see $report_path.log"
-  }
+  eco_check_database $copy $region $report_path
   file delete -force $copy
   if {![file exists $report_path] || ![file exists $baseline_path]} {
     error "ECO held route: a check report is missing"
