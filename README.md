@@ -15,8 +15,11 @@ a symbol strobe starts occasions.
 
 Release 1.3 is release 1.2 with one ECO, STATUS bit 8 (`TURNAROUND_LATE`,
 interface document, "Registers"), made on release 1.2's routed top. It is
-commit `da9edfd` (the commits after it add the ECO's picture target and
-documents only). Its release run is run 27, one `make signoff` of that
+commit `da9edfd`. The commits after it add the ECO's picture target and
+documents, make CI's early top sign-off wait for the partition's views
+(`a851fb3`), and fold the ECO check's two checker sessions into one
+procedure with the same output on a trial database (`cb1d3d0`); run 27 ran
+none of them. Its release run is run 27, one `make signoff` of that
 commit from a clean clone, with `build/` linked to an empty folder and an
 empty HOME, as one command, from 02:58:26 to 06:05:04 on 2026-12-23
 (3 h 7 min, run record "Release 1.3"). Every step of the command passed
@@ -97,6 +100,7 @@ figures are in the release 1.3 section above.
 |---|---|---|---|
 | Sign-off, lane partition | SIGNOFF PASS | SIGNOFF PASS prach_lane, 27 passed | yes |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS prach_top, 29 passed | yes |
+| Sign-off, turnaround-late ECO (release 1.3) | SIGNOFF PASS with its frozen check and goals | run 27, commit `da9edfd`: SIGNOFF PASS prach_top_turnaround_late, 30 passed; 24 cells added, none moved or resized, 92 nets rerouted against at most 101; setup +5.9 ps, hold +2.87 ps; flat timing func +5.9 ps setup, +2.2 ps hold (measured) | yes |
 | Core clock, routed partition | slack at least 0 | setup +12.1 ps, hold +1.86 ps (sign-off) | yes |
 | Core clock, routed top | slack at least 0 | setup +5.9 ps, hold +3.25 ps (sign-off) | yes |
 | Core clock, placed | WNS at least -50 ps | -6.8 ps partition, -5.4 ps top (flow) | yes |
@@ -126,8 +130,9 @@ figures are in the release 1.3 section above.
 The RTL is frozen at commit `5a09203` (run record "RTL freeze"); release
 1.3's one change is the ECO's patch in `eco/turnaround_late/`. Earlier
 runs are recorded in `runs/` with their own figures. Clean-clone CI with an
-empty HOME: commit `a851fb3` passed 18 of 18 steps in 9 min 43 s on an
-otherwise idle machine. It makes the top's early sign-off wait for the
+empty HOME: commit `cb1d3d0`, the last that changes a script, passed 18
+of 18 steps in 9 min 17 s on an otherwise idle machine, and commit
+`a851fb3` 18 of 18 in 9 min 43 s. It makes the top's early sign-off wait for the
 partition's views, which it had read without waiting: on `70b2315` it
 started before they were written and failed (17 of 18). Commit `da9edfd`,
 release 1.3's, passed 18 of 18 in 8 min 12 s beside run 27's partition
