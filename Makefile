@@ -183,7 +183,7 @@ check-floorplan: $(LANE)/place.odb $(TOP)/place.odb
 include scripts/measure/measure.mk
 include scripts/views/views.mk
 include scripts/pictures.mk
-include eco/turnaround_late/eco.mk
+include eco/eco.mk
 
 SIGNOFF_JOBS ?= 8
 
@@ -202,42 +202,39 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 	$(call scan_shift,top)
 
 # make signoff runs its steps side by side where their inputs allow, with
-# every step's threads pinned, so that about 15 run at once. The times are
-# those of run 27, the release run of release 1.3, from a clean checkout
-# (a CI run shared the machine for the partition flow's first ten minutes).
+# every step's threads pinned, so that at most 15 run at once. The times are
+# those of run 26, the release run of release 1.2, which had the same steps
+# (run 27 added the turnaround-late ECO's steps, which release 1.4 carries
+# in its RTL instead). Since run 26 the views wait for measure-timing and
+# the bad cases for the views.
 #
-#   step                waits for                              threads   time
-#   lane-flow           -                                      8         40 min
-#   top-flow            lane-flow                              8         65 min
-#   lane-signoff        lane-flow                              6         18 min
-#   lane-scan-shift     lane-flow                              1         2 min
-#   top-signoff         top-flow, lane-scan-shift              10        22 min
-#   top-scan-shift      top-flow                               1         16 min
-#   eco-flow            top-flow                               4         46 min
-#   measure-timing      top-signoff, lane-signoff              6         5 min
-#   views               top-signoff, lane-signoff, timing      4         5 min
-#   measure-bad-cases   top-signoff, lane-signoff, views       4         6 min
-#   measure-layout      top-flow, lane-signoff, bad cases      4         1 min
-#   eco-signoff         eco-flow, top-signoff                  8         29 min
-#   eco-scan-shift      eco-flow                               1         18 min
-#   eco-measure-timing  eco-signoff, lane-signoff              6         6 min
-#   eco-measure-layout  eco-flow, lane-signoff                 4         1 min
+#   step               waits for                              threads   time
+#   lane-flow          -                                      8         44 min
+#   top-flow           lane-flow                              8         63 min
+#   lane-signoff       lane-flow                              6         19 min
+#   lane-scan-shift    lane-flow                              1         4 min
+#   top-signoff        top-flow, lane-scan-shift              14        18 min
+#   top-scan-shift     top-flow                               1         18 min
+#   measure-timing     top-signoff, lane-signoff              6         5 min
+#   views              top-signoff, lane-signoff, timing      4         5 min
+#   measure-bad-cases  top-signoff, lane-signoff, views       4         7 min
+#   measure-layout     top-flow, lane-signoff, bad cases      4         1 min
 #
 # The partition's flow runs alone, so it takes eight threads, as in run 09;
 # on four (run 14) its detailed routing took 1 h 59 min against 46 minutes.
-# About 15 threads run together: top-flow, lane-signoff and lane-scan-shift;
-# then top-signoff, top-scan-shift and the ECO's flow; then the ECO's
-# sign-off beside the measurements and the views, which run one after
-# another. In run 18 the top's sign-off spent 44 of its 65 minutes on the
-# DRC windows, which share its jobs. measure-timing runs its seven sessions
-# three at a time on two threads each. The top's sign-off waits for the
-# lane scan shift, and the views, bad cases and layout figures for each
-# other, only to hold that bound. The clock, offset and flat timing
-# figures, the bad cases and the hand-off views (built, read back and set
-# against the routed top) read the netlists and parasitics that the two
-# sign-off runs write, so they wait for both; the ECO's timing figures read
-# those of the ECO's sign-off. The longest chain is lane-flow, top-flow,
-# eco-flow, eco-signoff and eco-measure-timing: 3 h 7 min in run 27.
+# At most 15 threads run together: top-flow, lane-signoff and
+# lane-scan-shift; then top-signoff and top-scan-shift; then the
+# measurements and the views, which run one after another. The top's
+# sign-off spends most of its time on the DRC windows, which share its
+# jobs. measure-timing runs its seven sessions three at a time on two
+# threads each. The top's sign-off waits for the lane scan shift, and the
+# views, bad cases and layout figures for each other, only to hold that
+# bound. The clock, offset and flat timing figures, the bad cases and the
+# hand-off views (built, read back and set against the routed top) read the
+# netlists and parasitics that the two sign-off runs write, so they wait for
+# both. The longest chain is lane-flow, top-flow, top-signoff,
+# measure-timing, views, measure-bad-cases and measure-layout: 2 h 12 min
+# in run 26.
 #
 # Both sign-off runs take --record, so that runs/signoff.csv gains the
 # release's figures (commit it afterwards); without it the record check
@@ -250,8 +247,7 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 # target fails at the end, naming every step that failed or was skipped.
 SIGNOFF_RUN := build/signoff_run
 SIGNOFF_STEPS := lane-flow top-flow lane-signoff lane-scan-shift top-signoff top-scan-shift \
-	measure-layout measure-timing measure-bad-cases views \
-	eco-flow eco-signoff eco-scan-shift eco-measure-timing eco-measure-layout
+	measure-layout measure-timing measure-bad-cases views
 
 $(SIGNOFF_RUN)/lane-flow.status: COMMAND = $(MAKE) -j1 FLOW_THREADS=8 gds-lane abstract-lane
 
@@ -269,7 +265,7 @@ $(SIGNOFF_RUN)/lane-scan-shift.status: COMMAND = $(call scan_shift,lane)
 
 $(SIGNOFF_RUN)/top-signoff.status: $(SIGNOFF_RUN)/top-flow.status $(SIGNOFF_RUN)/lane-scan-shift.status
 $(SIGNOFF_RUN)/top-signoff.status: FLOWS = lane-flow top-flow
-$(SIGNOFF_RUN)/top-signoff.status: COMMAND = signoff run signoff/prach_top.toml -j 10 --record --out build/signoff/prach_top
+$(SIGNOFF_RUN)/top-signoff.status: COMMAND = signoff run signoff/prach_top.toml -j 14 --record --out build/signoff/prach_top
 
 $(SIGNOFF_RUN)/top-scan-shift.status: $(SIGNOFF_RUN)/top-flow.status
 $(SIGNOFF_RUN)/top-scan-shift.status: FLOWS = lane-flow top-flow
@@ -293,30 +289,6 @@ $(SIGNOFF_RUN)/views.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/la
 	$(SIGNOFF_RUN)/measure-timing.status
 $(SIGNOFF_RUN)/views.status: FLOWS = lane-flow top-flow
 $(SIGNOFF_RUN)/views.status: COMMAND = $(MAKE) -j2 views && $(MAKE) -j1 views-check views-check-bad views-compare
-
-# The turnaround-late ECO (STATUS bit 8) on the routed top, its own sign-off
-# (with the frozen check and the ECO's goals), its scan shift, and the
-# project's measurements of the changed top.
-$(SIGNOFF_RUN)/eco-flow.status: $(SIGNOFF_RUN)/top-flow.status
-$(SIGNOFF_RUN)/eco-flow.status: FLOWS = lane-flow top-flow
-$(SIGNOFF_RUN)/eco-flow.status: COMMAND = $(MAKE) -j1 FLOW_THREADS=4 eco-turnaround-gds
-
-$(SIGNOFF_RUN)/eco-signoff.status: $(SIGNOFF_RUN)/eco-flow.status $(SIGNOFF_RUN)/top-signoff.status
-$(SIGNOFF_RUN)/eco-signoff.status: FLOWS = lane-flow top-flow eco-flow
-$(SIGNOFF_RUN)/eco-signoff.status: COMMAND = signoff run signoff/prach_top_turnaround_late.toml -j 8 --record \
-	--out $(ECO_TURNAROUND_SIGNOFF)
-
-$(SIGNOFF_RUN)/eco-scan-shift.status: $(SIGNOFF_RUN)/eco-flow.status
-$(SIGNOFF_RUN)/eco-scan-shift.status: FLOWS = lane-flow top-flow eco-flow
-$(SIGNOFF_RUN)/eco-scan-shift.status: COMMAND = $(MAKE) -j1 eco-turnaround-scan-shift
-
-$(SIGNOFF_RUN)/eco-measure-timing.status: $(SIGNOFF_RUN)/eco-signoff.status $(SIGNOFF_RUN)/lane-signoff.status
-$(SIGNOFF_RUN)/eco-measure-timing.status: FLOWS = lane-flow top-flow eco-flow
-$(SIGNOFF_RUN)/eco-measure-timing.status: COMMAND = $(MAKE) -j3 MEASURE_THREADS=2 eco-turnaround-measure-timing
-
-$(SIGNOFF_RUN)/eco-measure-layout.status: $(SIGNOFF_RUN)/eco-flow.status $(SIGNOFF_RUN)/lane-signoff.status
-$(SIGNOFF_RUN)/eco-measure-layout.status: FLOWS = lane-flow top-flow eco-flow
-$(SIGNOFF_RUN)/eco-measure-layout.status: COMMAND = $(MAKE) -j1 eco-turnaround-measure-layout
 
 # one step: its log, its line in the run log, and pass, fail or skipped in
 # its status file; the recipe itself never fails, so that later steps run

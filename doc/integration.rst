@@ -288,6 +288,14 @@ Chains                         Domain           Flops   Inverted   Run
 19 (top)                       ``fabric_clk``   126     no         run 18
 =============================  ===============  ======  =========  ========
 
+In release 1.3 the turnaround-late ECO added one scan flop, the STATUS bit
+8 register, to the ``core_clk`` top chain that passed nearest to it: chain
+16, which then held 1,633 flops and returned its input inverted (run 27).
+From release 1.4 the register is in the RTL, and the flow synthesizes,
+places, clocks and stitches it into scan like any other register; the
+table above gives release 1.2's chains, and the release run of release 1.4
+gives its own in its run record.
+
 Chain k enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The longest
 chain takes 2,170 shift cycles, 21.7 us at 10 ns. All 20 chains of the
 routed netlists were shifted through in simulation (run 18).
@@ -372,3 +380,33 @@ and ``sts_lane_reset``) that the routed top had left over their limit or
 within 10% of it. Release 1.1's views gave the partition inputs no slew
 limit and the outputs no load limit: an SoC that still takes release
 1.1's views must hold its own drivers into ``prach_top`` to 300 ps.
+
+Changes after the freeze
+------------------------
+
+Release 1.3 is built by ``make signoff`` at its own commit, ``da9edfd``
+(``git checkout da9edfd``, then ``make signoff`` with ``build/`` empty):
+that commit builds release 1.2's levels, applies the ECO's patches to a
+copy of the sources, and runs the ECO on the routed top as steps of the
+same command. From release 1.4 the change is in ``rtl/`` and no ECO runs.
+
+A later change to a frozen routed top can take release 1.3's method, whose
+files are at that commit:
+
+- the change is a patch against the repository, applied to a copy of the
+  sources and synthesized there; a netlist comparison against the frozen
+  netlist lists the cells to add and remove (``eco/turnaround_late/``);
+- the ECO adds those cells by name to the routed top on free sites, and
+  routes only their nets and the nets whose pins changed, with every other
+  net held as special wiring in a scratch session read from DEF
+  (``flow/lib/eco_held_route.tcl`` and ``flow/eco_held_route.tcl``, kept
+  on main with their checks, ``make eco-held-route-checks``). DRT's
+  checker then runs on the changed database against the frozen one, each
+  in a session of its own (``flow/eco_drc_check.tcl``);
+- the change is signed off by a configuration of its own whose
+  ``[frozen]`` table names the routed top as the start and keeps the
+  ports, pins, pin order, outline, placement and clock tree, with the
+  added and removed cells under ``except``, and whose goals bound the
+  cells added, moved and resized and the nets rerouted, derived from the
+  netlist comparison before the first trial
+  (``signoff/prach_top_turnaround_late.toml`` at that commit).

@@ -21,3 +21,17 @@ Coverage already runs in CI with the functional checks (lines 98.9%,
 branches 98.1% over all twelve runs; the 90% target holds). From this commit
 on, a change to ``rtl/`` needs a reason from a report, a review row or a
 failing test, named in its commit message.
+
+Changes after the freeze
+------------------------
+
+Release 1.3 added STATUS bit 8 (``TURNAROUND_LATE``, interface document,
+"Registers") as an ECO on release 1.2's routed top, from a patch to
+``rtl/top/regs_file.sv`` that was applied only to a copy of the sources
+(run record "Release 1.3"). Release 1.4 applies that patch to ``rtl/``
+itself, with the ECO's bench, specification, integration and design review
+changes, so that a new implementation starts from RTL that carries every
+released change. Its reason is the released ECO: the register and its
+logic are the ones that release 1.3 signed off, and the bench is release
+1.3's, which reads its cases from ``tests/cases/turnaround_late/`` at two
+carriers per lane.

@@ -238,7 +238,7 @@ Open:
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | the Tcl flow: library in `flow/lib`, settings and floorplan per block |
 | `scripts/` | the project's own checks and measurements, design file list, layout pictures |
-| `eco/` | the turnaround-late ECO: RTL, bench, design review and document patches, the netlist comparison and its make rules |
+| `eco/` | make rules kept for the next ECO on a frozen top: the held routing's checks (the method is in the integration notes, "Changes after the freeze") |
 | `signoff/` | signoff configurations, locked limits, open items in `signoff/pending` |
 | `doc/` | specification, interface, design review, integration notes, the delivered skew schedule |
 | `runs/` | the run table and a record of each run that decided something |
@@ -257,10 +257,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make cts-lane`, `make cts-top` | the clock trees |
 | `make gds-lane`, `make gds-top` | each level through post-tree repair, global and detailed routing, the ECO stage, fill, the final database and GDS |
 | `make abstract-lane` | the partition's LEF, Liberty at SS, TT and FF (one session a corner, side by side) and netlist from the routed database, each pin with its electrical budget; `LANE_VIEW_STAGE=floorplan` takes the floorplan instead, with its ports buffered in memory, as CI does, so that the top can be placed beside the partition's own flow |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, the project's own measurements, their bad-input cases, the scan shift of the routed netlists, and the hand-off views built, read back and compared; then the turnaround-late ECO on the routed top with its own `signoff run --record`, scan shift and measurements; the steps run side by side where their inputs allow, within about 15 threads, and `build/signoff_run.log` gets a line per step (start, end, status); it takes hours and runs outside CI |
-| `make eco-turnaround-gds` | the turnaround-late ECO (STATUS bit 8): the patches in `eco/turnaround_late/` applied to a copy under `build/eco/`, that copy synthesized and compared with the frozen netlist, the new cells added by name to the routed top, placed, repaired and routed on their own nets with every other wire held, then fill, final database and GDS in `build/eco/turnaround_late/flow/prach_top/` |
-| `make eco-turnaround-signoff`, `make eco-turnaround-scan-shift`, `make eco-turnaround-measure-timing`, `make eco-turnaround-measure-layout` | the ECO's sign-off configuration (`signoff/prach_top_turnaround_late.toml`, with its `[frozen]` table and goals), the scan shift of its netlist, and the project's measurements of the changed top |
-| `make eco-turnaround-picture` | the picture of the ECO's window in `runs/pictures/` from its routed database |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, the project's own measurements, their bad-input cases, the scan shift of the routed netlists, and the hand-off views built, read back and compared; the steps run side by side where their inputs allow, within about 15 threads, and `build/signoff_run.log` gets a line per step (start, end, status); it takes hours and runs outside CI |
 | `make eco-held-route-checks` | the held routing's procedures on wires written by the test, with their bad inputs (in CI) |
 | `make views`, `make views-check` | the hand-off views of both levels in `build/views/` from the routed databases, and their read-back in the tool that takes each; `make views-check-bad` must catch seven planted faults, and `make views-compare` sets the top's SS model against the routed top's timing at its ports |
 | `make carrier-range`, `make carrier-outline` | the top bench's workload, `reset_lane` and `strobe_reject` at one and three carriers per lane, and the floorplan outline of both levels at one and three carriers from synthesized netlists |
