@@ -6,7 +6,7 @@ it. Each row below is a fault that was shown with a failing case, the fix
 that the specification now contains, and the test or run that covers it.
 Rows R1 to R11 come from the first review of the plan and rows R12 to R17
 from a second one. Row R18 covers the ECO that adds STATUS bit 8,
-TURNAROUND_LATE. Bench runs are named by their ``+test`` argument.
+TURNAROUND_LATE, and row R19 the SRAM clock gates of release 1.4. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,19 @@ TURNAROUND_LATE. Bench runs are named by their ``+test`` argument.
        clears it, and the first access the core takes reads it clear; every
        other run reads it clear at its end (``workload`` at 2,263 cycles in
        run 20)
+   * - R19
+     - medium
+     - Each SRAM is clocked through its own gate, whose enable is the
+       access that also drives ``ce_in``. An enable that missed an access
+       edge would lose the write or the read. With the enable tied to
+       ``write``, or taken from a register one cycle after the access,
+       every one of the twelve bench runs failed on the first occasion's
+       bins.
+     - The enable is the access itself, so the macro sees exactly the
+       edges on which ``ce_in`` is high, and its output holds between
+       them until the read register takes it in the next cycle.
+       ``test_mode`` holds every SRAM gate open.
+     - every bench run: each occasion's bins against the model, through
+       both SRAM kinds (the occasion banks and the transform's working
+       pair); the gate-level run of sign-off's workload on the routed
+       netlist

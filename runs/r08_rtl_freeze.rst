@@ -35,3 +35,10 @@ released change. Its reason is the released ECO: the register and its
 logic are the ones that release 1.3 signed off, and the bench is release
 1.3's, which reads its cases from ``tests/cases/turnaround_late/`` at two
 carriers per lane.
+
+Release 1.4 also gates each SRAM's clock with its access (design review,
+row R19). Its reason is the workload power of release 1.3 at sign-off: each
+``fakeram_256x64`` drew 2.69 mW of internal power on its clock pin, which
+toggled every cycle, while its ``ce_in`` was high in 1.1 to 2.0% of the
+workload's time at the banks and in 32 to 34% at the transform's working
+pair (sign-off's power table and activity of run 27).

@@ -71,7 +71,7 @@ proc feed_gates_from_tree {clock root_net radius} {
   set units [$chip_block getDbUnitsPerMicron]
   set gates {}
   foreach inst [$chip_block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
       lappend gates $inst
     }
   }
@@ -172,7 +172,7 @@ proc clone_clock_gates {cluster_size master_name} {
   set master [[ord::get_db] findMaster $master_name]
   set gates {}
   foreach inst [$chip_block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
       lappend gates $inst
     }
   }

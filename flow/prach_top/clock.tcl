@@ -8,17 +8,25 @@ set_dont_use $dont_use_cells
 set chip_block [ord::get_db_block]
 set units [$chip_block getDbUnitsPerMicron]
 
-# SRAM and partition clock pins off the tree
+# SRAM gates and partition clock pins off the tree
 # Left on, the tree builder balances the SRAMs and partitions on a macro tree
 # of their own. The partitions get their own early branch below instead.
+# Each SRAM is clocked through its own gate, whose clock pin comes off the
+# tree here.
 set sram_clocks {}
+set sram_gates {}
 set partition_clocks {}
 foreach inst [$chip_block getInsts] {
   switch [[$inst getMaster] getName] {
     fakeram_256x64 {
       set iterm [$inst findITerm clk]
+      set gate [[[$iterm getNet] getFirstOutput] getInst]
+      if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "SRAM [$inst getName] is not clocked through a clock gate"
+      }
       lappend sram_clocks $iterm
-      $iterm disconnect
+      lappend sram_gates $gate
+      [$gate findITerm CLK] disconnect
     }
     prach_lane {
       set iterm [$inst findITerm core_clk]
@@ -134,9 +142,11 @@ foreach arm [list [lrange $pins_by_x 0 1] [lrange $pins_by_x 2 3]] arm_x $arm_xs
 }
 
 # SRAM clocks
-# Each SRAM pin (25 fF) gets a buffer of its own, fed from the net ahead of
-# the leaf buffer of the nearest free register, so that it is clocked with
-# the registers beside it without loading their leaf.
+# Each SRAM gate sits beside its SRAM's clock pin and drives the pin (25 fF)
+# through a buffer of its own. The gate is fed from the tree net one level
+# above the leaf buffer of the nearest free register, so that the gate and
+# the buffer together take about the leaf's place and the SRAM is clocked
+# with the registers beside it.
 set free_registers {}
 foreach inst [$chip_block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -147,7 +157,7 @@ foreach inst [$chip_block getInsts] {
   }
 }
 set sram_index 0
-foreach iterm $sram_clocks {
+foreach iterm $sram_clocks gate $sram_gates {
   set pin [$iterm getBBox]
   set best ""
   set best_distance 1e12
@@ -160,11 +170,19 @@ foreach iterm $sram_clocks {
     }
   }
   set leaf [[[$best findITerm CLK] getNet] getFirstOutput]
-  $iterm connect [[[$leaf getInst] findITerm A] getNet]
+  set tap [[[$leaf getInst] findITerm A] getNet]
+  set parent [$tap getFirstOutput]
+  if {$parent ne "NULL" && [string match clkbuf_* [[$parent getInst] getName]]} {
+    set tap [[[$parent getInst] findITerm A] getNet]
+  }
+  [$gate findITerm CLK] connect $tap
+  set pin_x [expr {double([$pin xCenter]) / $units}]
+  set pin_y [expr {double([$pin yCenter]) / $units}]
+  $gate setLocation [expr {int(($pin_x - 4.0) * $units)}] [expr {int($pin_y * $units)}]
   estimate_parasitics -placement
   set sram_name [[$iterm getInst] getName]
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $sram_name/clk] \
-    -location [list [expr {double([$pin xCenter]) / $units - 2.0}] [expr {double([$pin yCenter]) / $units}]] \
+    -location [list [expr {$pin_x - 2.0}] $pin_y] \
     -buffer_name sram_clock_$sram_index -net_name sram_clock_net_$sram_index
   incr sram_index
 }

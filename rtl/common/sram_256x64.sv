@@ -1,7 +1,10 @@
 // Single-port 256x64 SRAM with a read register. Read data is valid in the
-// cycle after the read register loads, two cycles after the access.
+// cycle after the read register loads, two cycles after the access. The
+// macro is clocked only in cycles with an access, because its clock pin
+// draws the same energy on every edge whether ce_in is high or not.
 module sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        access,
   input  logic        write,
   input  logic [7:0]  address,
@@ -11,9 +14,17 @@ module sram_256x64 (
 
   logic [63:0] sram_out;
   logic        read_pending;
+  logic        ram_clk;
+
+  clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk)
+  );
 
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (access),
     .we_in   (write),
     .addr_in (address),

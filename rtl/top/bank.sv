@@ -7,6 +7,7 @@
 module bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // commands from occasion control
   input  logic        cmd_write,
@@ -245,12 +246,13 @@ module bank (
 
   // SRAM port, own operations first
   sram_256x64 u_sram (
-    .clk        (clk),
-    .access     (port_access | rd_select),
-    .write      (port_access & port_write),
-    .address    (port_access ? port_address : rd_address),
-    .write_data (port_data),
-    .read_data  (read_data)
+    .clk         (clk),
+    .test_enable (test_mode),
+    .access      (port_access | rd_select),
+    .write       (port_access & port_write),
+    .address     (port_access ? port_address : rd_address),
+    .write_data  (port_data),
+    .read_data   (read_data)
   );
 
   assign rd_stall = port_access;

@@ -267,6 +267,7 @@ module prach_top
   bank u_bank [CARRIERS-1:0] (
     .clk            (core_clk),
     .rst_n          (core_rst_n_sync),
+    .test_mode      (test_mode),
     .cmd_write      (cmd_write),
     .cmd_add        (cmd_add),
     .cmd_discard    (cmd_discard),

@@ -304,21 +304,23 @@ module prach_transform (
   logic [63:0] w1_read_word;
 
   sram_256x64 u_w0 (
-    .clk        (core_clk),
-    .access     (w0_access),
-    .write      (w0_write),
-    .address    (w0_address),
-    .write_data (write_word),
-    .read_data  (w0_read_word)
+    .clk         (core_clk),
+    .test_enable (test_mode),
+    .access      (w0_access),
+    .write       (w0_write),
+    .address     (w0_address),
+    .write_data  (write_word),
+    .read_data   (w0_read_word)
   );
 
   sram_256x64 u_w1 (
-    .clk        (core_clk),
-    .access     (w1_access),
-    .write      (w1_write),
-    .address    (w1_address),
-    .write_data (write_word),
-    .read_data  (w1_read_word)
+    .clk         (core_clk),
+    .test_enable (test_mode),
+    .access      (w1_access),
+    .write       (w1_write),
+    .address     (w1_address),
+    .write_data  (write_word),
+    .read_data   (w1_read_word)
   );
 
   assign w0_read_data = w0_read_word[47:0];
