@@ -26,7 +26,7 @@ MEASURE_STA := sta -no_init -no_splash -threads $(MEASURE_THREADS) -exit
 measure_run = mkdir -p $(dir $(1)) && { $(2) > $(1) 2>&1; status=$$?; grep -h '^MEASURE' $(1); exit $$status; }
 
 .PHONY: measure measure-utilization measure-slvt measure-clock measure-offsets measure-hold-buffers \
-	measure-channels measure-flat-timing measure-bad-cases skew-schedule-doc
+	hold-buffer-endpoints measure-channels measure-flat-timing measure-bad-cases skew-schedule-doc
 
 # Figures of the routed databases alone, and figures that read the sign-off
 # runs' netlists and parasitics, which make signoff runs after those runs
@@ -89,6 +89,16 @@ measure-hold-buffers:
 	  $(MEASURE_OPENROAD) scripts/measure/hold_buffers.tcl)
 	@$(call measure_run,$(MEASURE_OUT)/hold_buffers_prach_top.log,BLOCK=prach_top DB=$(MEASURE_TOP_DB) \
 	  $(MEASURE_OPENROAD) scripts/measure/hold_buffers.tcl)
+
+# The top's hold buffers by the endpoint, clock and master that each serves,
+# on FF parasitics; a report with no limit, so it is not part of measure.
+hold-buffer-endpoints:
+	@mkdir -p $(MEASURE_OUT)
+	@BLOCK=prach_top DB=$(MEASURE_TOP_DB) SPEF=$(MEASURE_TOP_PARASITICS)/FF.spef VIEWS=$(MEASURE_LANE_VIEWS) \
+	  OUTPUT=$(MEASURE_OUT)/hold_buffer_endpoints_prach_top.tsv \
+	  $(MEASURE_OPENROAD) scripts/measure/hold_buffer_endpoints.tcl > $(MEASURE_OUT)/hold_buffer_endpoints_prach_top.log 2>&1 \
+	  || { tail -5 $(MEASURE_OUT)/hold_buffer_endpoints_prach_top.log; exit 1; }
+	@sed -n '/^buffers /,$$p' $(MEASURE_OUT)/hold_buffer_endpoints_prach_top.log
 
 measure-channels:
 	@$(call measure_run,$(MEASURE_OUT)/channels.log,DB=$(MEASURE_TOP_DB) \

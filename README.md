@@ -261,6 +261,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make eco-held-route-checks` | the held routing's procedures on wires written by the test, with their bad inputs (in CI) |
 | `make views`, `make views-check` | the hand-off views of both levels in `build/views/` from the routed databases, and their read-back in the tool that takes each; `make views-check-bad` must catch seven planted faults, and `make views-compare` sets the top's SS model against the routed top's timing at its ports |
 | `make carrier-range`, `make carrier-outline` | the top bench's workload, `reset_lane` and `strobe_reject` at one and three carriers per lane, and the floorplan outline of both levels at one and three carriers from synthesized netlists |
+| `make hold-buffer-endpoints` | the routed top's hold buffers grouped by the endpoint class, clocks and master of the worst FF hold path through each, on sign-off's FF parasitics, with one row a buffer in `build/measure/hold_buffer_endpoints_prach_top.tsv` |
 | `make skew-schedule-doc` | `doc/skew_schedule.rst`, the delivered schedule with the achieved offsets of a measurement run (`MEASURE_RUN` names the run) |
 | `make pictures` | the pictures of the top by unit, of its core clock tree, and of the partition by unit, in `runs/pictures/` |
 | `make power-sources` | regenerates the top's feed points for sign-off's IR drop from its floorplan |
