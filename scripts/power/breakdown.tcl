@@ -69,12 +69,14 @@ if {[catch {
     set cell [get_property $inst ref_name]
     set master [[sta::sta_to_db_inst $inst] getMaster]
     set library_cell [$inst liberty_cell]
+    set physical [expr {[string match FILLER* $cell] || [string match DECAP* $cell] || [string match TAPCELL* $cell]}]
+    if {$library_cell eq "NULL" && !$physical} {
+      error "no Liberty for $name ($cell)"
+    }
     if {[$master isBlock]} {
       set kind macro
-    } elseif {[string match FILLER* $cell] || [string match DECAP* $cell] || [string match TAPCELL* $cell]} {
+    } elseif {$physical} {
       set kind physical
-    } elseif {$library_cell eq "NULL"} {
-      error "no Liberty for $name ($cell)"
     } elseif {[string match ICGx* $cell]} {
       set kind clock_gate
     } elseif {[dict exists $registers $name]} {

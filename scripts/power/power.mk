@@ -22,7 +22,8 @@ $(POWER_TARGETS): power-breakdown-%:
 	@mkdir -p $(POWER_OUT)/$*/session
 	SIGNOFF_LEVEL=$(POWER_SIGNOFF)/$* OUT=$(POWER_OUT)/$*/session \
 	  openroad -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power/breakdown.tcl \
-	  > $(POWER_OUT)/$*/session.log 2>&1 || { tail -5 $(POWER_OUT)/$*/session.log; exit 1; }
+	  > $(POWER_OUT)/$*/session.log 2>&1 \
+	  || { grep -m1 -A5 '^Error' $(POWER_OUT)/$*/session.log || tail -5 $(POWER_OUT)/$*/session.log; exit 1; }
 	$(POWER_PYTHON) scripts/power/report.py --level $* --signoff $(POWER_SIGNOFF)/$* \
 	  --session $(POWER_OUT)/$*/session --config signoff/$*.toml --units scripts/power/units.tsv \
 	  --out $(POWER_OUT)/$* --tolerance $(POWER_TOLERANCE_PCT) > $(POWER_OUT)/$*/report.log \

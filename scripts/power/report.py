@@ -26,6 +26,8 @@ def read_table(path, columns, numeric=()):
         if header != list(columns):
             raise InputError(f"{path}: header {header} is not {list(columns)}")
         for number, line in enumerate(handle, start=2):
+            if not line.endswith("\n"):
+                raise InputError(f"{path} line {number} is cut short (no end of line)")
             fields = line.rstrip("\n").split("\t")
             if len(fields) != len(columns):
                 raise InputError(f"{path} line {number}: {len(fields)} fields, expected {len(columns)}")
@@ -571,7 +573,7 @@ def write_reports(level, out, tolerance):
     if verdict == "FAIL":
         print(f"power-breakdown: {level.name}: the sum is {100 * difference:+.2f}% from sign-off's power_mw, "
               f"beyond {100 * tolerance:.0f}%: a category, unit or fixed macro power is counted twice or "
-              f"left out", file=sys.stderr)
+              "left out (the tables are in breakdown.txt)", file=sys.stderr)
         return False
     return True
 
