@@ -81,8 +81,9 @@ def read_units(path, level):
 
 
 def unit_by_path(name, rules):
+    """A prefix is an instance path, or a level net whose register synthesis named after it (net$_DFF...)."""
     for prefix, unit in rules:
-        if name == prefix or name.startswith(prefix + ".") or name.startswith(prefix + "["):
+        if name == prefix or name.startswith((prefix + ".", prefix + "[", prefix + "$")):
             return unit
     return None
 
@@ -305,31 +306,14 @@ class Level:
                 self.unit[name] = "clock tree"
         # Partition instances carry a fixed power, so the top's own cells next
         # to them are given to the top's units on their other side.
+        placed = set(self.unit)
         anchors = {name for name, row in self.by_name.items()
                    if row["kind"] == "macro" and not row["cell"].startswith("fakeram")}
         clock_nets = {row["net"] for row in self.pins if row["register_clock"] == "1"}
         for name in self.clock_cells:
             clock_nets.update(self.output_nets(name))
-        neighbours = {}
-        for row in self.cells:
-            name = row["instance"]
-            if name in self.unit:
-                continue
-            fanout, fanin = [], []
-            # A flat register is an output register of the unit that computes
-            # its D input, and its scan pins run along the chain across units.
-            register = row["kind"] == "register" and any(pin["pin"] == "D" for pin in self.pins_of[name])
-            for pin in self.pins_of[name]:
-                if pin["net"] in clock_nets or (register and pin["pin"] != "D"):
-                    continue
-                if pin["direction"] == "output":
-                    fanout.extend(sink["instance"] for sink in self.sinks.get(pin["net"], []) if sink["instance"])
-                else:
-                    source = self.driver.get(pin["net"])
-                    if source is not None and source["instance"]:
-                        fanin.append(source["instance"])
-            neighbours[name] = ([n for n in fanout if n not in anchors], [n for n in fanin if n not in anchors])
         units_of_rows = {unit for _, unit in self.rules}
+        neighbours = self.neighbours(anchors, clock_nets)
         waves = 0
         while True:
             decided = {}
@@ -350,7 +334,8 @@ class Level:
             self.unit.update(decided)
             waves += 1
         self.assign_waves = waves
-        left = [name for name in neighbours if name not in self.unit]
+        flat = [row["instance"] for row in self.cells if row["instance"] not in placed]
+        left = [name for name in flat if name not in self.unit]
         for name in left:
             if self.pins_of[name]:
                 # only ports, partition pins and other such cells around it
@@ -358,8 +343,33 @@ class Level:
             else:
                 raise InputError(f"{name} ({self.by_name[name]['cell']}) has no signal neighbour, "
                                  f"so it cannot be given a unit")
-        self.flat_assigned = sum(1 for name in neighbours if self.unit[name] in units_of_rows)
+        self.flat_assigned = sum(1 for name in flat if self.unit[name] in units_of_rows)
         self.flat_left = len(left)
+
+    def neighbours(self, anchors, clock_nets):
+        """Cells each unplaced cell drives and is driven by, on its signal nets."""
+        found = {}
+        for row in self.cells:
+            name = row["instance"]
+            if name in self.unit:
+                continue
+            fanout, fanin = [], []
+            # scan pins run along the chain across units, so a register
+            # votes by its data and outputs only
+            register = row["kind"] == "register"
+            for pin in self.pins_of[name]:
+                net = pin["net"]
+                if net in clock_nets or (register and pin["pin"] not in ("D", "Q", "QN")):
+                    continue
+                if pin["direction"] == "output":
+                    fanout.extend(sink["instance"] for sink in self.sinks.get(net, []) if sink["instance"])
+                else:
+                    source = self.driver.get(net)
+                    if source is not None and source["instance"]:
+                        fanin.append(source["instance"])
+            found[name] = ([other for other in fanout if other not in anchors],
+                           [other for other in fanin if other not in anchors])
+        return found
 
     def gating(self):
         self.gating_rows = []
@@ -529,8 +539,9 @@ def write_reports(level, out, tolerance):
         "Cells with a unit's instance path belong to it. The clock tree's own buffers and inverters (flat "
         "names) form the clock tree row. Every other flat cell (synthesis names, repair, hold and port "
         "buffers) takes the unit that most of its signal neighbours have, counting the cells it drives and "
-        "those driving its inputs, in waves outwards from the named cells. A flat register counts only the "
-        "cell driving its D pin, since it is an output register of the unit that computes it. "
+        "those driving its inputs (for a register only its D and Q pins), in waves outwards from the named "
+        "cells. A register that synthesis named after a level net (such as odd_i[3]$_DFFE_PP_) belongs to the "
+        "unit that drives the net, by the unit table. "
         f"{level.flat_assigned} cells were placed in {level.assign_waves} waves. Partition instances do not "
         "vote, and cells that touch only ports, partition pins or each other form the ports and partition "
         f"pins row ({level.flat_left} cells).", 100)
