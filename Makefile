@@ -183,6 +183,7 @@ check-floorplan: $(LANE)/place.odb $(TOP)/place.odb
 include scripts/measure/measure.mk
 include scripts/views/views.mk
 include scripts/pictures.mk
+include scripts/power/power.mk
 include eco/eco.mk
 
 SIGNOFF_JOBS ?= 8
@@ -247,7 +248,7 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 # target fails at the end, naming every step that failed or was skipped.
 SIGNOFF_RUN := build/signoff_run
 SIGNOFF_STEPS := lane-flow top-flow lane-signoff lane-scan-shift top-signoff top-scan-shift \
-	measure-layout measure-timing measure-bad-cases views
+	measure-layout measure-timing measure-bad-cases views power-breakdown
 
 $(SIGNOFF_RUN)/lane-flow.status: COMMAND = $(MAKE) -j1 FLOW_THREADS=8 gds-lane abstract-lane
 
@@ -278,12 +279,16 @@ $(SIGNOFF_RUN)/measure-layout.status: COMMAND = $(MAKE) -j1 -k $(MEASURE_LAYOUT)
 
 $(SIGNOFF_RUN)/measure-timing.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status
 $(SIGNOFF_RUN)/measure-timing.status: FLOWS = lane-flow top-flow
-$(SIGNOFF_RUN)/measure-timing.status: COMMAND = $(MAKE) -j3 -k MEASURE_THREADS=2 $(MEASURE_TIMING)
+$(SIGNOFF_RUN)/measure-timing.status: COMMAND = $(MAKE) -j3 -k MEASURE_THREADS=2 $(MEASURE_TIMING) hold-buffer-endpoints
 
 $(SIGNOFF_RUN)/measure-bad-cases.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status \
 	$(SIGNOFF_RUN)/views.status
 $(SIGNOFF_RUN)/measure-bad-cases.status: FLOWS = lane-flow top-flow
 $(SIGNOFF_RUN)/measure-bad-cases.status: COMMAND = $(MAKE) -j1 -k measure-bad-cases
+
+$(SIGNOFF_RUN)/power-breakdown.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status
+$(SIGNOFF_RUN)/power-breakdown.status: FLOWS = lane-flow top-flow
+$(SIGNOFF_RUN)/power-breakdown.status: COMMAND = $(MAKE) -j2 POWER_THREADS=1 power-breakdown
 
 $(SIGNOFF_RUN)/views.status: $(SIGNOFF_RUN)/top-signoff.status $(SIGNOFF_RUN)/lane-signoff.status \
 	$(SIGNOFF_RUN)/measure-timing.status

@@ -91,6 +91,7 @@ small_checks() {
   step signoff_lane_design signoff run signoff/prach_lane.toml --only lock,design -j 2 --out build/signoff/ci_lane_design
   step carrier_range make carrier-range CARRIER_RANGE_JOBS=2
   step eco_held_route_checks make eco-held-route-checks
+  step power_breakdown_bad make power-breakdown-bad
 }
 
 # The top's synthesis is its own make, beside the partition's: the two

@@ -110,8 +110,3 @@ reason = "the carrier index port is four bits wide for up to twelve carriers, an
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite's HTRANS[0] tells SEQ from NONSEQ, and the slave treats both transfers alike"
-
-# each partition draws its own measured workload power at the top: the
-# partition's sign-off read 13.035 mW in run 14
-[power]
-macro_mw.prach_lane = 13.04

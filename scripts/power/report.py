@@ -131,6 +131,14 @@ class Level:
                                         ("internal_w", "switching_w", "leakage_w", "total_w"))
         self.figures = read_figures(signoff / "report.json")
         self.macro_mw = read_config_power(args.config)
+        # a hardened block that the configuration leaves out counts with its
+        # own sign-off run's power, as sign-off counts it
+        for row in self.cells:
+            cell = row["cell"]
+            if row["kind"] == "macro" and not cell.startswith("fakeram") and cell not in self.macro_mw:
+                block_report = signoff.parent / cell / "report.json"
+                if block_report.is_file():
+                    self.macro_mw[cell] = read_figures(block_report)["power_mw"]
         self.rules = read_units(args.units, self.name)
         self.by_name = {row["instance"]: row for row in self.cells}
         for row in self.cells:
@@ -517,8 +525,8 @@ def write_reports(level, out, tolerance):
     fixed = {cell: value for cell, value in level.macro_mw.items()
              if any(row["cell"] == cell for row in level.cells)}
     if fixed:
-        lines.append("fixed macro power from the sign-off configuration: "
-                     + ", ".join(f"{cell} {value} mW each" for cell, value in sorted(fixed.items())))
+        lines.append("fixed macro power from the sign-off configuration or the block's own run: "
+                     + ", ".join(f"{cell} {value:.3f} mW each" for cell, value in sorted(fixed.items())))
     lines.append(f"clock ports: {', '.join(level.clock_ports)}")
     lines += ["", "By category", ""]
     lines += table_lines(["category"] + power_header,
