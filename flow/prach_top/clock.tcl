@@ -143,10 +143,12 @@ foreach arm [list [lrange $pins_by_x 0 1] [lrange $pins_by_x 2 3]] arm_x $arm_xs
 
 # SRAM clocks
 # Each SRAM gate sits beside its SRAM's clock pin and drives the pin (25 fF)
-# through a buffer of its own. The gate is fed from the tree net one level
-# above the leaf buffer of the nearest free register, so that the gate and
-# the buffer together take about the leaf's place and the SRAM is clocked
-# with the registers beside it.
+# through a buffer of its own. The gate is fed from the tree two levels
+# above the leaf buffer of the nearest free register. One level up, gate and
+# buffer take about the leaf's place, and the SRAM was clocked about 20 ps
+# after the registers that feed it, which with the macro's 50 ps hold
+# called for about 990 hold buffers at its inputs (run 27). One level more
+# clocks it about one buffer earlier.
 set free_registers {}
 foreach inst [$chip_block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -156,6 +158,7 @@ foreach inst [$chip_block getInsts] {
     }
   }
 }
+set sram_tap_levels 2
 set sram_index 0
 foreach iterm $sram_clocks gate $sram_gates {
   set pin [$iterm getBBox]
@@ -171,8 +174,9 @@ foreach iterm $sram_clocks gate $sram_gates {
   }
   set leaf [[[$best findITerm CLK] getNet] getFirstOutput]
   set tap [[[$leaf getInst] findITerm A] getNet]
-  set parent [$tap getFirstOutput]
-  if {$parent ne "NULL" && [string match clkbuf_* [[$parent getInst] getName]]} {
+  for {set level 0} {$level < $sram_tap_levels} {incr level} {
+    set parent [$tap getFirstOutput]
+    if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} break
     set tap [[[$parent getInst] findITerm A] getNet]
   }
   [$gate findITerm CLK] connect $tap
