@@ -136,23 +136,36 @@ proc eco_decoded_shapes {wire} {
   return $count
 }
 
+proc eco_special_boxes {net} {
+  set count 0
+  foreach swire [$net getSWires] {
+    incr count [llength [$swire getWires]]
+  }
+  return $count
+}
+
 # every net outside the list is held; returns {nets held, shapes}
 proc eco_hold_other_nets {block names} {
   set held 0
   set shapes 0
+  set boxes 0
   set decoded 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $names [$net getName]]} continue
     if {[$net getWire] ne "NULL"} {
       incr decoded [eco_decoded_shapes [$net getWire]]
     }
+    set boxes_before [eco_special_boxes $net]
     incr shapes [eco_hold_net $net]
+    incr boxes [expr {[eco_special_boxes $net] - $boxes_before}]
     incr held
   }
   # A patch or segment that the conversion missed would be invisible to the
-  # router, which could then route into it.
-  if {$shapes != $decoded} {
-    error "ECO held route: $shapes special shapes written for $decoded decoded wire shapes"
+  # router, which could then route into it. The special boxes on the nets
+  # are counted as well as the conversion's own count.
+  if {$shapes != $decoded || $boxes != $decoded} {
+    error "ECO held route: $shapes special shapes written ($boxes boxes on the nets) for $decoded decoded\
+      wire shapes"
   }
   return [list $held $shapes]
 }

@@ -6,7 +6,8 @@
 #     database stops the copy, and the comparison that ends each copy sees
 #     a point moved by 1 nm;
 #   - held as special wiring, the wire gives one special shape for each
-#     shape that the decoder reads, the patch included;
+#     shape that the decoder reads, the patch included, and holding the
+#     other nets stops when a net's patch is lost;
 #   - the DRC report reader and the release choice name the held nets that
 #     meet a routed one, never a supply net, and the reader stops on a line
 #     that it cannot read.
@@ -110,6 +111,42 @@ foreach swire [$held getSWires] {
 }
 verdict hold [expr {$decoded == 7 && $shapes == $decoded && $boxes == $shapes && [$held isSpecial]
   && [$held getWire] eq "NULL"}] "decoded $decoded, written $shapes, special boxes $boxes"
+
+# Holding every other net must count the shapes on both sides, and stop
+# when a held net's shapes do not all become special wiring. The stand-in
+# conversion drops each net's last box, the patch, as the conversion did
+# when it read the path iterator alone, and still returns the full count.
+proc scratch_block {} {
+  set db [odb::dbDatabase_create]
+  odb::read_lef $db [technology_lef]
+  return [new_block $db]
+}
+
+set hold_block [scratch_block]
+foreach name {hold_a hold_b routed_c} {
+  write_wire [odb::dbNet_create $hold_block $name]
+}
+set failed [catch {eco_hold_other_nets $hold_block [dict create routed_c 1]} counts]
+verdict hold_other_nets [expr {!$failed && $counts eq {2 14} && ![[$hold_block findNet routed_c] isSpecial]}] \
+  $counts
+
+set lossy_block [scratch_block]
+foreach name {hold_a hold_b} {
+  write_wire [odb::dbNet_create $lossy_block $name]
+}
+rename eco_hold_net eco_hold_net_whole
+proc eco_hold_net {net} {
+  set count [eco_hold_net_whole $net]
+  set swire [lindex [$net getSWires] end]
+  odb::dbSBox_destroy [lindex [$swire getWires] end]
+  return $count
+}
+set failed [catch {eco_hold_other_nets $lossy_block {}} message]
+rename eco_hold_net {}
+rename eco_hold_net_whole eco_hold_net
+verdict hold_lost_shape_refused \
+  [expr {$failed && [string match "*14 special shapes written (12 boxes on the nets) for 14 decoded*" $message]}] \
+  "a held net that lost a patch was taken: $message"
 
 # DRC report reader and the choice of held nets to release
 foreach name {routed_a routed_b held_a held_b} {
