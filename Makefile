@@ -177,6 +177,12 @@ check-floorplan: $(LANE)/place.odb $(TOP)/place.odb
 	BLOCK=prach_top BUILD_DIR=$(abspath $(TOP)) SETTINGS=$(FLOORPLAN_SETTINGS) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# the ECO's slew targets on a netlist written by the test, with the nets
+# that an absolute target misses (no build folder needed)
+.PHONY: eco-slew-checks
+eco-slew-checks:
+	openroad -no_init -no_splash -exit tests/cases/eco_slew_targets.tcl
+
 # The whole sign-off, from a clean checkout: both levels to GDS, the command
 # on each, the project's own measurements and the scan shift of the routed
 # netlists.

@@ -48,24 +48,27 @@ if {[info exists eco_partition_hold_margin_ps] && $eco_partition_hold_margin_ps 
 set slew_lines {}
 set slew_changed 0
 set slew_missed 0
-if {[info exists eco_max_slew_ps]} {
-  set slew_before [worst_slew]
-  lassign [swap_slew_drivers $eco_max_slew_ps $eco_hold_target_ps] slew_swapped slew_left
-  set slew_after [worst_slew]
+if {[info exists eco_slew_margin_pct]} {
+  lassign [worst_slew] slew_net slew_before limit_before
+  lassign [swap_slew_drivers $eco_slew_margin_pct $eco_hold_target_ps] slew_swapped slew_left slew_picked
+  lassign [worst_slew] slew_net_after slew_after limit_after
   foreach entry $slew_swapped {
     lappend eco_slew_cells [lindex $entry 0]
-    puts "ECO: swapped to SL for slew (cell, old master, slew before and after in ps): $entry"
+    puts "ECO: swapped to SL for slew (cell, old master, slew before and after, target in ps): $entry"
   }
   foreach entry $slew_left {
-    puts "ECO: slew above the target left (net, slew in ps, driver, reason): $entry"
+    puts "ECO: slew above the target left (net, slew, target in ps, driver, reason): $entry"
   }
   set slew_changed [llength $slew_swapped]
-  set slew_missed [expr {$slew_after > $eco_slew_limit_ps}]
-  puts [format "ECO: worst slew %.1f ps before, %.1f ps after, target %.1f ps, limit %.1f ps" \
-    $slew_before $slew_after $eco_max_slew_ps $eco_slew_limit_ps]
-  set slew_lines [list "slew_target_ps $eco_max_slew_ps" "slew_limit_ps $eco_slew_limit_ps" \
-    [format "before_max_slew_ps %.1f" $slew_before] "slew_cells_swapped $slew_changed" \
-    "slew_nets_left_above_target [llength $slew_left]" [format "after_max_slew_ps %.1f" $slew_after]]
+  set slew_missed [expr {$slew_after > $limit_after}]
+  puts [format "ECO: nearest its slew limit %s at %.1f ps of %.1f ps before, %s at %.1f ps of %.1f ps after,\
+    %d nets above their target (limit less %s%%)" $slew_net $slew_before $limit_before $slew_net_after \
+    $slew_after $limit_after $slew_picked $eco_slew_margin_pct]
+  set slew_lines [list "slew_margin_pct $eco_slew_margin_pct" \
+    [format "before_slew_limit_pct %.1f" [expr {100.0 * $slew_before / $limit_before}]] \
+    "slew_nets_above_target $slew_picked" "slew_cells_swapped $slew_changed" \
+    "slew_nets_left_above_target [llength $slew_left]" \
+    [format "after_slew_limit_pct %.1f" [expr {100.0 * $slew_after / $limit_after}]]]
   set judged [corner_slacks]
 }
 
@@ -246,10 +249,10 @@ if {[llength $partition_hold]} {
     lappend missed partition_pin_hold
   }
 }
-if {[info exists eco_max_slew_ps]} {
-  set slew_final [worst_slew]
-  lappend slew_lines [format "after_repair_max_slew_ps %.1f" $slew_final]
-  if {$slew_final > $eco_slew_limit_ps} {
+if {[info exists eco_slew_margin_pct]} {
+  lassign [worst_slew] slew_net slew_final limit_final
+  lappend slew_lines [format "after_repair_slew_limit_pct %.1f" [expr {100.0 * $slew_final / $limit_final}]]
+  if {$slew_final > $limit_final} {
     lappend missed slew
   }
 }

@@ -92,6 +92,7 @@ small_checks() {
   step carrier_range make carrier-range CARRIER_RANGE_JOBS=2
   step eco_held_route_checks make eco-held-route-checks
   step power_breakdown_bad make power-breakdown-bad
+  step eco_slew_checks make eco-slew-checks
 }
 
 # The top's synthesis is its own make, beside the partition's: the two

@@ -335,10 +335,10 @@ proc edit_and_reroute {body} {
 
 # slew by Vt swaps
 # A signal driver whose routed slew at SS comes within the block's margin of
-# the cell libraries' limit goes from L or R to SL, whose layout is the same,
-# so that no wire moves. The slew is read at every pin of the net, the loads
+# its net's limit goes from L or R to SL, whose layout is the same, so that
+# no wire moves. The slew is read at every pin of the net, the loads
 # included, since the far end of a long net reads the worst. A swap is taken
-# back if it leaves the net above the target, takes SS setup below the worse
+# back if it leaves the net above its target, takes SS setup below the worse
 # of zero and its figure before, or takes hold at either corner below the
 # worse of the hold target and its figure before (with the partition pins'
 # margin held where the caller holds it). Clock nets are left alone.
@@ -357,9 +357,102 @@ proc net_max_slew {net} {
   return $worst
 }
 
-# signal nets whose slew reads above the target, as {net driver slew},
-# worst first; the driver is empty where a port or a partition drives
-proc slew_nets {target_ps} {
+# max_transition of each pin or bus of a Liberty file, in ps, by cell/pin,
+# the library default where the pin has none; limits already in the dict
+# given are kept where smaller
+proc liberty_slew_limits {path {limits {}}} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set scale 1000.0
+  if {[regexp {time_unit\s*:\s*"1ps"} $text]} {
+    set scale 1.0
+  }
+  set default ""
+  regexp {default_max_transition\s*:\s*([0-9.eE+-]+)} $text -> default
+  set found [dict create]
+  set cell ""
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {$cell ne "" && [regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> group pin]} {
+      if {$default ne ""} {
+        dict set found $cell/$pin [expr {$default * $scale}]
+      }
+    } elseif {$pin ne "" && [regexp {^\s*max_transition\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set found $cell/$pin [expr {$value * $scale}]
+    }
+  }
+  dict for {key limit} $found {
+    if {![dict exists $limits $key] || $limit < [dict get $limits $key]} {
+      dict set limits $key $limit
+    }
+  }
+  return $limits
+}
+
+# A net's limit is the smallest max_transition at any of its loads: the
+# Liberty pin's or the library default, the SDC's, and on the top the
+# partition view's pin budget (40 ps at cfg_* pins, far under the cells'
+# 320 ps). sta's own check gives it at every cell input, but lists no
+# SRAM input (the SRAM's only limit is its library default, 227 ps), so a
+# load that the check leaves out takes its figure from the Liberty of the
+# SRAM and the partition views. A load found in neither stops the ECO.
+# Returns 0 for a net without loads.
+proc net_slew_limit {net} {
+  global block_libs
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {![llength $loads]} {
+    return 0
+  }
+  tee -quiet -variable report [list report_check_types -max_slew -net $net -max_count 100000 \
+    -no_line_splits -digits 2]
+  set limits [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> name limit]} {
+      if {![dict exists $limits $name] || $limit < [dict get $limits $name]} {
+        dict set limits $name $limit
+      }
+    }
+  }
+  set smallest ""
+  foreach pin $loads {
+    set name [get_full_name $pin]
+    if {[dict exists $limits $name]} {
+      set limit [dict get $limits $name]
+    } else {
+      if {![info exists ::eco_liberty_slew_limits]} {
+        set ::eco_liberty_slew_limits [liberty_slew_limits [sram_library]]
+        foreach library $block_libs {
+          foreach corner {ss ff} {
+            set ::eco_liberty_slew_limits [liberty_slew_limits [string map [list CORNER $corner] $library] \
+              $::eco_liberty_slew_limits]
+          }
+        }
+      }
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      set key $cell/[get_property $pin lib_pin_name]
+      # a bus bit takes its bus's limit
+      if {![dict exists $::eco_liberty_slew_limits $key]} {
+        regsub {\[[0-9]+\]$} $key {} key
+      }
+      if {![dict exists $::eco_liberty_slew_limits $key]} {
+        error "ECO: no slew limit for $name ($key) in sta's check or the Liberty read:\n$report"
+      }
+      set limit [dict get $::eco_liberty_slew_limits $key]
+    }
+    if {$smallest eq "" || $limit < $smallest} {
+      set smallest $limit
+    }
+  }
+  return $smallest
+}
+
+# signal nets whose slew reads above the given share of their limit, as
+# {net driver slew limit}, the highest share first; the driver is empty
+# where a port or a partition drives
+proc slew_nets {share} {
   set found {}
   foreach db_net [[ord::get_db_block] getNets] {
     if {[$db_net isSpecial] || [$db_net getSigType] in {POWER GROUND CLOCK}} continue
@@ -369,7 +462,8 @@ proc slew_nets {target_ps} {
     set pins [get_pins -quiet -of_objects $net]
     if {![llength $pins] || [llength [get_property [lindex $pins 0] clocks]]} continue
     set slew [net_max_slew $net]
-    if {$slew <= $target_ps} continue
+    set limit [net_slew_limit $net]
+    if {$limit <= 0 || $slew <= $share * $limit} continue
     set driver ""
     set master ""
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -379,36 +473,40 @@ proc slew_nets {target_ps} {
     }
     # a tie cell's net never switches, so it has no slew to hold
     if {[string match TIE* $master]} continue
-    lappend found [list [get_full_name $net] $driver $slew]
+    lappend found [list [get_full_name $net] $driver $slew $limit [expr {$slew / $limit}]]
   }
-  return [lsort -real -decreasing -index 2 $found]
+  return [lmap item [lsort -real -decreasing -index 4 $found] {lrange $item 0 3}]
 }
 
+# the net nearest its limit, as {net slew limit}
 proc worst_slew {} {
-  set worst 0.0
-  foreach item [slew_nets 0] {
-    set worst [expr {max($worst, [lindex $item 2])}]
+  set worst [lindex [slew_nets 0] 0]
+  if {![llength $worst]} {
+    error "ECO: no signal net with a slew limit"
   }
-  return $worst
+  lassign $worst net driver slew limit
+  return [list $net $slew $limit]
 }
 
-proc swap_slew_drivers {target_ps hold_target_ps} {
-  set nets [slew_nets $target_ps]
+proc swap_slew_drivers {margin_pct hold_target_ps} {
+  set share [expr {1.0 - $margin_pct / 100.0}]
+  set nets [slew_nets $share]
   set swapped {}
   set left {}
   set start [corner_slacks]
   set setup_floor [expr {min(0.0, [dict get $start setup_SS])}]
   foreach item $nets {
-    lassign $item net_name driver slew_was
+    lassign $item net_name driver slew_was limit
+    set target [expr {$share * $limit}]
     set net [sta::find_net $net_name]
     if {$driver eq ""} {
-      lappend left [format "%s %.1f no_cell_driver" $net_name $slew_was]
+      lappend left [format "%s %.1f %.1f no_cell_driver" $net_name $slew_was $target]
       continue
     }
     set inst [sta::find_instance $driver]
     set master [get_property $inst ref_name]
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavour]} {
-      lappend left [format "%s %.1f %s" $net_name $slew_was $master]
+      lappend left [format "%s %.1f %.1f %s" $net_name $slew_was $target $master]
       continue
     }
     set before [corner_slacks]
@@ -416,7 +514,7 @@ proc swap_slew_drivers {target_ps hold_target_ps} {
     set slew_now [net_max_slew $net]
     set after [corner_slacks]
     set reason ""
-    if {$slew_now > $target_ps} {
+    if {$slew_now > $target} {
       set reason [format "slew_%.1f" $slew_now]
     } elseif {[dict get $after setup_SS] < min($setup_floor, [dict get $before setup_SS])} {
       set reason setup
@@ -430,12 +528,12 @@ proc swap_slew_drivers {target_ps hold_target_ps} {
     }
     if {$reason ne ""} {
       replace_cell $inst $master
-      lappend left [format "%s %.1f %s %s" $net_name $slew_was $master $reason]
+      lappend left [format "%s %.1f %.1f %s %s" $net_name $slew_was $target $master $reason]
       continue
     }
-    lappend swapped [format "%s %s %.1f %.1f" $driver $master $slew_was $slew_now]
+    lappend swapped [format "%s %s %.1f %.1f %.1f" $driver $master $slew_was $slew_now $target]
   }
-  return [list $swapped $left]
+  return [list $swapped $left [llength $nets]]
 }
 
 # partition outputs against their load limit

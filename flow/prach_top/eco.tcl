@@ -16,13 +16,14 @@ set eco_partition_hold_margin_ps 6
 # misses, which stand in signoff/pending.
 set eco_buffers 0
 
-# Slew: drivers that read above the target on the routed database at SS go
-# from L or R to SL. The flow's extraction is not sign-off's: in run 16 one
-# top driver read 339.2 ps at sign-off against the cell libraries' 320 ps
-# limit, after design repair at global route had kept a fifth in hand, so
-# the target keeps 15% in hand.
-set eco_slew_limit_ps 320
-set eco_max_slew_ps 272
+# Slew: drivers whose net reads above its target on the routed database at
+# SS go from L or R to SL. A net's target is the smallest max_transition at
+# its loads less this margin. The flow's extraction is not sign-off's: in
+# run 16 one top driver read 339.2 ps at sign-off against the cell
+# libraries' 320 ps limit, after design repair at global route had kept a
+# fifth in hand, so the target keeps 15% in hand (272 ps on a 320 ps load,
+# 34 ps at a partition's cfg_* pin).
+set eco_slew_margin_pct 15
 
 # Load: a partition output whose routed net still exceeds the view's
 # max_capacitance (the top's 10 fF budget plus the partition's own wire to
