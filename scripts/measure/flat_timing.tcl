@@ -45,13 +45,71 @@ proc leaf_pins {net} {
   return $pins
 }
 
+# rows of sta's check of one net, as {pin limit figure}, the pin's smallest
+# limit where it has several
+proc check_rows {kind net} {
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -$kind -net $net -max_count 1000000 -no_line_splits -digits 3} message]
+  set report [sta::redirect_string_end]
+  if {$failed} {
+    error $message
+  }
+  set rows [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit figure]} {
+      if {![dict exists $rows $pin] || $limit < [lindex [dict get $rows $pin] 0]} {
+        dict set rows $pin [list $limit $figure]
+      }
+    } elseif {[string trim $line] ne "" && ![regexp {^(max (slew|capacitance)|Pin\s+Limit.*|-+)$} $line]} {
+      error "unread line in the $kind check of [get_full_name $net]: $line"
+    }
+  }
+  return $rows
+}
+
+# Capacitance of every net against its drivers' limits (Liberty's
+# max_capacitance and the SDC's), read net by net: sta's violator search
+# left out small overloads that a read of the net shows. Each driver over
+# its limit is listed. Returns the number over.
+proc read_capacitance {} {
+  set seen [dict create]
+  set over 0
+  set worst {0 {}}
+  set nets 0
+  foreach net [get_nets -hierarchical *] {
+    incr nets
+    dict for {pin row} [check_rows max_capacitance $net] {
+      if {[dict exists $seen $pin]} continue
+      dict set seen $pin 1
+      lassign $row limit cap
+      set line [format "%s %.3f fF, limit %.3f fF, on %s" $pin $cap $limit [get_full_name $net]]
+      if {$cap > $limit} {
+        incr over
+        puts "capacitance over its limit: $line"
+      }
+      if {$limit > 0 && $cap / $limit > [lindex $worst 0]} {
+        set worst [list [expr {$cap / $limit}] $line]
+      }
+    }
+  }
+  if {![dict size $seen]} {
+    error "no driver of the $nets nets has a capacitance limit"
+  }
+  puts "capacitance read net by net: $nets nets, [dict size $seen] drivers, worst [lindex $worst 1]"
+  return $over
+}
+
 # Partition pins against the budgets in the partition's view: the slew at
-# the cells behind an input, and the top's load on an output. Each pin within
-# 10% of its limit is listed. Returns the number over their limits.
+# the cells behind an input, with both levels' wires, and the top's load on
+# an output. Each pin within 10% of its limit is listed. The cells behind an
+# input are also held to their own slew limits. Returns the number of pins
+# over their budgets and of cells over their own limits.
 proc read_boundary {partitions limits} {
   set scene [sta::cmd_scene]
   set over 0
+  set cells_over 0
   set worst {input {0 {}} output {0 {}}}
+  set worst_cell {0 {}}
   foreach partition $partitions {
     set instance [get_full_name $partition]
     foreach boundary_pin [get_pins -of_objects $partition] {
@@ -68,14 +126,29 @@ proc read_boundary {partitions limits} {
       if {$kind eq "max_transition"} {
         set figure 0.0
         set at ""
+        set own [check_rows max_slew $inner]
         foreach pin [leaf_pins $inner] {
           if {[get_property $pin direction] ne "input"} {
             continue
           }
+          set name [get_full_name $pin]
           set slew [get_property $pin slew_max]
           if {$slew > $figure} {
             set figure $slew
-            set at [get_full_name $pin]
+            set at $name
+          }
+          if {![dict exists $own $name]} {
+            error "sta's slew check gives $name no limit"
+          }
+          set cell_limit [lindex [dict get $own $name] 0]
+          set line [format "%s slew %.1f ps, limit %.1f ps, behind %s" $name $slew $cell_limit \
+            [get_full_name $boundary_pin]]
+          if {$slew > $cell_limit} {
+            incr cells_over
+            puts "cell behind the boundary over its own limit: $line"
+          }
+          if {$slew / $cell_limit > [lindex $worst_cell 0]} {
+            set worst_cell [list [expr {$slew / $cell_limit}] $line]
           }
         }
         set what "input slew"
@@ -105,7 +178,8 @@ proc read_boundary {partitions limits} {
   foreach side {input output} {
     puts "worst boundary $side: [lindex [dict get $worst $side] 1]"
   }
-  return $over
+  puts "worst cell behind the boundary: [lindex $worst_cell 1]"
+  return [list $over $cells_over]
 }
 
 measure_main {
@@ -123,7 +197,12 @@ measure_main {
 
   # Each level's SPEF comes from its own extraction, the partition's once
   # for every instance. A missing file fails the run, but the timing is
-  # still reported without it.
+  # still reported without it. sta joins each partition net read with -path
+  # to the top's net at the pin, so a net across the boundary is timed with
+  # both levels' wires: on run 27's top, net14251 into u_lane2/cfg_channel[2]
+  # reads 3.91 fF of wire (the top's 2.46 fF and the partition's 1.45 fF),
+  # and the slew behind the pin is the same as with the two halves written
+  # out as one net.
   set missing 0
   set spef [measure_setting TOP_PARASITICS]/$corner.spef
   if {[file isfile $spef]} {
@@ -147,21 +226,21 @@ measure_main {
   measure_report flat_hold_slack_ps_${mode}_$corner [format %.1f [worst_slack -min]] 0 min
 
   # electrical limits
-  # Liberty's and the SDC's limits over the whole netlist, then the
-  # partition pins against their budgets, which in the flat netlist are no
-  # cell's limit. At a partition input sta takes the top's parasitics for the
-  # slew of the whole net, so the partition's own wire from the pin is left
-  # out of the slew at the cells behind it.
+  # Liberty's and the SDC's limits over the whole netlist, capacitance net
+  # by net, then the partition pins against their budgets, which in the flat
+  # netlist are no cell's limit.
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
   measure_report flat_slew_violations_${mode}_$corner [sta::max_slew_violation_count] 0
-  measure_report flat_capacitance_violations_${mode}_$corner [sta::max_capacitance_violation_count] 0
+  puts "capacitance violators in sta's search: [sta::max_capacitance_violation_count]"
+  measure_report flat_capacitance_violations_${mode}_$corner [read_capacitance] 0
   if {[sta::max_fanout_check_limit] > 1e29} {
     puts "fanout: neither Liberty nor the SDC sets a limit"
   }
   measure_report flat_fanout_violations_${mode}_$corner [sta::max_fanout_violation_count] 0
   set view [measure_setting LANE_VIEWS]/prach_lane_[string tolower $corner].lib
-  measure_report flat_boundary_violations_${mode}_$corner \
-    [read_boundary $partitions [view_limits $view]] 0
+  lassign [read_boundary $partitions [view_limits $view]] boundary_over cells_over
+  measure_report flat_boundary_violations_${mode}_$corner $boundary_over 0
+  measure_report flat_boundary_cell_slew_violations_${mode}_$corner $cells_over 0
   # Port budgets count from the mean core arrival, which in the flat netlist
   # takes in the partitions' late registers. The worst paths between
   # registers are shown apart, since that mean does not touch them.

@@ -116,8 +116,11 @@ $(FLAT_TIMING_TARGETS): measure-flat-timing-%:
 	  TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) LANE_PARASITICS=$(MEASURE_LANE_PARASITICS) \
 	  LANE_VIEWS=$(MEASURE_LANE_VIEWS) $(MEASURE_STA) scripts/measure/flat_timing.tcl)
 
-# Each script must fail on its spoiled input. The databases are spoiled
-# copies of the ones above, written under MEASURE_OUT/cases.
+# Each script must fail on its spoiled input. The databases and SPEF files
+# are spoiled copies of the ones above, written under MEASURE_OUT/cases. Of
+# the partition's SPEF, one copy has its wires from the pins 1000 times as
+# resistive, and one has a net just over its driver's 92.16 fF (BUFx2 at
+# SS), which sta's violator search does not count.
 MEASURE_CASES := $(MEASURE_OUT)/cases
 
 # $(call measure_bad_lines,NAME,REGEX,COMMAND): passes only when COMMAND
@@ -133,6 +136,11 @@ measure_bad_case = $(call measure_bad_lines,$(1),^MEASURE .*(FAIL$$|ERROR),$(2))
 # a figure that the routed design passes while another figure of the same
 # script fails
 measure_bad_figure = $(call measure_bad_lines,$(1),^MEASURE $(2) .*FAIL$$,$(3))
+
+# $(call measure_spoil_spef,NAME,SPEF,SETTINGS): a spoiled copy of a SPEF file
+# in MEASURE_CASES/NAME, under the same file name
+measure_spoil_spef = $(3) SPEF=$(2) OUT=$(MEASURE_CASES)/$(1)/$(notdir $(2)) tclsh tests/cases/measure_bad_parasitics.tcl \
+	> $(MEASURE_CASES)/spoil_$(1).log 2>&1 || { tail -5 $(MEASURE_CASES)/spoil_$(1).log; exit 1; }
 
 measure_spoil = CASE=$(1) DB=$(2) OUT=$(MEASURE_CASES)/$(1).odb $(MEASURE_OPENROAD) tests/cases/measure_bad_databases.tcl \
 	> $(MEASURE_CASES)/spoil_$(1).log 2>&1 || { tail -5 $(MEASURE_CASES)/spoil_$(1).log; exit 1; }
@@ -178,3 +186,13 @@ measure-bad-cases:
 	  TOP_NETLIST=$(MEASURE_TOP_NETLIST) LANE_NETLIST=$(MEASURE_LANE_NETLIST) \
 	  TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) LANE_PARASITICS=$(MEASURE_LANE_PARASITICS) \
 	  LANE_VIEWS=$(MEASURE_CASES)/tight_views $(MEASURE_STA) scripts/measure/flat_timing.tcl)
+	@$(call measure_spoil_spef,port_wires,$(MEASURE_LANE_PARASITICS)/SS.spef,CASE=port_wires FACTOR=1000)
+	@$(call measure_bad_figure,flat_boundary_wire,flat_boundary_cell_slew_violations_func_SS,MODE=func CORNER=SS \
+	  TOP_NETLIST=$(MEASURE_TOP_NETLIST) LANE_NETLIST=$(MEASURE_LANE_NETLIST) \
+	  TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) LANE_PARASITICS=$(MEASURE_CASES)/port_wires \
+	  LANE_VIEWS=$(MEASURE_LANE_VIEWS) $(MEASURE_STA) scripts/measure/flat_timing.tcl)
+	@$(call measure_spoil_spef,overload,$(MEASURE_LANE_PARASITICS)/SS.spef,CASE=overload MASTER=BUFx2_ASAP7_75t_R TOTAL=0.0922)
+	@$(call measure_bad_figure,flat_capacitance,flat_capacitance_violations_func_SS,MODE=func CORNER=SS \
+	  TOP_NETLIST=$(MEASURE_TOP_NETLIST) LANE_NETLIST=$(MEASURE_LANE_NETLIST) \
+	  TOP_PARASITICS=$(MEASURE_TOP_PARASITICS) LANE_PARASITICS=$(MEASURE_CASES)/overload \
+	  LANE_VIEWS=$(MEASURE_LANE_VIEWS) $(MEASURE_STA) scripts/measure/flat_timing.tcl)
