@@ -60,20 +60,91 @@ proc pin_budget {budget port} {
   error "no budget for $name"
 }
 
-# outside drivers and loads
-# A BUFx4 drives every input, in every edge and at both corners, because
-# sign-off takes a driving cell and no bare input transition. It gives less
-# slew than the budgets allow; at the budgets the NCO accumulators keep
-# 8.9 ps of setup slack instead of 12.1 ps (sta on run 20's sign-off netlist
-# and parasitics), and the top's timing and flat timing read the real slew.
-# A view leaves the drivers out, because write_timing_model would count the
-# clock port's driver into every arc.
-if {!([info exists ::abstract_view] && $::abstract_view)} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-}
+# outside loads
 foreach port [all_outputs] {
   set_load [pin_budget $::output_load_budget $port] $port
 }
+
+# outside drivers
+# Sign-off takes a driving cell at every input and no bare input transition,
+# and one cell gives each pin a slew that follows its load (a BUFx4 gave
+# 13.6 to 21.8 ps at the cfg_* pins of run 27 at SS, 6.7 to 10.5 ps at FF).
+# So every input is driven at its budget instead. Each edge, early and late
+# apart, gets the strongest cell of input_drive_cells that reaches the
+# budget from a 320 ps edge at the cell's own input (the end of the kit's
+# tables), and that input edge is then bisected down to the least that still
+# gives the budget at the pin. This holds at whatever corner and parasitics
+# the session has; where the flow holds SS and FF in one session, the late
+# edge is set at SS and the early one at FF.
+# Where that cell overshoots the budget even from a sharp edge (a heavy pin
+# between two sizes), the next stronger cell is kept and its input edge goes
+# beyond the tables, where the timer extrapolates. So do the 300 ps inputs
+# with the least load, on the weakest cell.
+# A view leaves the drivers out, because write_timing_model would count the
+# clock port's driver into every arc.
+set ::input_drive_cells {BUFx4_ASAP7_75t_R INVx4_ASAP7_75t_R INVx3_ASAP7_75t_R
+  INVx2_ASAP7_75t_R INVx1_ASAP7_75t_R INVxp67_ASAP7_75t_R INVxp33_ASAP7_75t_R}
+
+# drive of one port edge: rise or fall at the pin, min or max
+proc drive_input {port edge side cell transition} {
+  set_driving_cell -$edge -$side -lib_cell $cell -pin Y \
+    -input_transition_rise $transition -input_transition_fall $transition $port
+}
+
+proc drive_at_budget {port edge side budget} {
+  set pin [sta::get_port_pin $port]
+  set slew slew_${side}_$edge
+  set stronger {}
+  foreach cell $::input_drive_cells {
+    drive_input $port $edge $side $cell 320
+    if {[get_property $pin $slew] >= $budget} {
+      break
+    }
+    set stronger $cell
+  }
+  drive_input $port $edge $side $cell 0
+  if {[get_property $pin $slew] > $budget && $stronger ne {}} {
+    set cell $stronger
+  }
+
+  set low 0.0
+  set high 320.0
+  drive_input $port $edge $side $cell $high
+  while {[get_property $pin $slew] < $budget} {
+    set low $high
+    set high [expr {2 * $high}]
+    if {$high > 10240} {
+      error "[get_name $port] does not reach $budget ps"
+    }
+    drive_input $port $edge $side $cell $high
+  }
+  for {set step 0} {$step < 14} {incr step} {
+    set middle [expr {($low + $high) / 2}]
+    drive_input $port $edge $side $cell $middle
+    if {[get_property $pin $slew] >= $budget} {
+      set high $middle
+    } else {
+      set low $middle
+    }
+  }
+  drive_input $port $edge $side $cell $high
+}
+
+# The flow calls this again once it has estimated the wires.
+proc drive_inputs_at_budget {} {
+  if {[info exists ::abstract_view] && $::abstract_view} {
+    return
+  }
+  foreach port [all_inputs] {
+    set budget [pin_budget $::input_slew_budget $port]
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        drive_at_budget $port $edge $side $budget
+      }
+    }
+  }
+}
+drive_inputs_at_budget
 
 # port budgets, from the mean clock arrival
 # The partition's budgets follow from the top's. Partition and top registers
