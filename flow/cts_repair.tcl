@@ -9,7 +9,7 @@ source $root/flow/$block/route.tcl
 open_routing_stage cts
 set_parasitic_layers
 set_dont_use $dont_use_cells
-estimate_parasitics -placement
+estimate_wires -placement
 
 # later clock for registers named in late_clock_registers
 # Each leaf that reaches them gets one buffer ahead of their clock pins.
@@ -26,14 +26,14 @@ dict for {net pins} $leaves {
     -buffer_name late_clock_$index -net_name late_clock_net_$index
   incr index
 }
-estimate_parasitics -placement
+estimate_wires -placement
 
 repair_setup_and_hold
-estimate_parasitics -placement
+estimate_wires -placement
 
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+estimate_wires -placement
 
 global_connect
 save_stage cts_repair

@@ -9,15 +9,17 @@ set_dont_use *_ASAP7_75t_SL
 
 remove_buffers
 buffer_ports -inputs -outputs
+# the inputs' loads are now their port buffers
+drive_inputs
 
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
-estimate_parasitics -placement
+estimate_wires -placement
 
 # scan chains by location, legalized by the next detailed placement
 source $root/flow/lib/scan_stitch.tcl
 stitch_scan_chains $scan_chains $build/scan_chains.txt
-estimate_parasitics -placement
+estimate_wires -placement
 
 global_connect
 save_stage global_place

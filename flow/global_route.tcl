@@ -12,7 +12,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 pin_access
 global_route -congestion_report_file $build/congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_wires -global_routing
 
 # repair on routed estimates, then route what moved
 repair_setup_and_hold
@@ -20,7 +20,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
 check_placement -verbose
-estimate_parasitics -global_routing
+estimate_wires -global_routing
 
 global_connect
 save_stage global_route

@@ -4,17 +4,17 @@ source [file dirname [info script]]/lib/flow.tcl
 open_stage repair
 set_parasitic_layers
 set_dont_use $dont_use_cells
-estimate_parasitics -placement
+estimate_wires -placement
 
 # The repair only touches failing endpoints, so SLVT goes only where LVT and
 # RVT could not close the path.
 repair_timing -setup -setup_margin $setup_margin_ps
-estimate_parasitics -placement
+estimate_wires -placement
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
+estimate_wires -placement
 
 global_connect
 save_stage place

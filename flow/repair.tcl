@@ -7,11 +7,11 @@ set_dont_use $dont_use_cells
 # The resizer takes its cell lists from the first repair of a session, so
 # SLVT stays out here and is released in the next stage's own session.
 set_dont_use *_ASAP7_75t_SL
-estimate_parasitics -placement
+estimate_wires -placement
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
-estimate_parasitics -placement
+estimate_wires -placement
 
 global_connect
 save_stage repair

@@ -81,6 +81,22 @@ proc read_constraints {} {
   }
 }
 
+# wire estimate, with the inputs driven again at their budgets
+# The lane SDC drives every input so that its pin sees the slew budget, on
+# the loads known when it is read. Read before the wires are estimated, that
+# overshoots once they are (core_rst_n came to 670 ps for its 250 ps on run
+# 27's layout), so the stages estimate through this.
+proc estimate_wires {args} {
+  estimate_parasitics {*}$args
+  drive_inputs
+}
+
+proc drive_inputs {} {
+  if {[llength [info commands ::drive_inputs_at_budget]]} {
+    drive_inputs_at_budget
+  }
+}
+
 proc open_stage {stage {corner SS}} {
   global build
   read_timing $corner

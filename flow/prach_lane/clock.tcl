@@ -24,7 +24,7 @@ detailed_placement
 
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+estimate_wires -placement
 global_connect
 save_stage cts
 
