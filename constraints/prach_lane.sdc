@@ -67,23 +67,23 @@ foreach port [all_outputs] {
 
 # outside drivers
 # Sign-off takes a driving cell at every input and no bare input transition,
-# and one cell gives each pin a slew that follows its load (a BUFx4 gave
+# and a cell alone gives each pin a slew that follows its load (a BUFx4 gave
 # 13.6 to 21.8 ps at the cfg_* pins of run 27 at SS, 6.7 to 10.5 ps at FF).
-# So every input is driven at its budget instead. Each edge, early and late
-# apart, gets the strongest cell of input_drive_cells that reaches the
-# budget from a 320 ps edge at the cell's own input (the end of the kit's
-# tables), and that input edge is then bisected down to the least that still
-# gives the budget at the pin. This holds at whatever corner and parasitics
-# the session has; where the flow holds SS and FF in one session, the late
-# edge is set at SS and the early one at FF.
-# Where that cell overshoots the budget even from a sharp edge (a heavy pin
-# between two sizes), the next stronger cell is kept and its input edge goes
-# beyond the tables, where the timer extrapolates. So do the 300 ps inputs
-# with the least load, on the weakest cell.
+# So every input gets its own cell from input_drive_cells, the one that
+# sign-off's port entries name, and the edge at the cell's own input is
+# bisected, rise and fall apart, to the least that gives the budget at the
+# pin. This holds at whatever corner and parasitics the session
+# has; where the flow holds SS and FF in one session, the late edge is set at
+# SS and the early one at FF. Each cell is the strongest that stays within
+# the budget from a sharp edge on its heaviest pin at SS, and none is
+# stronger than the BUFx4 that the top's port budgets assume. Lighter pins
+# need input edges beyond the end of the kit's tables (320 ps), where the
+# timer extrapolates: up to about 460 ps at cfg_* and 580 ps at lane_clk at
+# FF, about 1 ns at core_clk at FF, and some ns for the 300 ps inputs.
 # A view leaves the drivers out, because write_timing_model would count the
 # clock port's driver into every arc.
-set ::input_drive_cells {BUFx4_ASAP7_75t_R INVx4_ASAP7_75t_R INVx3_ASAP7_75t_R
-  INVx2_ASAP7_75t_R INVx1_ASAP7_75t_R INVxp67_ASAP7_75t_R INVxp33_ASAP7_75t_R}
+set ::input_drive_cells {{cfg_*} INVx4_ASAP7_75t_R core_clk BUFx4_ASAP7_75t_R
+  lane_clk INVx4_ASAP7_75t_R core_rst_n INVx1_ASAP7_75t_R * INVxp33_ASAP7_75t_R}
 
 # drive of one port edge: rise or fall at the pin, min or max
 proc drive_input {port edge side cell transition} {
@@ -91,34 +91,21 @@ proc drive_input {port edge side cell transition} {
     -input_transition_rise $transition -input_transition_fall $transition $port
 }
 
-proc drive_at_budget {port edge side budget} {
+proc drive_at_budget {port edge side cell budget} {
   set pin [sta::get_port_pin $port]
   set slew slew_${side}_$edge
-  set stronger {}
-  foreach cell $::input_drive_cells {
-    drive_input $port $edge $side $cell 320
-    if {[get_property $pin $slew] >= $budget} {
-      break
-    }
-    set stronger $cell
-  }
-  drive_input $port $edge $side $cell 0
-  if {[get_property $pin $slew] > $budget && $stronger ne {}} {
-    set cell $stronger
-  }
-
   set low 0.0
   set high 320.0
   drive_input $port $edge $side $cell $high
   while {[get_property $pin $slew] < $budget} {
     set low $high
     set high [expr {2 * $high}]
-    if {$high > 10240} {
+    if {$high > 20480} {
       error "[get_name $port] does not reach $budget ps"
     }
     drive_input $port $edge $side $cell $high
   }
-  for {set step 0} {$step < 14} {incr step} {
+  for {set step 0} {$step < 16} {incr step} {
     set middle [expr {($low + $high) / 2}]
     drive_input $port $edge $side $cell $middle
     if {[get_property $pin $slew] >= $budget} {
@@ -131,15 +118,27 @@ proc drive_at_budget {port edge side budget} {
 }
 
 # The flow calls this again once it has estimated the wires.
+# Hold is worst with the fastest edge that the top may deliver, so the early
+# side of a data input keeps a BUFx4 from a sharp edge and only its late side
+# is held at the budget. Timed at the budget, the early side cut the hold
+# buffers of the clock tree repair from 593 to 60 in a trial, since the slow
+# edge hid real hold paths from the pins. A clock's slew enters both ends of
+# every path, so its early side is set at the budget too.
+set ::clock_ports {core_clk lane_clk}
 proc drive_inputs_at_budget {} {
   if {[info exists ::abstract_view] && $::abstract_view} {
     return
   }
   foreach port [all_inputs] {
     set budget [pin_budget $::input_slew_budget $port]
+    set cell [pin_budget $::input_drive_cells $port]
+    set sides [expr {[get_name $port] in $::clock_ports ? {min max} : {max}}]
     foreach edge {rise fall} {
-      foreach side {min max} {
-        drive_at_budget $port $edge $side $budget
+      if {"min" ni $sides} {
+        drive_input $port $edge min BUFx4_ASAP7_75t_R 0
+      }
+      foreach side $sides {
+        drive_at_budget $port $edge $side $cell $budget
       }
     }
   }

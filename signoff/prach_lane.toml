@@ -20,10 +20,12 @@ vars = { MODE = "shift" }
 [[timing.port]]
 name = ["lane_iq*", "lane_valid"]
 input_ns = [0.0, 3.8]
+driver = "INVxp33_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["cfg_*"]
 input_ns = [0.0, 0.35]
+driver = "INVx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["car_*", "sts_*"]
@@ -32,10 +34,24 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
 input_ns = [0.0, 0.6]
+driver = "INVxp33_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out*"]
 output_ns = [0.0, 0.6]
+
+# the constraints' drivers, each input at its slew budget
+[[timing.port]]
+name = ["lane_clk"]
+driver = "INVx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["core_rst_n"]
+driver = "INVx1_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["lane_rst_n"]
+driver = "INVxp33_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["*"]
