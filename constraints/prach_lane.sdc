@@ -72,14 +72,14 @@ foreach port [all_outputs] {
 # So every input gets its own cell from input_drive_cells, the one that
 # sign-off's port entries name, and the edge at the cell's own input is
 # bisected, rise and fall apart, to the least that gives the budget at the
-# pin. This holds at whatever corner and parasitics the session
-# has; where the flow holds SS and FF in one session, the late edge is set at
-# SS and the early one at FF. Each cell is the strongest that stays within
-# the budget from a sharp edge on its heaviest pin at SS, and none is
-# stronger than the BUFx4 that the top's port budgets assume. Lighter pins
-# need input edges beyond the end of the kit's tables (320 ps), where the
-# timer extrapolates: up to about 460 ps at cfg_* and 580 ps at lane_clk at
-# FF, about 1 ns at core_clk at FF, and some ns for the 300 ps inputs.
+# pin. This holds at whatever corner and parasitics the session has; where
+# the flow holds SS and FF in one session, the late side is set at SS. Each
+# cell is the strongest that stays within the budget from a sharp edge on its
+# heaviest pin at SS, and none is stronger than the BUFx4 that the top's port
+# budgets assume. Lighter pins need input edges beyond the end of the kit's
+# tables (320 ps), where the timer extrapolates: up to about 460 ps at cfg_*
+# and 580 ps at lane_clk at FF, about 1 ns at core_clk at FF, and some ns for
+# the 300 ps inputs.
 # A view leaves the drivers out, because write_timing_model would count the
 # clock port's driver into every arc.
 set ::input_drive_cells {{cfg_*} INVx4_ASAP7_75t_R core_clk BUFx4_ASAP7_75t_R
@@ -115,6 +115,7 @@ proc drive_at_budget {port edge side cell budget} {
     }
   }
   drive_input $port $edge $side $cell $high
+  return $high
 }
 
 # The flow calls this again once it has estimated the wires.
@@ -123,7 +124,10 @@ proc drive_at_budget {port edge side cell budget} {
 # is held at the budget. Timed at the budget, the early side cut the hold
 # buffers of the clock tree repair from 593 to 60 in a trial, since the slow
 # edge hid real hold paths from the pins. A clock's slew enters both ends of
-# every path, so its early side is set at the budget too.
+# every path, so its early side is set at the budget too. In the flow's
+# session with SS and FF, that would set the early side at FF and the late
+# one at SS, and the clock's early edge would come out slower than its late
+# one at either corner; so there the early side copies the late one.
 set ::clock_ports {core_clk lane_clk}
 proc drive_inputs_at_budget {} {
   if {[info exists ::abstract_view] && $::abstract_view} {
@@ -132,13 +136,14 @@ proc drive_inputs_at_budget {} {
   foreach port [all_inputs] {
     set budget [pin_budget $::input_slew_budget $port]
     set cell [pin_budget $::input_drive_cells $port]
-    set sides [expr {[get_name $port] in $::clock_ports ? {min max} : {max}}]
     foreach edge {rise fall} {
-      if {"min" ni $sides} {
+      set transition [drive_at_budget $port $edge max $cell $budget]
+      if {[get_name $port] ni $::clock_ports} {
         drive_input $port $edge min BUFx4_ASAP7_75t_R 0
-      }
-      foreach side $sides {
-        drive_at_budget $port $edge $side $cell $budget
+      } elseif {[sta::multi_scene]} {
+        drive_input $port $edge min $cell $transition
+      } else {
+        drive_at_budget $port $edge min $cell $budget
       }
     }
   }
