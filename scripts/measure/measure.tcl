@@ -116,12 +116,19 @@ proc measure_parasitics {setting} {
   global platform_dir
   if {[info exists ::env($setting)] && $::env($setting) ne ""} {
     read_spef [measure_file $setting]
-    return "SPEF [measure_setting $setting]"
+    set parasitics "SPEF [measure_setting $setting]"
+  } else {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
   }
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  return "estimated from placement"
+  # The lane SDC drives its inputs at their slew budgets on the loads that it
+  # finds when read, so they are driven again on these wires.
+  if {[llength [info commands ::drive_inputs_at_budget]]} {
+    drive_inputs_at_budget
+  }
+  return $parasitics
 }
 
 # Clock arrival in ps at a register clock pin, midway between early and
