@@ -121,13 +121,13 @@ proc drive_at_budget {port edge side cell budget} {
 # The flow calls this again once it has estimated the wires.
 # Hold is worst with the fastest edge that the top may deliver, so the early
 # side of a data input keeps a BUFx4 from a sharp edge and only its late side
-# is held at the budget. Timed at the budget, the early side cut the hold
-# buffers of the clock tree repair from 593 to 60 in a trial, since the slow
-# edge hid real hold paths from the pins. A clock's slew enters both ends of
-# every path, so its early side is set at the budget too. In the flow's
-# session with SS and FF, that would set the early side at FF and the late
-# one at SS, and the clock's early edge would come out slower than its late
-# one at either corner; so there the early side copies the late one.
+# is held at the budget. At the budget, the hold slack from lane_iq[8] on run
+# 27's partition at FF read 124 ps instead of 3.1 ps, a slow edge hiding a
+# real hold path from the pin. A clock's slew enters both ends of every path,
+# so its early side is set at the budget too. In the flow's session with SS
+# and FF, that would set the early side at FF and the late one at SS, and the
+# clock's early edge would come out slower than its late one at either
+# corner; so there the early side copies the late one.
 set ::clock_ports {core_clk lane_clk}
 proc drive_inputs_at_budget {} {
   if {[info exists ::abstract_view] && $::abstract_view} {
