@@ -191,11 +191,23 @@ Closed:
 
 Open:
 
-- the partition is timed with the BUFx4 driver at its inputs, which gives
-  15 to 22 ps at the `cfg_*` pins, not at their 40 ps budget; at the
-  budget its setup slack reads 8.9 ps against 12.1 ps (sta on run 20's
-  partition). The same holds at `lane_clk`, whose modelled edge (22.7 ps)
-  is faster than its 60 ps budget
+- no release run has been made since the partition's inputs are timed at
+  their slew budgets (specification, "Pin electrical budgets") and the NCO
+  accumulators' late clock buffer went from LVT to RVT. On run 27's
+  partition, sign-off's timing checks pass with these constraints at
+  1.8 ps of setup slack (the NCO add at SS) and 0.002 ps of hold (FF),
+  against 12.1 and 1.9 ps with the BUFx4. A flow trial from the floorplan
+  to global route closed at 5.0 ps of setup at SS and 5.0 ps of hold at FF,
+  as run 27's global route did; it was not routed or signed off. The
+  written NCO offsets (43 ps at SS, 26 ps at FF) are sta estimates on run
+  27's partition, and the skew schedule document still shows run 26's
+- the driving cells that bring the 300 ps inputs to their budget run
+  beyond the kit's tables and add their own load delay at the pin (115 ps
+  at `lane_iq[7]` to 185 ps at `lane_iq[26]`, at SS on run 27's
+  partition). The lane inputs' 3.8 ns absorb it, but `func` timing also
+  reads the scan inputs' paths to SI pins at the core period: in the flow
+  trial, `scan_in[1]` to `u_nco.table_index[0]` was the worst path after
+  the clock tree repair (-2.0 ps) and closed at global route
 - at a partition input the flat read takes the top's parasitics for the
   slew of the whole net, so the partition's own wire from the pin is left
   out of the slew at the cells behind it
