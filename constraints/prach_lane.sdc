@@ -76,10 +76,12 @@ foreach port [all_outputs] {
 # the flow holds SS and FF in one session, the late side is set at SS. Each
 # cell is the strongest that stays within the budget from a sharp edge on its
 # heaviest pin at SS, and none is stronger than the BUFx4 that the top's port
-# budgets assume. Lighter pins need input edges beyond the end of the kit's
-# tables (320 ps), where the timer extrapolates: up to about 460 ps at cfg_*
-# and 580 ps at lane_clk at FF, about 1 ns at core_clk at FF, and some ns for
-# the 300 ps inputs.
+# budgets assume. So core_clk overshoots where its load is estimated heavier
+# than on run 27's routed partition (78 to 82 ps at SS on a trial's global
+# route, 17 to 18 fF against 10.6 fF). Lighter pins need input edges beyond
+# the end of the kit's tables (320 ps), where the timer extrapolates: up to
+# about 460 ps at cfg_* and 580 ps at lane_clk at FF, about 1 ns at core_clk
+# at FF, and some ns for the 300 ps inputs.
 # A view leaves the drivers out, because write_timing_model would count the
 # clock port's driver into every arc.
 set ::input_drive_cells {{cfg_*} INVx4_ASAP7_75t_R core_clk BUFx4_ASAP7_75t_R
@@ -118,7 +120,6 @@ proc drive_at_budget {port edge side cell budget} {
   return $high
 }
 
-# The flow calls this again once it has estimated the wires.
 # Hold is worst with the fastest edge that the top may deliver, so the early
 # side of a data input keeps a BUFx4 from a sharp edge and only its late side
 # is held at the budget. At the budget, the hold slack from lane_iq[8] on run
@@ -129,6 +130,8 @@ proc drive_at_budget {port edge side cell budget} {
 # clock's early edge would come out slower than its late one at either
 # corner; so there the early side copies the late one.
 set ::clock_ports {core_clk lane_clk}
+
+# The flow calls this again once it has estimated the wires.
 proc drive_inputs_at_budget {} {
   if {[info exists ::abstract_view] && $::abstract_view} {
     return
