@@ -170,7 +170,9 @@ TURNAROUND_LATE, and row R19 the SRAM clock gates of release 1.4. Bench runs are
        top, on its M5 supply pins.
      - the partition's own run gives 12.96 mW (runs 09 and 12) and
        13.03 mW with cloned clock gates (runs 14 and 18), entered as its
-       load in the top's configuration (13.04 mW since run 14, rounded up);
+       load in the top's configuration (13.04 mW from run 14 to release
+       1.3, rounded up; from release 1.4 the top takes each partition's
+       figure from the partition's own sign-off run);
        the routed top dropped 1.50% against 1.4% with it (run 11), 1.03% on
        VDD and 1.06% on VSS once every SRAM lay under two M7 strap pairs
        (run 13), and 1.03% on VDD and 1.07% on VSS in the release run

@@ -44,6 +44,9 @@ Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  D
 27     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r19_release_1_3
 27     prach_top   sign-off, clean  +5.9      0.0         +3.25      0         0      5,955 / 98,369         r19_release_1_3
 27     ECO top     sign-off, clean  +5.9      0.0         +2.87      0         0      5,957 / 98,369         r19_release_1_3
+28     prach_top   sign-off, fold   +18.3     0.0         +4.02      0         0      5,969 / 98,369         r20_release_1_4
+T      prach_top   gated, sign-off  +18.9     0.0         +3.97      0         n/a    5,787 / 98,369         r20_release_1_4
+29     prach_lane  ECO stage, fail  +12.1     0.0         -1.9       0         460    6,356 / 9,815          r20_release_1_4
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs
@@ -72,3 +75,12 @@ outputs to run 21 and stops at global routing.
 
 The RTL freeze, declared after runs 09 to 11, is recorded in
 ``r08_rtl_freeze``.
+
+Run 28 is the first routed run of release 1.4's RTL before any power
+change: the top from synthesis, the partition taken over from run 27, and
+its sign-off failing only ``levels`` because the partition's report was
+run 27's. Row T is the SRAM-gated trial top, routed with run 27's partition
+and signed off with a subset of the checks (DRC not run). Run 29, release
+1.4's first release run, stopped in the partition's ECO stage; its hold
+figure is the flow's after the ECO and its DRC column the router's
+violations.

@@ -11,6 +11,36 @@ a symbol strobe starts occasions.
 
 ![prach_top by unit, run 26: the four lane partitions along the south edge, the ten SRAMs along the north, the transform and formatter output under them](runs/pictures/prach_top_units.png)
 
+## Release 1.4, in progress
+
+Release 1.4 is to be a new implementation of both levels that keeps
+release 1.3's function and every target and draws at most 107.0 mW of
+workload power an instance, 15% under release 1.3's 125.95 mW. It is not
+signed off: its first release run, run 29 (`make signoff` of `1d5e4e3`
+from a clean clone), stopped in the partition's ECO stage on FF hold
+(-7.4 ps before the stage) and 460 router violations after its reroute,
+and no later step ran (run record "Release 1.4", `signoff/pending`).
+Release 1.3 at `da9edfd` stays the signed-off release.
+
+What has landed for it:
+
+- STATUS bit 8 is in the RTL, with release 1.3's bench, which the
+  project now holds as it was signed off; `make signoff` no longer runs
+  the ECO, and release 1.3 builds at its own commit (integration notes,
+  "Changes after the freeze")
+- `make power-breakdown` splits each level's sign-off workload power by
+  category, unit, Vt flavour and clock gate, and agrees with sign-off's
+  figure: 125.91 against 125.93 mW on run 28, the baseline
+- each SRAM is clocked through a gate enabled by its access, fed two tree
+  levels above its neighbours' leaf; on a trial top routed with run 27's
+  partition, sign-off read 100.9 mW (SRAMs 3.43 mW against 28.21), setup
+  +18.9 ps and hold +4.0 ps, and the top held 1,364 hold buffers against
+  2,254 in run 28 (13 check groups run; DRC, LVS, IR drop and routing not)
+- the partition's inputs are timed at their slew budgets, the flat read
+  holds the cells behind partition inputs to their own limits and reads
+  capacitance net by net, the ECO's slew step takes each net's own limit,
+  and the held routing's shape count has a bad-input case in CI
+
 ## Release 1.3
 
 Release 1.3 is release 1.2 with one ECO, STATUS bit 8 (`TURNAROUND_LATE`,
@@ -128,7 +158,8 @@ figures are in the release 1.3 section above.
 | Cells at synthesis | 198,746 planned in the specification: run 01's count at two carriers per lane, which replaced the statement of work's estimate of about 121,000 (run record "Run 01") | 40,087 a partition and 38,384 of the top's own, 198,732 in all (sign-off) | yes; 64% over the statement of work's estimate |
 
 The RTL is frozen at commit `5a09203` (run record "RTL freeze"); release
-1.3's one change is the ECO's patch in `eco/turnaround_late/`. Earlier
+1.3's one change was the ECO's patch, and release 1.4 carries it in `rtl/`
+with the SRAM clock gates ("Changes after the freeze" in that record). Earlier
 runs are recorded in `runs/` with their own figures. Clean-clone CI with an
 empty HOME: commit `cb1d3d0`, the last that changes a script, passed 18
 of 18 steps in 9 min 17 s on an otherwise idle machine, and commit
@@ -191,16 +222,22 @@ Closed:
 
 Open:
 
-- no release run has been made since the partition's inputs are timed at
-  their slew budgets (specification, "Pin electrical budgets") and the NCO
-  accumulators' late clock buffer went from LVT to RVT. On run 27's
-  partition, sign-off's timing checks pass with these constraints at
-  1.8 ps of setup slack (the NCO add at SS) and 0.002 ps of hold (FF),
-  against 12.1 and 1.9 ps with the BUFx4. A flow trial from the floorplan
-  to global route closed at 5.0 ps of setup at SS and 5.0 ps of hold at FF,
-  as run 27's global route did; it was not routed or signed off. The
-  written NCO offsets (43 ps at SS, 26 ps at FF) are sta estimates on run
-  27's partition, and the skew schedule document still shows run 26's
+- release 1.4 is not signed off: run 29 failed FF hold in the partition's
+  ECO stage, with the inputs newly timed at their slew budgets, and its
+  failing endpoints were not read; the power goal (107.0 mW) is met only
+  on a trial top (100.9 mW), not in a release run
+- the 845 hold buffers named as the top's since run 25 are one round's log
+  line; the routed top of run 27 holds 1,978 (`make hold-buffer-endpoints`).
+  The SRAM inputs' share (990) came from SRAMs clocked after their
+  neighbours and is cut by the gates' tap; the 576 at partition inputs and
+  395 at scan inputs follow from the input delays and the flow's margins
+  and stay
+- with the partition's inputs at their slew budgets (specification, "Pin
+  electrical budgets") and the NCO accumulators' late clock buffer in RVT,
+  run 29's partition closed to global route (setup +5.0 ps at SS, hold
+  +5.0 ps at FF) and failed hold after routing. The written NCO offsets
+  (43 ps at SS, 26 ps at FF) are sta estimates on run 27's partition, and
+  the skew schedule document still shows run 26's
 - the driving cells that bring the 300 ps inputs to their budget run
   beyond the kit's tables and add their own load delay at the pin (115 ps
   at `lane_iq[7]` to 185 ps at `lane_iq[26]`, at SS on run 27's
@@ -208,12 +245,6 @@ Open:
   reads the scan inputs' paths to SI pins at the core period: in the flow
   trial, `scan_in[1]` to `u_nco.table_index[0]` was the worst path after
   the clock tree repair (-2.0 ps) and closed at global route
-- at a partition input the flat read takes the top's parasitics for the
-  slew of the whole net, so the partition's own wire from the pin is left
-  out of the slew at the cells behind it
-- the ECO's slew step holds every net to an absolute 272 ps; the partition
-  pins' tighter budgets are held by the top's design repair (35% in hand)
-  and by sign-off, not by the ECO
 - the measured size is 64% above the statement of work's estimate at two
   carriers per lane; the specification's planned size is run 01's count
   (198,746), which the design meets
@@ -221,11 +252,9 @@ Open:
   margin for sign-off's; the two extractions have not been compared pin by
   pin (`car_data[27]`: 12.37 fF by the flow on run 26's routed top, 12.27
   to 12.38 fF at sign-off on run 25's with one load buffer)
-- sta's violator search (`report_check_types -violators` and the
-  violation counts) left out small capacitance overloads that a per-net
-  read shows, in a test on a stand-in block (run record "Run 26"); the
-  flat read's capacitance count rests on it, while its partition pin read
-  and the ECO's load step read each net
+- the flat read's slew count still rests on sta's violator search, which
+  missed small capacitance overloads in a test (run record "Run 26"); its
+  capacitance count is now read net by net
 - the ECO's held routing rests on DRT's checker on the real database: the
   router in the scratch session, where held nets are special wiring,
   counted no corner-spacing miss or short against them (run record
@@ -235,9 +264,6 @@ Open:
   read against itself) are listed and not counted, since the frozen top
   carries them on dozens of nets. Run 27 released 12 held nets
   this way, and sign-off's routing, DRC and LVS judged the result
-- the held routing's shape-count check has no bad-input case in CI; it was
-  seen to fail once, on release 1.2's DEF, before the router's patches
-  were converted (run record "Release 1.3")
 
 ## Layout of the repository
 
