@@ -234,4 +234,4 @@ The hold endpoints that failed after routing were not read. Run 27's
 partition, routed with the BUFx4 on every input, had no such miss, so the
 inputs' new driving cells, the later NCO clock or both are the likely
 cause. Release 1.4 is therefore not signed off, and ``signoff/pending``
-lists it with the power goal, which only the trial has met.
+lists it in one row, with the power goal, which only the trial has met.
