@@ -238,9 +238,10 @@ All resets are active low. ``core_rst_n`` and ``lane<N>_rst_n`` may be
 asserted at any time and are synchronized inside. ``fabric_rst_n`` is the
 AHB-Lite bus reset and must be asserted and released on ``fabric_clk`` edges,
 like the other bus inputs. Every register outside the synchronizers is reset
-synchronously from two plain stages behind its synchronizer, so the clocks
-must run while a reset is asserted. A reset takes effect at the third edge of
-each clock that it reaches.
+synchronously behind its synchronizer, so the clocks must run while a reset
+is asserted. At the block's ports ``core_rst_n`` and ``lane<N>_rst_n`` take
+effect at the third edge of each clock that they reach, and ``fabric_rst_n``
+at the first ``fabric_clk`` edge at which it is low.
 
 The resets may be released in any order. Lane samples are taken once both the
 lane and the core are out of reset. Register accesses get ERROR until the

@@ -72,7 +72,9 @@ Port                         Dir  Clock    Function
 ===========================  ===  =======  =====================================
 
 ``C`` is ``CARRIERS_PER_LANE``. The ``cfg_*`` inputs are the active settings
-and change only between occasions.
+and change only between occasions. A ``car_valid`` launched at the third core
+edge of a core or lane reset stays high until the fourth (specification,
+"Resets and clock domains").
 
 Formatter port
 --------------
