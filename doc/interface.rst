@@ -101,7 +101,8 @@ Address     Name          Type  Fields
 0x004       PARAMS        RO    7:0 carriers per lane, 15:8 carriers
 0x008       TURNAROUND    RC    15:0 largest number of core cycles from the
                                 transform's first read of an occasion to the
-                                acceptance of its 139th bin; a write clears it
+                                acceptance of its 139th bin, saturating; a
+                                write clears it
 0x010       STATUS        W1C   3:0 lane FIFO drop, 7:4 merge queue overflow,
                                 8 TURNAROUND_LATE (as of release 1.3, an ECO
                                 on the routed top; in the RTL from release
@@ -119,7 +120,9 @@ Address     Name          Type  Fields
 0x104+32c   NCO<c>        RW    31:0 NCO word, signed
 0x108+32c   MISSCOUNT<c>  RC    15:0 missed occasions, saturating; a write
                                 clears it
-0x10C+32c   SENT<c>       RC    15:0 occasions sent, wrapping; a write clears it
+0x10C+32c   SENT<c>       RC    15:0 occasions sent, each counted when its
+                                139th bin is accepted, wrapping; a write
+                                clears it
 ==========  ============  ====  ================================================
 
 Every RW, RC and W1C register resets to zero with ``core_rst_n``.
@@ -144,6 +147,8 @@ Write to CTRL or NCO in mid-occasion           Takes effect at the next strobe
 Status event and W1C write in one core cycle   The event wins: the bit stays
                                                set.
 Counter event and clearing write in one cycle  The counter becomes 1.
+TURNAROUND clear and a count in one cycle      The clear leaves that count
+                                               in TURNAROUND.
 Bank write and transform read in one cycle     The bank's write goes first;
                                                stage 1 waits a cycle.
 Strobe on a carrier that collects or is held   Pending start or rejection, as
