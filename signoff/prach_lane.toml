@@ -71,8 +71,8 @@ name = "fakeram_256x64"
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing.drop_toggle", "u_crossing.read_gray", "u_crossing.u_write_sync.d"]
-reason = "the FIFO's Gray-coded pointers and the drop toggle cross through two-flop synchronizers"
+from = ["u_crossing.drop_toggle", "u_crossing.read_gray", "u_crossing.u_write_sync.d", "u_crossing.lane_hold"]
+reason = "the FIFO's Gray-coded pointers, the drop toggle and the lane side's pointer hold cross through two-flop level synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -83,11 +83,6 @@ reason = "the asynchronous lane reset reaches only reset synchronizers, in the l
 scheme = "reset"
 from = ["core_rst_n"]
 reason = "the asynchronous core reset reaches only reset synchronizers, in the core and lane domains"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_crossing.lane_hold"]
-reason = "the lane side's pointer hold is carried into core by a reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"

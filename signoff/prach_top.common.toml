@@ -83,7 +83,7 @@ reason = "the request's write flag, word and data are held until the acknowledge
 scheme = "qualified"
 from = ["u_regs.acknowledge_data"]
 to = ["ahb_hrdata*"]
-reason = "the read data is held in core until the next request, and reaches HRDATA only on the synchronized acknowledge"
+reason = "the read data has no reset and is held in core until the next request, and reaches HRDATA only on the synchronized acknowledge"
 
 # resets
 [[crossing]]

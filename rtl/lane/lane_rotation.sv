@@ -1,8 +1,10 @@
 // Carrier rotation behind the filter bank branches. Each branch output v_r is
 // prepared once in every sign and pairing the phases need, then each carrier
 // adds its rotated term into E (even phase index q = k r mod 8) or D (odd q).
-// The sums of a frame are final, and sums_ready is high, in the cycle after
-// branch 0 has been added.
+// Every carrier's channel index is taken once a frame, when branch 2 arrives,
+// so branches 7 to 3 are held until then and added in the five idle cycles
+// that follow. The sums are final, and sums_ready is high, in the cycle after
+// branch 0 has been added, as without the hold.
 module lane_rotation
   import prach_pkg::*;
 (
@@ -25,6 +27,21 @@ module lane_rotation
   output logic [CARRIERS_PER_LANE-1:0][20:0]   odd_q
 );
 
+  localparam logic [2:0] TAKE_BRANCH = 3'd2;
+  localparam int HELD = 5;
+
+  logic signed [17:0] held_i [HELD];
+  logic signed [17:0] held_q [HELD];
+  logic               take;
+  logic               replay;
+  logic [2:0]         replay_index;
+  logic [CARRIERS_PER_LANE*3-1:0] frame_channel;
+  logic [CARRIERS_PER_LANE*3-1:0] channel;
+  logic               feed_valid;
+  logic [2:0]         feed_index;
+  logic signed [17:0] feed_i;
+  logic signed [17:0] feed_q;
+
   logic               prep_valid;
   logic               prep_first;
   logic               prep_last;
@@ -38,24 +55,64 @@ module lane_rotation
   logic signed [18:0] minus_difference;
   logic [2:0]         phase_index [CARRIERS_PER_LANE];
 
+  // held branches
+  always_ff @(posedge clk) begin
+    if (branch_valid && branch_index > TAKE_BRANCH) begin
+      held_i[branch_index - 3'd3] <= branch_i;
+      held_q[branch_index - 3'd3] <= branch_q;
+    end
+  end
+
+  // The channel index is taken late in the frame, because at three carriers
+  // the last carrier's output of frame 2n + 1 leaves the partition after
+  // frame 2n + 3 has begun, and a change made before it leaves must reach the
+  // whole of frame 2n + 3.
+  assign take = branch_valid && branch_index == TAKE_BRANCH;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      frame_channel <= cfg_channel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      replay <= 1'b0;
+      replay_index <= '0;
+    end else if (take) begin
+      replay <= 1'b1;
+      replay_index <= 3'd7;
+    end else if (replay) begin
+      replay <= replay_index != 3'd3;
+      replay_index <= replay_index - 3'd1;
+    end
+  end
+
+  // branches 2 to 0 as they arrive, then the held ones
+  assign feed_valid = (branch_valid && branch_index <= TAKE_BRANCH) || replay;
+  assign feed_index = replay ? replay_index : branch_index;
+  assign feed_i = replay ? held_i[replay_index - 3'd3] : branch_i;
+  assign feed_q = replay ? held_q[replay_index - 3'd3] : branch_q;
+  assign channel = take ? cfg_channel : frame_channel;
+
   // prepared branch
   always_ff @(posedge clk) begin
-    if (branch_valid) begin
-      plus_i <= 19'(branch_i);
-      plus_q <= 19'(branch_q);
-      minus_i <= -19'(branch_i);
-      minus_q <= -19'(branch_q);
-      plus_sum <= 19'(branch_i) + 19'(branch_q);
-      minus_sum <= -19'(branch_i) - 19'(branch_q);
-      plus_difference <= 19'(branch_i) - 19'(branch_q);
-      minus_difference <= 19'(branch_q) - 19'(branch_i);
+    if (feed_valid) begin
+      plus_i <= 19'(feed_i);
+      plus_q <= 19'(feed_q);
+      minus_i <= -19'(feed_i);
+      minus_q <= -19'(feed_q);
+      plus_sum <= 19'(feed_i) + 19'(feed_q);
+      minus_sum <= -19'(feed_i) - 19'(feed_q);
+      plus_difference <= 19'(feed_i) - 19'(feed_q);
+      minus_difference <= 19'(feed_q) - 19'(feed_i);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int carrier = 0; carrier < CARRIERS_PER_LANE; carrier++) begin
-      if (branch_valid) begin
-        phase_index[carrier] <= 3'(cfg_channel[3*carrier +: 3] * branch_index);
+      if (feed_valid) begin
+        phase_index[carrier] <= 3'(channel[3*carrier +: 3] * feed_index);
       end
     end
   end
@@ -67,9 +124,9 @@ module lane_rotation
       prep_last <= 1'b0;
       sums_ready <= 1'b0;
     end else begin
-      prep_valid <= branch_valid;
-      prep_first <= branch_valid && branch_index == 3'd7;
-      prep_last <= branch_valid && branch_index == 3'd0;
+      prep_valid <= feed_valid;
+      prep_first <= take;
+      prep_last <= feed_valid && !replay && branch_index == 3'd0;
       sums_ready <= prep_valid && prep_last;
     end
   end

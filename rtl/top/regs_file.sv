@@ -445,11 +445,11 @@ module regs_file
     end
   end
 
-  // read, second stage
+  // The read data has no reset, because the fabric side may take it at any
+  // time while the acknowledge is seen high, and a core reset then must not
+  // change it. It is written only in CMD_FINISH, before the acknowledge rises.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n_sync) begin
-      acknowledge_data <= '0;
-    end else if (command_state == CMD_FINISH) begin
+    if (command_state == CMD_FINISH) begin
       if (command_write) begin
         acknowledge_data <= '0;
       end else begin
