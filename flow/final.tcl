@@ -17,6 +17,7 @@ write_spef $build/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build/final.spef
 }
+drive_inputs
 report_routing_stage final
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $build/final_paths.rpt

@@ -12,6 +12,7 @@ proc extract_corners {stage spef} {
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
+  drive_inputs
 }
 
 # worst setup and hold slack by corner, in ps
