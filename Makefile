@@ -162,9 +162,13 @@ ci-checks:
 
 # the top bench at one and three carriers per lane (CI), and the floorplan
 # outline of both levels at one to three from their netlists (outside CI)
-.PHONY: carrier-range carrier-outline
+.PHONY: carrier-range carrier-outline extra-runs
 carrier-range:
 	scripts/carrier_range.sh
+
+# the top bench's runs beyond design.json's twelve at the planned count (CI)
+extra-runs:
+	scripts/extra_runs.sh
 
 carrier-outline:
 	scripts/carrier_outline.sh

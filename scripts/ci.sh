@@ -90,6 +90,7 @@ small_checks() {
   step xcheck_bad_input scripts/xcheck.sh --bad
   step signoff_lane_design signoff run signoff/prach_lane.toml --only lock,design -j 2 --out build/signoff/ci_lane_design
   step carrier_range make carrier-range CARRIER_RANGE_JOBS=2
+  step extra_runs make extra-runs EXTRA_RUNS_JOBS=2
   step eco_held_route_checks make eco-held-route-checks
   step power_breakdown_bad make power-breakdown-bad
   step eco_slew_checks make eco-slew-checks

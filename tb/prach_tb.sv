@@ -48,6 +48,7 @@ module prach_tb;
   localparam int EVENT_RACE_CHECK = 17;
   localparam int EVENT_BUDGET = 18;
   localparam int EVENT_BUDGET_CHECK = 19;
+  localparam int EVENT_RESET_READ = 20;
 
   // slot kinds
   localparam int SLOT_EXACT = 1;
@@ -160,6 +161,7 @@ module prach_tb;
   // run state
   string       test_name;
   string       case_file;
+  string       case_folder;
   logic [31:0] case_words [CASE_WORDS];
   bit          case_loaded;
   bit          run_done;
@@ -236,8 +238,10 @@ module prach_tb;
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_words[i] = '0;
     end
-    // cases for other than two carriers per lane have their own folder
-    if (CARRIERS_PER_LANE == 2) begin
+    // cases for other than two carriers per lane have their own folder, and +cases names another
+    if ($value$plusargs("cases=%s", case_folder)) begin
+      case_file = {case_folder, "/", test_name, ".hex"};
+    end else if (CARRIERS_PER_LANE == 2) begin
       case_file = {"tests/cases/turnaround_late/", test_name, ".hex"};
     end else begin
       case_file = $sformatf("tests/cases/carriers_%0d/%s.hex", CARRIERS_PER_LANE, test_name);
@@ -1158,6 +1162,55 @@ module prach_tb;
     end
   endtask
 
+  // A read whose handshake is in flight when core_rst_n falls offset_ps after its address phase. The read must
+  // end in ERROR or return the register's value, and the core must answer again once it leaves reset.
+  task automatic read_across_reset(input logic [11:0] address, input logic [31:0] expected, input int offset_ps);
+    logic [31:0] read_data;
+    bit error;
+    realtime address_edge;
+    realtime reset_time;
+
+    @(negedge fabric_clk);
+    if (!core_rst_n) begin
+      fail("core still in reset at the start of a read across its reset");
+    end
+    address_phase(1'b0, address, 3'b010);
+    address_edge = $realtime + 2.0;
+    reset_time = address_edge + real'(offset_ps) / 1000.0;
+    if (reset_time < $realtime) begin
+      fail($sformatf("core reset %0.1f ns after the address phase falls before it is on the bus",
+                     real'(offset_ps) / 1000.0));
+      reset_time = $realtime;
+    end
+    fork
+      begin
+        #(reset_time - $realtime);
+        core_rst_n = 1'b0;
+        in_core_reset = 1'b1;
+        core_reset_cycle = core_cycle;
+      end
+      finish_transfer(1'b0, 32'h0, read_data, error);
+    join
+    $display("read of 0x%03h, core reset %0.1f ns after its address phase: %0s %08h", address,
+             real'(offset_ps) / 1000.0, error ? "ERROR" : "OKAY", error ? 32'h0 : read_data);
+    if (!error && read_data != expected) begin
+      fail($sformatf("read of 0x%03h with the core reset %0.1f ns after its address phase returned %08h, expected %08h or ERROR",
+                     address, real'(offset_ps) / 1000.0, read_data, expected));
+    end
+
+    // the core leaves reset; a read more than four fabric cycles later must be taken
+    #40.0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    #20.0;
+    ahb_read(REG_ID, read_data, error);
+    if (error || read_data != ID_VALUE) begin
+      fail($sformatf("ID read after the core reset of a %0.1f ns point got %0s %08h", real'(offset_ps) / 1000.0,
+                     error ? "ERROR" : "OKAY", read_data));
+    end
+  endtask
+
   task automatic fabric_reset(input int in_flight, input logic [11:0] address, input logic [31:0] data,
                               input int hold_cycles, input logic [11:0] first_address,
                               input logic [31:0] first_data);
@@ -1311,6 +1364,9 @@ module prach_tb;
             fail($sformatf("AHB read 0x%03h returned %08h, expected the %0d read before", word(base + 2), data,
                            dropped_last[word(base + 3)]));
           end
+        end
+        EVENT_RESET_READ: begin
+          read_across_reset(12'(word(base + 2)), case_words[base + 3], word(base + 4));
         end
         EVENT_CORE_RESET: begin
           core_reset(word(base + 2), 12'(word(base + 3)), case_words[base + 4], word(base + 5) != 0);

@@ -9,6 +9,9 @@ to tests/cases/carriers_N, where prach_tb looks at that CARRIERS_PER_LANE.
 With --turnaround-late every case is written to tests/cases/turnaround_late
 for the design with STATUS bit 8 (TURNAROUND_LATE), whose testbench reads
 them from there.
+
+reset_core_read lies outside design.json: it is written to tests/cases at two
+carriers per lane and read there with +cases=tests/cases.
 """
 import argparse
 import math
@@ -64,6 +67,7 @@ EVENT_RACE = 16
 EVENT_RACE_CHECK = 17
 EVENT_BUDGET = 18
 EVENT_BUDGET_CHECK = 19
+EVENT_RESET_READ = 20
 
 SLOT_EXACT = 1
 SLOT_TONE = 2
@@ -1629,6 +1633,27 @@ def case_strobe_reject():
     case.write_file()
 
 
+# A read of a constant register with core_rst_n falling at each core falling edge from 1.3 ns before its address
+# phase until after it has completed, six fabric cycles later.
+RESET_READ_OFFSETS_PS = range(-1300, 26701, 1000)
+RESET_READ_STEP_NS = 250.0
+
+
+def case_reset_core_read():
+    case = Case("reset_core_read")
+    for lane in case.lanes:
+        lane.program = [(5, LANE_RESET_HIGH)]
+    for address, value in ((REG_ID, MAGIC), (REG_PARAMS, CARRIERS_PER_LANE | CARRIERS << 8)):
+        for offset_ps in RESET_READ_OFFSETS_PS:
+            case.event(EVENT_RESET_READ, address, value, offset_ps)
+            case.now += RESET_READ_STEP_NS
+    case.write_file()
+
+
+# runs outside design.json's twelve, each written at one carrier count only
+EXTRA_CASES = {"reset_core_read": PLANNED_CARRIERS_PER_LANE}
+
+
 def use_turnaround_late():
     """Model STATUS bit 8 and write every case for that design to its own folder."""
     global TURNAROUND_LATE, OUT_DIR, GENERATOR
@@ -1677,12 +1702,15 @@ def main():
         "r7_image": case_r7_image,
         "strobe_reject": case_strobe_reject,
     }
-    names = arguments.cases or list(builders)
-    if arguments.carriers != PLANNED_CARRIERS_PER_LANE:
-        names = arguments.cases or list(RANGE_CASES)
-        others = [name for name in names if name not in RANGE_CASES]
-        if others:
-            parser.error(f"{', '.join(others)} are written for {PLANNED_CARRIERS_PER_LANE} carriers per lane only")
+    written = list(builders) if arguments.carriers == PLANNED_CARRIERS_PER_LANE else list(RANGE_CASES)
+    if not arguments.turnaround_late:
+        written += [name for name, count in EXTRA_CASES.items() if count == arguments.carriers]
+    builders["reset_core_read"] = case_reset_core_read
+    names = arguments.cases or written
+    others = [name for name in names if name not in written]
+    if others:
+        design = "the TURNAROUND_LATE design" if arguments.turnaround_late else f"CARRIERS_PER_LANE = {arguments.carriers}"
+        parser.error(f"{', '.join(others)} not written for {design}")
     for name in names:
         builders[name]()
 

@@ -290,7 +290,7 @@ Verilog, KLayout and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants through `signoff`, the four-state reset check, the model's self-check, the top bench at one and three carriers per lane, the partition flow through global placement with its checks, the floorplan and scan check, and `signoff run --early` on both levels, side by side within 15 threads |
+| `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants through `signoff`, the four-state reset check, the model's self-check, the top bench at one and three carriers per lane and its runs beyond design.json, the partition flow through global placement with its checks, the floorplan and scan check, and `signoff run --early` on both levels, side by side within 15 threads |
 | `make place-lane`, `make place-top` | the flow through detailed placement |
 | `make cts-lane`, `make cts-top` | the clock trees |
 | `make gds-lane`, `make gds-top` | each level through post-tree repair, global and detailed routing, the ECO stage, fill, the final database and GDS |
@@ -300,6 +300,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make eco-slew-checks` | the ECO's slew targets on a netlist written by the test: a net into a 40 ps partition pin and one into an SRAM input must be taken under 272 ps, and a slower net into a cell input must not (in CI) |
 | `make views`, `make views-check` | the hand-off views of both levels in `build/views/` from the routed databases, and their read-back in the tool that takes each; `make views-check-bad` must catch seven planted faults, and `make views-compare` sets the top's SS model against the routed top's timing at its ports |
 | `make carrier-range`, `make carrier-outline` | the top bench's workload, `reset_lane` and `strobe_reject` at one and three carriers per lane, and the floorplan outline of both levels at one and three carriers from synthesized netlists |
+| `make extra-runs` | the top bench's runs beyond design.json's twelve at two carriers per lane: `reset_core_read`, a read of ID and PARAMS with the core reset swept across it a core cycle at a time (in CI) |
 | `make hold-buffer-endpoints` | the routed top's hold buffers grouped by the endpoint class, clocks and master of the worst FF hold path through each, on sign-off's FF parasitics, with one row a buffer in `build/measure/hold_buffer_endpoints_prach_top.tsv` |
 | `make skew-schedule-doc` | `doc/skew_schedule.rst`, the delivered schedule with the achieved offsets of a measurement run (`MEASURE_RUN` names the run) |
 | `make pictures` | the pictures of the top by unit, of its core clock tree, and of the partition by unit, in `runs/pictures/` |
