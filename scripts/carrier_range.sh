@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The top bench at one and three carriers per lane: workload, reset_lane and
-# strobe_reject, each count on its own copy of prach_pkg.
+# strobe_reject, each count on its own copy of prach_pkg, and at three the
+# retuning sweep of each lane's third carrier.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source scripts/carriers.sh
@@ -10,7 +11,7 @@ jobs=${CARRIER_RANGE_JOBS:-2}
 counts=(1 3)
 declare -A runs
 runs[1]="workload reset_lane strobe_reject"
-runs[3]="workload reset_lane strobe_reject"
+runs[3]="workload reset_lane strobe_reject retune_sweep"
 
 failed=0
 total=0

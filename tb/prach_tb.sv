@@ -16,8 +16,8 @@ module prach_tb;
   localparam int EVENT_STRIDE = 16;
   localparam int SLOT_BASE = 6144;
   localparam int SLOT_STRIDE = 32;
-  localparam int MAX_SEQ = 8;
-  localparam int MAX_GROUPS = 64;
+  localparam int MAX_SEQ = 64;
+  localparam int MAX_GROUPS = 256;
   localparam logic [31:0] CASE_MAGIC = 32'h5052_4143;
 
   // lane program actions
@@ -49,11 +49,13 @@ module prach_tb;
   localparam int EVENT_BUDGET = 18;
   localparam int EVENT_BUDGET_CHECK = 19;
   localparam int EVENT_RESET_READ = 20;
+  localparam int EVENT_SWEEP_STROBE = 21;
 
   // slot kinds
   localparam int SLOT_EXACT = 1;
   localparam int SLOT_TONE = 2;
   localparam int SLOT_DROPS = 3;
+  localparam int SLOT_NCO = 4;
 
   // fmt_ready modes
   localparam int READY_LOW = 0;
@@ -162,6 +164,7 @@ module prach_tb;
   string       test_name;
   string       case_file;
   string       case_folder;
+  int          slot_base;
   logic [31:0] case_words [CASE_WORDS];
   bit          case_loaded;
   bit          run_done;
@@ -251,6 +254,8 @@ module prach_tb;
       $display("BENCH FAIL no case file %s", case_file);
       $finish;
     end
+    // a case with a long event list moves the slot table up
+    slot_base = (word(6) != 0) ? word(6) : SLOT_BASE;
     case_loaded = 1'b1;
   end
 
@@ -807,7 +812,7 @@ module prach_tb;
 
   // scoreboard
   function automatic int slot_word(input int slot, input int offset);
-    return word(SLOT_BASE + SLOT_STRIDE * slot + offset);
+    return word(slot_base + SLOT_STRIDE * slot + offset);
   endfunction
 
   task automatic index_slots();
@@ -848,6 +853,7 @@ module prach_tb;
     end
     case (slot_word(slot, 2))
       SLOT_EXACT: chosen = match_exact(slot);
+      SLOT_NCO: chosen = match_exact(slot);
       SLOT_TONE: chosen = check_tones(slot);
       SLOT_DROPS: chosen = match_drops(slot);
       default: chosen = -1;
@@ -874,6 +880,9 @@ module prach_tb;
     int first_bad;
     int carrier;
     int seq;
+    int nearest;
+    int differing [32];
+    int largest [32];
     carrier = slot_word(slot, 0);
     seq = slot_word(slot, 1);
     base = slot_word(slot, 10);
@@ -892,15 +901,40 @@ module prach_tb;
         mask |= 1 << candidate;
       end
     end
+
+    // report against the nearest window
     if (mask == 0) begin
+      nearest = 0;
+      for (int candidate = 0; candidate < candidates && candidate < 32; candidate++) begin
+        differing[candidate] = 0;
+        largest[candidate] = 0;
+        for (int bin = 0; bin < BINS; bin++) begin
+          logic [31:0] expected;
+          int step;
+          expected = case_words[base + BINS * candidate + bin];
+          if (received_bins[bin] != expected) begin
+            differing[candidate]++;
+          end
+          step = int'($signed(received_bins[bin][31:16])) - int'($signed(expected[31:16]));
+          step = (step < 0) ? -step : step;
+          largest[candidate] = (step > largest[candidate]) ? step : largest[candidate];
+          step = int'($signed(received_bins[bin][15:0])) - int'($signed(expected[15:0]));
+          step = (step < 0) ? -step : step;
+          largest[candidate] = (step > largest[candidate]) ? step : largest[candidate];
+        end
+        if (differing[candidate] < differing[nearest]) begin
+          nearest = candidate;
+        end
+      end
       first_bad = -1;
       for (int bin = BINS - 1; bin >= 0; bin--) begin
-        if (received_bins[bin] != case_words[base + BINS * (candidates / 2) + bin]) begin
+        if (received_bins[bin] != case_words[base + BINS * nearest + bin]) begin
           first_bad = bin;
         end
       end
-      fail($sformatf("carrier %0d occasion %0d matches no expected window; bin %0d is %08h, expected %08h",
-                     carrier, seq, first_bad, received_bins[first_bad], case_words[base + BINS * (candidates / 2) + first_bad]));
+      fail($sformatf("carrier %0d occasion %0d matches no expected window; window %0d is nearest, with %0d bins off by up to %0d LSB, the first bin %0d %08h against %08h",
+                     carrier, seq, nearest, differing[nearest], largest[nearest], first_bad, received_bins[first_bad],
+                     case_words[base + BINS * nearest + first_bad]));
       return -1;
     end
     if ((group_mask[group] & mask) == 0) begin
@@ -910,6 +944,11 @@ module prach_tb;
     end
     group_mask[group] &= mask;
     for (int candidate = 0; candidate < candidates; candidate++) begin
+      if (group_mask[group][candidate] && slot_word(slot, 2) == SLOT_NCO) begin
+        $display("carrier %0d occasion %0d exact (window %0d, NCO phase %0d) at %0.0f ns", carrier, seq,
+                 candidate % 3 - 1, candidate / 3, $realtime);
+        return candidate;
+      end
       if (group_mask[group][candidate]) begin
         $display("carrier %0d occasion %0d exact (window %0d, samples %0s) at %0.0f ns", carrier, seq,
                  candidate % 3 - 1, (candidate / 3 == 0) ? "all" : "after the first", $realtime);
@@ -1367,6 +1406,20 @@ module prach_tb;
         end
         EVENT_RESET_READ: begin
           read_across_reset(12'(word(base + 2)), case_words[base + 3], word(base + 4));
+        end
+        EVENT_SWEEP_STROBE: begin
+          if ($realtime > due) begin
+            fail($sformatf("sweep strobe %0d due at %0.0f ns ran late", word(base + 2), due));
+          end
+
+          // Waiting for the falling edge at due itself would race the clock, so the strobe rises on the next.
+          #0.25;
+          @(negedge core_clk);
+          symbol_strobe = 1'b1;
+          $display("sweep strobe %0d in core cycle %0d, cycle %0d %0d %0d %0d of the output period on lanes 0 to 3",
+                   word(base + 2), core_cycle, word(base + 3), word(base + 4), word(base + 5), word(base + 6));
+          @(negedge core_clk);
+          symbol_strobe = 1'b0;
         end
         EVENT_CORE_RESET: begin
           core_reset(word(base + 2), 12'(word(base + 3)), case_words[base + 4], word(base + 5) != 0);

@@ -10,13 +10,16 @@ With --turnaround-late every case is written to tests/cases/turnaround_late
 for the design with STATUS bit 8 (TURNAROUND_LATE), whose testbench reads
 them from there.
 
-reset_core_read lies outside design.json: it is written to tests/cases at two
-carriers per lane and read there with +cases=tests/cases.
+Two runs lie outside design.json: reset_core_read, written to tests/cases at
+two carriers per lane and read there with +cases=tests/cases, and
+retune_sweep, written to tests/cases/carriers_3.
 """
 import argparse
 import math
 import os
 import sys
+
+import numpy as np
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
@@ -39,7 +42,11 @@ SLOT_BASE = 6144
 SLOT_STRIDE = 32
 BIN_BASE = 8192
 MAX_EVENTS = (SLOT_BASE - EVENT_BASE) // EVENT_STRIDE
-MAX_SLOTS = 64
+
+# prach_tb's array sizes
+CASE_WORDS = 1 << 17
+BENCH_MAX_SEQ = 64
+BENCH_MAX_GROUPS = 256
 
 LANE_VALID_ON = 1
 LANE_VALID_OFF = 2
@@ -68,10 +75,12 @@ EVENT_RACE_CHECK = 17
 EVENT_BUDGET = 18
 EVENT_BUDGET_CHECK = 19
 EVENT_RESET_READ = 20
+EVENT_SWEEP_STROBE = 21
 
 SLOT_EXACT = 1
 SLOT_TONE = 2
 SLOT_DROPS = 3
+SLOT_NCO = 4
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -295,6 +304,7 @@ class Epoch:
         self.cache = {}
         self.drops = None  # lost samples of each variant, for an epoch with a burst
         self.burst = None
+        self.rotated = {}
 
     def output_ns(self, j, index=0):
         samples = self.variants[0]
@@ -331,6 +341,26 @@ class Epoch:
 
     def outputs(self, variant, channel):
         return self.cache[(variant, channel)]
+
+    def nco_outputs(self, variant, channel, word, phase, first_frame):
+        """Carrier outputs with the NCO at phase on frame first_frame, adding word on every frame.
+
+        The model's mix counts the phase from frame 0, which holds only while the word has not changed since
+        the lane left reset.
+        """
+        key = (variant, channel)
+        if key not in self.rotated:
+            samples = [sample for _, sample in self.variants[variant]]
+            self.rotated[key] = prach_model.rotate(prach_model.filter_bank_frames(samples), channel)
+        y = self.rotated[key]
+        frame = np.arange(len(y), dtype=np.int64)
+        index = ((phase + (frame - first_frame) * (word & 0xFFFFFFFF)) % (1 << 32)) >> 22
+        cos = prach_model.NCO_COS[index]
+        sin = prach_model.NCO_SIN[index]
+        z = np.empty_like(y)
+        z[:, 0] = prach_model.rnd(y[:, 0] * cos + y[:, 1] * sin, 15)
+        z[:, 1] = prach_model.rnd(y[:, 1] * cos - y[:, 0] * sin, 15)
+        return [(int(i), int(q)) for i, q in prach_model.half_band(z)]
 
 
 def drop_bounds(samples, period_ps):
@@ -380,6 +410,13 @@ class Case:
         self.captures = []
         self.status_reads = []
         self.races = []
+
+        # Exact checks need this many samples after a change of k or W, and one window set per carrier and
+        # lane epoch, unless window_each gives every occasion its own. With nco_phases, an occasion after a
+        # change of W is checked exactly, with the NCO at each of these phases on its first frame.
+        self.settled = 14
+        self.window_each = False
+        self.nco_phases = None
 
     # scheduling
     def at(self, time_ns):
@@ -454,6 +491,28 @@ class Case:
         self.strobes.append(self.now + 1.0)
         self.now += 20.0
         return self.strobes[-1]
+
+    def sweep_strobe(self, due_ns, point):
+        """A strobe in a set core cycle: prach_tb samples it on the rising edge 1.5 ns after due_ns.
+
+        Returns, for each lane, its cycle in the lane's output period: the rising edges from the first one after
+        the lane edge that captured x(16j + 8) of the lane's latest output j to the strobe's. The event carries
+        them for the log.
+        """
+        self.at(due_ns)
+        sampled = due_ns + 1.5
+        self.build_epochs(sampled + 200000.0)
+        positions = []
+        for lane in range(LANES):
+            epoch = self.epoch_at(lane, sampled)
+            samples = epoch.variants[0]
+            captures = [math.floor(epoch.lane.edge_ns(samples[16 * j + 8][0]) - 0.5) + 1.5
+                        for j in range(epoch.count_before(sampled) - 2, epoch.count_before(sampled) + 3)]
+            positions.append(round(sampled - max(capture for capture in captures if capture <= sampled)))
+        self.event(EVENT_SWEEP_STROBE, point, *positions)
+        self.strobes.append(sampled)
+        self.now += 20.0
+        return positions
 
     def best_strobe(self, time_ns):
         self.build_epochs(time_ns + 200000.0)
@@ -998,9 +1057,12 @@ class Case:
         words = {0: MAGIC, 1: 1, 4: int(end_ns), 5: int(PIPELINE_NS)}
         self.lane_words(words, checked_ns)
 
-        # events
+        # events, with the slot table moved up behind a long list
         self.events.sort(key=lambda entry: entry[0])
-        assert len(self.events) <= MAX_EVENTS
+        slot_base = SLOT_BASE
+        if len(self.events) > MAX_EVENTS:
+            slot_base = EVENT_BASE + EVENT_STRIDE * len(self.events)
+            words[6] = slot_base
         words[2] = len(self.events)
         for position, entry in enumerate(self.events):
             for offset, value in enumerate(entry):
@@ -1015,19 +1077,26 @@ class Case:
 
         # occasions in the order they end
         slots = sorted(sent, key=lambda entry: (last_output_ns(entry), entry["carrier"]))
-        assert len(slots) <= MAX_SLOTS
         words[3] = len(slots)
         sequence = {}
         groups = {}
-        next_bin = BIN_BASE
+        next_bin = max(BIN_BASE, slot_base + SLOT_STRIDE * len(slots))
         for slot, entry in enumerate(slots):
             carrier = entry["carrier"]
             seq = sequence.get(carrier, 0)
             sequence[carrier] = seq + 1
+            assert seq < BENCH_MAX_SEQ, (self.name, carrier)
             epoch = entry["epoch"]
-            group = groups.setdefault((carrier, id(epoch)), len(groups))
-            exact = not entry["nco_used"] and entry["start"] - entry["changed_at"] >= 14 and not self.all_tones
+            group = groups.setdefault(slot if self.window_each else (carrier, id(epoch)), len(groups))
+            assert group < BENCH_MAX_GROUPS, self.name
+            phases = [None]
+            if entry["nco_used"] and self.nco_phases:
+                phases = self.nco_phases
+            exact = ((phases != [None] or not entry["nco_used"]) and entry["start"] - entry["changed_at"] >= self.settled
+                     and not self.all_tones)
             kind = SLOT_EXACT if exact else SLOT_TONE
+            if exact and phases != [None]:
+                kind = SLOT_NCO
             if epoch.drops is not None:
                 if not exact:
                     raise ValueError(f"{self.name}: carrier {carrier} occasion {seq} after a burst must be exact")
@@ -1036,7 +1105,7 @@ class Case:
             if kind == SLOT_TONE and (not tones or any(tone[0] == TONE_SQUARE for tone in tones)):
                 raise ValueError(f"{self.name}: carrier {carrier} occasion {seq} can be checked neither exactly "
                                  "nor by a tone")
-            base = SLOT_BASE + SLOT_STRIDE * slot
+            base = slot_base + SLOT_STRIDE * slot
             words[base + 0] = carrier
             words[base + 1] = seq
             words[base + 2] = kind
@@ -1049,9 +1118,10 @@ class Case:
             words[base + 10] = next_bin
             words[base + 11] = int(last_output_ns(entry))
             words[base + 12], words[base + 13], words[base + 14] = self.tone_limits
-            candidates = [(variant, delta) for variant in range(len(epoch.variants)) for delta in WINDOW_DELTAS]
+            candidates = [(variant, delta, phase) for phase in phases for variant in range(len(epoch.variants))
+                          for delta in WINDOW_DELTAS]
             if kind == SLOT_TONE:
-                candidates = [(0, 0)]
+                candidates = [(0, 0, None)]
 
             # A loss of 16 samples moves the window by one output, as a strobe one output late would, so a
             # burst is checked only with the strobe ahead of it and without the neighbouring windows.
@@ -1061,18 +1131,21 @@ class Case:
                     raise ValueError(f"{self.name}: carrier {carrier} strobe is not ahead of the lane burst")
                 if 16 * entry["start"] - OUTPUT_REACH < epoch.burst[0] + epoch.burst[1] + 32:
                     raise ValueError(f"{self.name}: carrier {carrier} window starts inside the lane burst's reach")
-                candidates = [(epoch.drops.index(lost), 0) for lost in sorted(epoch.drops)]
+                candidates = [(epoch.drops.index(lost), 0, None) for lost in sorted(epoch.drops)]
                 words[base + 15] = min(epoch.drops)
                 windows = set()
             words[base + 9] = len(candidates)
-            for position, (variant, delta) in enumerate(candidates):
+            for position, (variant, delta, phase) in enumerate(candidates):
                 first = entry["start"] + delta
                 last = first + SYMBOL * entry["repetitions"] - 1
                 if position < SLOT_STRIDE - 16:
                     words[base + 16 + position] = int(epoch.capture_ns(last, variant))
                 if kind == SLOT_TONE:
                     continue
-                outputs = epoch.outputs(variant, entry["channel"])
+                if phase is None:
+                    outputs = epoch.outputs(variant, entry["channel"])
+                else:
+                    outputs = epoch.nco_outputs(variant, entry["channel"], entry["nco"], phase, 2 * first - 21)
                 if first < 0 or last >= len(outputs):
                     raise ValueError(f"{self.name}: window of carrier {carrier} runs past the samples")
                 bins = prach_model.occasion_bins(outputs, first, entry["repetitions"], entry["shift"])
@@ -1085,6 +1158,7 @@ class Case:
                 if position == len(candidates) // 2:
                     entry["bins"] = bins
                 next_bin += 139
+            assert next_bin <= CASE_WORDS, self.name
             self.note(f"carrier {carrier} occasion {seq}: {'exact' if exact else 'tone'}, start {entry['start']}, "
                       f"R {entry['repetitions']}, S {entry['shift']}, k {entry['channel']}, W {entry['nco']}")
         self.sent = slots
@@ -1650,8 +1724,87 @@ def case_reset_core_read():
     case.write_file()
 
 
+# The last carrier of every lane is retuned before each strobe, and its occasion starts 12 samples after the
+# strobe, the least that the specification allows after a change of k or W. The lanes run 32 ns apart, so that
+# each strobe falls at four places in the output period, and steps of one core cycle over the channel sweep and
+# of three over the NCO sweep cover the whole period. 274 outputs from one strobe to the next take 8 ps less than
+# a whole number of core cycles, so the lane edges move by 0.4 ns against the core clock over the sweeps; the
+# lanes are placed so that the edges the sweeps count from stay clear of the core's rising edges.
+RETUNE_PERIOD_PS = 8138
+RETUNE_STAGGER_PS = 32000
+RETUNE_EDGE_PS = 700
+RETUNE_OFFSET = 12
+RETUNE_SPACING = RETUNE_OFFSET + SYMBOL + 6
+RETUNE_FIRST_OUTPUT = 20
+RETUNE_FIRST_CYCLE = 28
+RETUNE_CHANNEL_POINTS = 36
+RETUNE_NCO_POINTS = 12
+RETUNE_NCO_STRIDE = 3
+RETUNE_CHANNEL_STEP = 3
+OUTPUT_CYCLES = 130
+
+# Half a turn a frame, so that the phase that the NCO has reached is always 0 or 180 degrees, whichever frames
+# the changes land on.
+RETUNE_NCO_WORD = 1 << 31
+
+
+def case_retune_sweep():
+    phases = [LANE_PHASE_PS[0] + RETUNE_STAGGER_PS * lane for lane in range(LANES)]
+    case = Case("retune_sweep", periods=[RETUNE_PERIOD_PS] * LANES, phases=phases)
+    noise_lanes(case, 1)
+    case.settled = RETUNE_OFFSET
+    case.window_each = True
+    case.nco_phases = [0, RETUNE_NCO_WORD]
+    carriers = [CARRIERS_PER_LANE * lane + CARRIERS_PER_LANE - 1 for lane in range(LANES)]
+    points = RETUNE_CHANNEL_POINTS + RETUNE_NCO_POINTS
+    case.build_epochs((RETUNE_FIRST_OUTPUT + points * RETUNE_SPACING) * 16 * RETUNE_PERIOD_PS / 1000.0 + 400000.0)
+
+    # The lanes share one program, so a sample's edge number is the same on every lane, and moving the lanes
+    # leaves the samples as they are.
+    lane = case.lanes[0]
+    samples = case.epochs[0][0].variants[0]
+    first_edge_ps = lane.phase_ps + samples[16 * RETUNE_FIRST_OUTPUT + 8][0] * RETUNE_PERIOD_PS
+    shift_ps = (RETUNE_EDGE_PS - (first_edge_ps - 500)) % 1000
+    for other in case.lanes:
+        other.phase_ps += shift_ps
+
+    # Each strobe is set in core cycles from the first rising edge after the lane 0 edge that captures the
+    # sample x(16j + 8) of the output j that it counts from.
+    channel = 0
+    word = 0
+    covered = {"channel": set(), "NCO": set()}
+    for point in range(points):
+        output = RETUNE_FIRST_OUTPUT + point * RETUNE_SPACING
+        edge_ns = lane.edge_ns(samples[16 * output + 8][0])
+        if point < RETUNE_CHANNEL_POINTS:
+            sweep = "channel"
+            cycle = RETUNE_FIRST_CYCLE + point
+            channel = (channel + RETUNE_CHANNEL_STEP) % 8
+            for carrier in carriers:
+                case.write(reg_ctrl(carrier), ctrl_word(True, channel, 1, RETUNE_OFFSET, 8))
+        else:
+            sweep = "NCO"
+            cycle = RETUNE_FIRST_CYCLE + RETUNE_NCO_STRIDE * (point - RETUNE_CHANNEL_POINTS)
+            word ^= RETUNE_NCO_WORD
+            for carrier in carriers:
+                case.write(reg_nco(carrier), word)
+        positions = case.sweep_strobe(math.floor(edge_ns - 0.5) + cycle, point)
+        assert positions[0] == cycle, (point, positions)
+        covered[sweep].update(position % OUTPUT_CYCLES for position in positions)
+        case.now += 200.0
+
+    # every cycle of the output period in the channel sweep, every third in the NCO sweep
+    for sweep, stride in (("channel", 1), ("NCO", RETUNE_NCO_STRIDE)):
+        held = sorted(covered[sweep])
+        gaps = [later - earlier for earlier, later in zip(held, held[1:])] + [held[0] + OUTPUT_CYCLES - held[-1]]
+        assert max(gaps) <= stride, (sweep, held)
+        case.note(f"{sweep} sweep: {len(held)} of the output period's {OUTPUT_CYCLES} cycles")
+    case.write_file()
+    assert len(case.sent) == LANES * points, len(case.sent)
+
+
 # runs outside design.json's twelve, each written at one carrier count only
-EXTRA_CASES = {"reset_core_read": PLANNED_CARRIERS_PER_LANE}
+EXTRA_CASES = {"reset_core_read": PLANNED_CARRIERS_PER_LANE, "retune_sweep": 3}
 
 
 def use_turnaround_late():
@@ -1705,7 +1858,7 @@ def main():
     written = list(builders) if arguments.carriers == PLANNED_CARRIERS_PER_LANE else list(RANGE_CASES)
     if not arguments.turnaround_late:
         written += [name for name, count in EXTRA_CASES.items() if count == arguments.carriers]
-    builders["reset_core_read"] = case_reset_core_read
+    builders.update({"reset_core_read": case_reset_core_read, "retune_sweep": case_retune_sweep})
     names = arguments.cases or written
     others = [name for name in names if name not in written]
     if others:

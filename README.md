@@ -299,7 +299,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make eco-held-route-checks` | the held routing's procedures on wires written by the test, with their bad inputs (in CI) |
 | `make eco-slew-checks` | the ECO's slew targets on a netlist written by the test: a net into a 40 ps partition pin and one into an SRAM input must be taken under 272 ps, and a slower net into a cell input must not (in CI) |
 | `make views`, `make views-check` | the hand-off views of both levels in `build/views/` from the routed databases, and their read-back in the tool that takes each; `make views-check-bad` must catch seven planted faults, and `make views-compare` sets the top's SS model against the routed top's timing at its ports |
-| `make carrier-range`, `make carrier-outline` | the top bench's workload, `reset_lane` and `strobe_reject` at one and three carriers per lane, and the floorplan outline of both levels at one and three carriers from synthesized netlists |
+| `make carrier-range`, `make carrier-outline` | the top bench's workload, `reset_lane` and `strobe_reject` at one and three carriers per lane, with `retune_sweep` at three (each lane's third carrier retuned before every occasion, the strobe swept over the output period), and the floorplan outline of both levels at one and three carriers from synthesized netlists |
 | `make extra-runs` | the top bench's runs beyond design.json's twelve at two carriers per lane: `reset_core_read`, a read of ID and PARAMS with the core reset swept across it a core cycle at a time (in CI) |
 | `make hold-buffer-endpoints` | the routed top's hold buffers grouped by the endpoint class, clocks and master of the worst FF hold path through each, on sign-off's FF parasitics, with one row a buffer in `build/measure/hold_buffer_endpoints_prach_top.tsv` |
 | `make skew-schedule-doc` | `doc/skew_schedule.rst`, the delivered schedule with the achieved offsets of a measurement run (`MEASURE_RUN` names the run) |
