@@ -16,8 +16,8 @@ module prach_tb;
   localparam int EVENT_STRIDE = 16;
   localparam int SLOT_BASE = 6144;
   localparam int SLOT_STRIDE = 32;
-  localparam int MAX_SEQ = 8;
-  localparam int MAX_GROUPS = 64;
+  localparam int MAX_SEQ = 64;
+  localparam int MAX_GROUPS = 256;
   localparam logic [31:0] CASE_MAGIC = 32'h5052_4143;
 
   // lane program actions
@@ -48,11 +48,14 @@ module prach_tb;
   localparam int EVENT_RACE_CHECK = 17;
   localparam int EVENT_BUDGET = 18;
   localparam int EVENT_BUDGET_CHECK = 19;
+  localparam int EVENT_RESET_READ = 20;
+  localparam int EVENT_SWEEP_STROBE = 21;
 
   // slot kinds
   localparam int SLOT_EXACT = 1;
   localparam int SLOT_TONE = 2;
   localparam int SLOT_DROPS = 3;
+  localparam int SLOT_NCO = 4;
 
   // fmt_ready modes
   localparam int READY_LOW = 0;
@@ -160,6 +163,8 @@ module prach_tb;
   // run state
   string       test_name;
   string       case_file;
+  string       case_folder;
+  int          slot_base;
   logic [31:0] case_words [CASE_WORDS];
   bit          case_loaded;
   bit          run_done;
@@ -236,8 +241,10 @@ module prach_tb;
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_words[i] = '0;
     end
-    // cases for other than two carriers per lane have their own folder
-    if (CARRIERS_PER_LANE == 2) begin
+    // cases for other than two carriers per lane have their own folder, and +cases names another
+    if ($value$plusargs("cases=%s", case_folder)) begin
+      case_file = {case_folder, "/", test_name, ".hex"};
+    end else if (CARRIERS_PER_LANE == 2) begin
       case_file = {"tests/cases/turnaround_late/", test_name, ".hex"};
     end else begin
       case_file = $sformatf("tests/cases/carriers_%0d/%s.hex", CARRIERS_PER_LANE, test_name);
@@ -247,6 +254,8 @@ module prach_tb;
       $display("BENCH FAIL no case file %s", case_file);
       $finish;
     end
+    // a case with a long event list moves the slot table up
+    slot_base = (word(6) != 0) ? word(6) : SLOT_BASE;
     case_loaded = 1'b1;
   end
 
@@ -803,7 +812,7 @@ module prach_tb;
 
   // scoreboard
   function automatic int slot_word(input int slot, input int offset);
-    return word(SLOT_BASE + SLOT_STRIDE * slot + offset);
+    return word(slot_base + SLOT_STRIDE * slot + offset);
   endfunction
 
   task automatic index_slots();
@@ -844,6 +853,7 @@ module prach_tb;
     end
     case (slot_word(slot, 2))
       SLOT_EXACT: chosen = match_exact(slot);
+      SLOT_NCO: chosen = match_exact(slot);
       SLOT_TONE: chosen = check_tones(slot);
       SLOT_DROPS: chosen = match_drops(slot);
       default: chosen = -1;
@@ -870,6 +880,9 @@ module prach_tb;
     int first_bad;
     int carrier;
     int seq;
+    int nearest;
+    int differing [32];
+    int largest [32];
     carrier = slot_word(slot, 0);
     seq = slot_word(slot, 1);
     base = slot_word(slot, 10);
@@ -888,15 +901,40 @@ module prach_tb;
         mask |= 1 << candidate;
       end
     end
+
+    // report against the nearest window
     if (mask == 0) begin
+      nearest = 0;
+      for (int candidate = 0; candidate < candidates && candidate < 32; candidate++) begin
+        differing[candidate] = 0;
+        largest[candidate] = 0;
+        for (int bin = 0; bin < BINS; bin++) begin
+          logic [31:0] expected;
+          int step;
+          expected = case_words[base + BINS * candidate + bin];
+          if (received_bins[bin] != expected) begin
+            differing[candidate]++;
+          end
+          step = int'($signed(received_bins[bin][31:16])) - int'($signed(expected[31:16]));
+          step = (step < 0) ? -step : step;
+          largest[candidate] = (step > largest[candidate]) ? step : largest[candidate];
+          step = int'($signed(received_bins[bin][15:0])) - int'($signed(expected[15:0]));
+          step = (step < 0) ? -step : step;
+          largest[candidate] = (step > largest[candidate]) ? step : largest[candidate];
+        end
+        if (differing[candidate] < differing[nearest]) begin
+          nearest = candidate;
+        end
+      end
       first_bad = -1;
       for (int bin = BINS - 1; bin >= 0; bin--) begin
-        if (received_bins[bin] != case_words[base + BINS * (candidates / 2) + bin]) begin
+        if (received_bins[bin] != case_words[base + BINS * nearest + bin]) begin
           first_bad = bin;
         end
       end
-      fail($sformatf("carrier %0d occasion %0d matches no expected window; bin %0d is %08h, expected %08h",
-                     carrier, seq, first_bad, received_bins[first_bad], case_words[base + BINS * (candidates / 2) + first_bad]));
+      fail($sformatf("carrier %0d occasion %0d matches no expected window; window %0d is nearest, with %0d bins off by up to %0d LSB, the first bin %0d %08h against %08h",
+                     carrier, seq, nearest, differing[nearest], largest[nearest], first_bad, received_bins[first_bad],
+                     case_words[base + BINS * nearest + first_bad]));
       return -1;
     end
     if ((group_mask[group] & mask) == 0) begin
@@ -906,6 +944,11 @@ module prach_tb;
     end
     group_mask[group] &= mask;
     for (int candidate = 0; candidate < candidates; candidate++) begin
+      if (group_mask[group][candidate] && slot_word(slot, 2) == SLOT_NCO) begin
+        $display("carrier %0d occasion %0d exact (window %0d, NCO phase %0d) at %0.0f ns", carrier, seq,
+                 candidate % 3 - 1, candidate / 3, $realtime);
+        return candidate;
+      end
       if (group_mask[group][candidate]) begin
         $display("carrier %0d occasion %0d exact (window %0d, samples %0s) at %0.0f ns", carrier, seq,
                  candidate % 3 - 1, (candidate / 3 == 0) ? "all" : "after the first", $realtime);
@@ -1158,6 +1201,55 @@ module prach_tb;
     end
   endtask
 
+  // A read whose handshake is in flight when core_rst_n falls offset_ps after its address phase. The read must
+  // end in ERROR or return the register's value, and the core must answer again once it leaves reset.
+  task automatic read_across_reset(input logic [11:0] address, input logic [31:0] expected, input int offset_ps);
+    logic [31:0] read_data;
+    bit error;
+    realtime address_edge;
+    realtime reset_time;
+
+    @(negedge fabric_clk);
+    if (!core_rst_n) begin
+      fail("core still in reset at the start of a read across its reset");
+    end
+    address_phase(1'b0, address, 3'b010);
+    address_edge = $realtime + 2.0;
+    reset_time = address_edge + real'(offset_ps) / 1000.0;
+    if (reset_time < $realtime) begin
+      fail($sformatf("core reset %0.1f ns after the address phase falls before it is on the bus",
+                     real'(offset_ps) / 1000.0));
+      reset_time = $realtime;
+    end
+    fork
+      begin
+        #(reset_time - $realtime);
+        core_rst_n = 1'b0;
+        in_core_reset = 1'b1;
+        core_reset_cycle = core_cycle;
+      end
+      finish_transfer(1'b0, 32'h0, read_data, error);
+    join
+    $display("read of 0x%03h, core reset %0.1f ns after its address phase: %0s %08h", address,
+             real'(offset_ps) / 1000.0, error ? "ERROR" : "OKAY", error ? 32'h0 : read_data);
+    if (!error && read_data != expected) begin
+      fail($sformatf("read of 0x%03h with the core reset %0.1f ns after its address phase returned %08h, expected %08h or ERROR",
+                     address, real'(offset_ps) / 1000.0, read_data, expected));
+    end
+
+    // the core leaves reset; a read more than four fabric cycles later must be taken
+    #40.0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    #20.0;
+    ahb_read(REG_ID, read_data, error);
+    if (error || read_data != ID_VALUE) begin
+      fail($sformatf("ID read after the core reset of a %0.1f ns point got %0s %08h", real'(offset_ps) / 1000.0,
+                     error ? "ERROR" : "OKAY", read_data));
+    end
+  endtask
+
   task automatic fabric_reset(input int in_flight, input logic [11:0] address, input logic [31:0] data,
                               input int hold_cycles, input logic [11:0] first_address,
                               input logic [31:0] first_data);
@@ -1311,6 +1403,23 @@ module prach_tb;
             fail($sformatf("AHB read 0x%03h returned %08h, expected the %0d read before", word(base + 2), data,
                            dropped_last[word(base + 3)]));
           end
+        end
+        EVENT_RESET_READ: begin
+          read_across_reset(12'(word(base + 2)), case_words[base + 3], word(base + 4));
+        end
+        EVENT_SWEEP_STROBE: begin
+          if ($realtime > due) begin
+            fail($sformatf("sweep strobe %0d due at %0.0f ns ran late", word(base + 2), due));
+          end
+
+          // Waiting for the falling edge at due itself would race the clock, so the strobe rises on the next.
+          #0.25;
+          @(negedge core_clk);
+          symbol_strobe = 1'b1;
+          $display("sweep strobe %0d in core cycle %0d, cycle %0d %0d %0d %0d of the output period on lanes 0 to 3",
+                   word(base + 2), core_cycle, word(base + 3), word(base + 4), word(base + 5), word(base + 6));
+          @(negedge core_clk);
+          symbol_strobe = 1'b0;
         end
         EVENT_CORE_RESET: begin
           core_reset(word(base + 2), 12'(word(base + 3)), case_words[base + 4], word(base + 5) != 0);
