@@ -42,3 +42,17 @@ row R19). Its reason is the workload power of release 1.3 at sign-off: each
 toggled every cycle, while its ``ce_in`` was high in 1.1 to 2.0% of the
 workload's time at the banks and in 32 to 34% at the transform's working
 pair (sign-off's power table and activity of run 27).
+
+Two defects found in simulation after release 1.4's SRAM gates are mended
+at their cause (run record "Release 1.4: defect mends and run 30"):
+
+- the register file's read data (``acknowledge_data`` in
+  ``rtl/top/regs_file.sv``) no longer has a reset, so a read whose
+  handshake is in flight as ``core_rst_n`` falls returns ERROR or the
+  register's value, never a word that the reset has cleared;
+- the rotation (``rtl/lane/lane_rotation.sv``) takes every carrier's
+  channel index once a frame, when branch 2 arrives, and adds the held
+  branches 7 to 3 in the idle cycles after it, so that at three carriers
+  per lane a change made before the third carrier's output ``n`` leaves
+  reaches all of frame ``2n + 3``. The sums are ready in the same cycle as
+  before.
