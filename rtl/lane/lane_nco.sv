@@ -33,6 +33,7 @@ module lane_nco
   logic                    turn_second;
   logic [INDEX_BITS-1:0]   turn_carrier;
   logic [31:0]             phase [CARRIERS_PER_LANE];
+  logic [CARRIERS_PER_LANE*32-1:0] nco_word;
 
   logic [TAG_DEPTH-1:0]    tag_valid;
   logic [TAG_DEPTH-1:0]    tag_second;
@@ -107,13 +108,19 @@ module lane_nco
     end
   end
 
+  // The NCO words are registered at the pins, because the settings budget
+  // leaves the partition too little of the cycle for a 32-bit add behind them.
+  always_ff @(posedge clk) begin
+    nco_word <= cfg_nco_word;
+  end
+
   // phase accumulators
   for (genvar carrier = 0; carrier < CARRIERS_PER_LANE; carrier++) begin : g_phase
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         phase[carrier] <= '0;
       end else if (turn_active && turn_second && turn_carrier == carrier) begin
-        phase[carrier] <= phase[carrier] + cfg_nco_word[32*carrier +: 32];
+        phase[carrier] <= phase[carrier] + nco_word[32*carrier +: 32];
       end
     end
   end
