@@ -203,7 +203,10 @@ if {$block eq "prach_top"} {
     expect {[near [expr {([$east_box xMin] - [$west_box xMax]) / $um}] $sram_channel 0.05]} "pair [$west getName] and [$east getName] does not share a [format %.0f $sram_channel] um channel"
     expect {[$west_box yMax] == $row && [$east_box yMax] == $row} "pair [$west getName] and [$east getName] is out of the row"
   }
-  expect {[near [expr {([$core yMax] - $row) / $um}] 0 0.3]} "the SRAM row is not at the north edge"
+  # The floorplan floors the row to the 0.432 um grid that it shares with the
+  # partitions, so the row may sit up to one grid step below the core edge.
+  expect {[expr {([$core yMax] - $row) / $um}] >= 0.0 && [expr {([$core yMax] - $row) / $um}] < 0.432} \
+    "the SRAM row is not at the north edge"
 
   # Every SRAM lies under at least two M7 straps of each supply, wholly over
   # it and running its full height, so that its current reaches M7 without
