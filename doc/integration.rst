@@ -19,6 +19,13 @@ inverted; the scan shift of the ECO's netlist passed all 20 chains in
 run 27. Release 1.3's figures below are release 1.2's unless a line names
 the ECO.
 
+Release 1.4 is not signed off, so these notes describe release 1.3. Its
+release run, run 31, grows the block to 395.28 by 263.52 um and each
+partition to 86.212 by 123.195 um, because the floorplan sizes both from
+their cell area and the partition gains the rotation's held branches and
+the NCO word registers (run record "Release 1.4: defect mends and
+run 31"). Its scan chains are given in that record; its pins and clocks were not read.
+
 Figures below name their run. Run 26 is the release run of release 1.2,
 one ``make signoff`` from a clean checkout, and the hand-off views come
 from its routed databases. Its partition's sign-off gives the same slack,

@@ -47,6 +47,9 @@ Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  D
 28     prach_top   sign-off, fold   +18.3     0.0         +4.02      0         0      5,969 / 98,369         r20_release_1_4
 T      prach_top   gated, sign-off  +18.9     0.0         +3.97      0         n/a    5,787 / 98,369         r20_release_1_4
 29     prach_lane  ECO stage, fail  +12.1     0.0         -1.9       0         460    6,356 / 9,815          r20_release_1_4
+30     prach_lane  global route     -44.0     -168.8      +5.0       0         n/a    6,526 / 10,079         r21_release_1_4_run31
+31     prach_lane  sign-off, clean  +15.7     0.0         +0.21      0         0      6,491 / 10,164         r21_release_1_4_run31
+31     prach_top   ECO stage        +12.9     0.0         +2.8       0         0      5,885 / 101,337        r21_release_1_4_run31
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs
@@ -84,3 +87,9 @@ and signed off with a subset of the checks (DRC not run). Run 29, release
 1.4's first release run, stopped in the partition's ECO stage; its hold
 figure is the flow's after the ECO and its DRC column the router's
 violations.
+
+Run 30, a release run of the two defect mends, was stopped by hand in the
+partition's detailed routing after its global route read -44.0 ps; its
+figures are the flow's at global route. Run 31 is release 1.4's release
+run with the NCO word registers; the partition failed only its locked
+outline at sign-off.

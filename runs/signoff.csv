@@ -2,19 +2,19 @@ name,figure,value
 prach_lane,bench_lane_dropped_samples,0
 prach_lane,bench_occasion_latency_cycles,17090
 prach_lane,bench_turnaround_cycles,2263
-prach_lane,cell_area_um2,6338.67
-prach_lane,core_area_um2,9815.26
-prach_lane,die_area_um2,10270.2
+prach_lane,cell_area_um2,6490.78
+prach_lane,core_area_um2,10163.5
+prach_lane,die_area_um2,10620.9
 prach_lane,excepted_endpoints,240
 prach_lane,exceptions,8
-prach_lane,hold_slack_ns,0.001858
+prach_lane,hold_slack_ns,0.000212
 prach_lane,max_delays_ns,11
 prach_lane,period_ns,1
-prach_lane,power_mw,13.0348
-prach_lane,setup_slack_ns,0.012064
-prach_lane,synth_cells,40087
-prach_lane,timed_endpoints,27558
-prach_lane,wire_length_um,149894
+prach_lane,power_mw,13.6606
+prach_lane,setup_slack_ns,0.015656
+prach_lane,synth_cells,41445
+prach_lane,timed_endpoints,28574
+prach_lane,wire_length_um,154234
 prach_top,bench_lane_dropped_samples,0
 prach_top,bench_occasion_latency_cycles,17090
 prach_top,bench_turnaround_cycles,2263

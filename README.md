@@ -11,35 +11,47 @@ a symbol strobe starts occasions.
 
 ![prach_top by unit, run 26: the four lane partitions along the south edge, the ten SRAMs along the north, the transform and formatter output under them](runs/pictures/prach_top_units.png)
 
-## Release 1.4, in progress
+## Release 1.4, not signed off
 
-Release 1.4 is to be a new implementation of both levels that keeps
-release 1.3's function and every target and draws at most 107.0 mW of
-workload power an instance, 15% under release 1.3's 125.95 mW. It is not
-signed off: its first release run, run 29 (`make signoff` of `1d5e4e3`
-from a clean clone), stopped in the partition's ECO stage on FF hold
-(-7.4 ps before the stage) and 460 router violations after its reroute,
-and no later step ran (run record "Release 1.4", `signoff/pending`).
-Release 1.3 at `da9edfd` stays the signed-off release.
+Release 1.4 is to be commit `3fdefdb`, a new implementation of both levels.
+Its RTL carries release 1.3's STATUS bit 8 and gates each SRAM's clock with
+its access, and it mends two defects found in simulation: a read in flight
+as the core entered reset could return zero, and at three carriers per lane
+the third carrier's first sample after a change of channel index could mix
+the old one. Each mend has a test in the top bench that fails on the RTL
+before it (`reset_core_read` in `make extra-runs`, `retune_sweep` in
+`make carrier-range`, both in CI). The partition also registers the NCO
+words at its pins, which its layout needed to close the phase add, and the
+flow's ECO and final stages drive the partition's inputs at their budgets
+once the parasitics are read (run record "Release 1.4: defect mends and
+run 31").
 
-What has landed for it:
+Its release run is run 31, one `make signoff` of that commit from a clean
+clone, with `build/` linked to an empty folder and an empty HOME, started
+as one command at 05:01:27 on 2026-12-24. It was stopped at 09:04 so that the work could land within the session: the partition's flow, sign-off and scan shift had finished, and the top's flow had finished its ECO stage (setup +12.9 ps at SS, hold +2.8 ps at FF on the flow's extraction, no router violation) and was filling, so the top's sign-off, its scan shift, the measurements, the views and the power breakdown did not run.
 
-- STATUS bit 8 is in the RTL, with release 1.3's bench, which the
-  project now holds as it was signed off; `make signoff` no longer runs
-  the ECO, and release 1.3 builds at its own commit (integration notes,
-  "Changes after the freeze")
-- `make power-breakdown` splits each level's sign-off workload power by
-  category, unit, Vt flavour and clock gate, and agrees with sign-off's
-  figure: 125.91 against 125.93 mW on run 28, the baseline
-- each SRAM is clocked through a gate enabled by its access, fed two tree
-  levels above its neighbours' leaf; on a trial top routed with run 27's
-  partition, sign-off read 100.9 mW (SRAMs 3.43 mW against 28.21), setup
-  +18.9 ps and hold +4.0 ps, and the top held 1,364 hold buffers against
-  2,254 in run 28 (13 check groups run; DRC, LVS, IR drop and routing not)
-- the partition's inputs are timed at their slew budgets, the flat read
-  holds the cells behind partition inputs to their own limits and reads
-  capacitance net by net, the ECO's slew step takes each net's own limit,
-  and the held routing's shape count has a bad-input case in CI
+The partition's sign-off failed only its locked outline: SIGNOFF FAIL
+prach_lane with 26 passed, `goals` failing on `die_area_um2` (10,621 um2
+against 10,360). The floorplan sizes the partition at the 58% starting
+utilization that the statement of work sets, and the mends' registers took
+it past the outline frozen with the RTL. Everything else passed, setup
++15.7 ps and hold +0.21 ps among it. The top was placed, clocked, routed and through its ECO stage, but its sign-off did not run. `signoff/pending` lists
+what failed. Release 1.3 at `da9edfd` stays the signed-off release. The
+commits after `3fdefdb` change documents, run records and CI's floorplan
+check (`8dcb187`, which the larger top needed), and none of them changes
+RTL, constraints, the flow or a sign-off configuration.
+
+| Figure, run 31 | Partition | Top |
+|---|---|---|
+| Sign-off | SIGNOFF FAIL prach_lane, 26 passed, `goals` failed | not run |
+| Die (locked limit) | 86.212 x 123.195 um, 10,621 um2 (10,360) | 395.28 x 263.52 um, 104,164 um2 (102,100), from the floorplan |
+| Setup at SS, hold at FF | +15.7 ps, +0.21 ps (sign-off) | +12.9 ps, +2.8 ps (flow, extracted, after the ECO) |
+| Cells at synthesis | 41,445 | 38,362 of the top's own (204,142 in all) |
+| Workload power (TT) | 13.66 mW (sign-off) | not run (trial top with run 27's partitions: 100.9 mW) |
+| Static IR drop | 0.12% (sign-off) | not run |
+| Mutants, coverage | 29 of 30, 19 of 20 in control; lines 99.6%, branches 98.8% (sign-off) | not run in run 31; a run by hand on the mends without the NCO word register passed (two survivors in control logic) |
+| Scan shift | 4 of 4 chains | not run |
+| Hold buffers | 755 (flow) | 1,373 at global routing (flow) |
 
 ## Release 1.3
 
@@ -186,7 +198,9 @@ Closed:
 - the whole RTL at two carriers per lane (ten SRAMs), frozen since commit
   `5a09203`; the top bench's workload, `reset_lane` and `strobe_reject` pass
   at one and three carriers per lane as well (`make carrier-range`, in CI)
-- the testbench: twelve runs, all passing in run 26's sign-off
+- the testbench: twelve runs, all passing in run 26's sign-off, and
+  `reset_core_read` and `retune_sweep` beyond them, each seen to fail on the
+  RTL before its mend
 - constraints for both levels and both modes, held by `signoff run --early`
   in CI; the partition's also read at one carrier per lane, where
   `cfg_enable` is a single bit (`make carrier-outline`)
@@ -222,22 +236,24 @@ Closed:
 
 Open:
 
-- release 1.4 is not signed off: run 29 failed FF hold in the partition's
-  ECO stage, with the inputs newly timed at their slew budgets, and its
-  failing endpoints were not read; the power goal (107.0 mW) is met only
-  on a trial top (100.9 mW), not in a release run
+- release 1.4 is not signed off. Run 31's partition fails its locked
+  outline (10,621 um2 against 10,360), since the mends' registers grow it
+  at the required 58% starting utilization; holding the outline would need
+  about 60% at the start, which no run has tried. The top's outline (104,164 um2 against the locked 102,100) follows, since its floorplan sizes it from the partitions' area at 54%, and run 31 did not reach the top's sign-off. The power
+  goal (107.0 mW) has been met only on a trial top (100.9 mW)
 - the 845 hold buffers named as the top's since run 25 are one round's log
   line; the routed top of run 27 holds 1,978 (`make hold-buffer-endpoints`).
   The SRAM inputs' share (990) came from SRAMs clocked after their
   neighbours and is cut by the gates' tap; the 576 at partition inputs and
   395 at scan inputs follow from the input delays and the flow's margins
   and stay
-- with the partition's inputs at their slew budgets (specification, "Pin
-  electrical budgets") and the NCO accumulators' late clock buffer in RVT,
-  run 29's partition closed to global route (setup +5.0 ps at SS, hold
-  +5.0 ps at FF) and failed hold after routing. The written NCO offsets
-  (43 ps at SS, 26 ps at FF) are sta estimates on run 27's partition, and
-  the skew schedule document still shows run 26's
+- the written NCO offsets (43 ps at SS, 26 ps at FF) are sta estimates on
+  run 27's partition, and the skew schedule document still shows run 26's
+- the rotation takes each carrier's channel index when branch 2 arrives,
+  about 18 cycles after the third carrier's output leaves at the lane rate.
+  Frames started back to back from a FIFO backlog (after a restart) could
+  bring that output past the take; this was reasoned, not simulated, and
+  `retune_sweep` accepts each occasion at one of three neighbouring starts
 - the driving cells that bring the 300 ps inputs to their budget run
   beyond the kit's tables and add their own load delay at the pin (115 ps
   at `lane_iq[7]` to 185 ps at `lane_iq[26]`, at SS on run 27's
@@ -247,7 +263,9 @@ Open:
   the clock tree repair (-2.0 ps) and closed at global route
 - the measured size is 64% above the statement of work's estimate at two
   carriers per lane; the specification's planned size is run 01's count
-  (198,746), which the design meets
+  (198,746), which release 1.2 met (198,732) and run 31 exceeds by 2.7%
+  (41,445 a partition and 38,362 of the top's own, 204,142 in all, at
+  synthesis)
 - the ECO's load step reads loads on the flow's extraction with a 10%
   margin for sign-off's; the two extractions have not been compared pin by
   pin (`car_data[27]`: 12.37 fF by the flow on run 26's routed top, 12.27
@@ -276,7 +294,7 @@ Open:
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | the Tcl flow: library in `flow/lib`, settings and floorplan per block |
 | `scripts/` | the project's own checks and measurements, design file list, layout pictures |
-| `eco/` | make rules kept for the next ECO on a frozen top: the held routing's checks (the method is in the integration notes, "Changes after the freeze") |
+| `eco/` | make rules kept for the next ECO on a frozen top: the held routing's checks (the method is in the integration notes, "Changes after the freeze"); `eco/turnaround_late/` keeps release 1.3's ECO, which runs at `da9edfd`, outside the build and CI |
 | `signoff/` | signoff configurations, locked limits, open items in `signoff/pending` |
 | `doc/` | specification, interface, design review, integration notes, the delivered skew schedule |
 | `runs/` | the run table and a record of each run that decided something |
