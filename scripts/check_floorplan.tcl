@@ -205,8 +205,8 @@ if {$block eq "prach_top"} {
   }
   # The floorplan floors the row to the 0.432 um grid that it shares with the
   # partitions, so the row may sit up to one grid step below the core edge.
-  expect {[expr {([$core yMax] - $row) / $um}] >= 0.0 && [expr {([$core yMax] - $row) / $um}] < 0.432} \
-    "the SRAM row is not at the north edge"
+  set row_gap [expr {([$core yMax] - $row) / $um}]
+  expect {$row_gap >= 0.0 && $row_gap < 0.432} "the SRAM row is not at the north edge"
 
   # Every SRAM lies under at least two M7 straps of each supply, wholly over
   # it and running its full height, so that its current reaches M7 without
