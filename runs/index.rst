@@ -48,7 +48,7 @@ Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  D
 T      prach_top   gated, sign-off  +18.9     0.0         +3.97      0         n/a    5,787 / 98,369         r20_release_1_4
 29     prach_lane  ECO stage, fail  +12.1     0.0         -1.9       0         460    6,356 / 9,815          r20_release_1_4
 30     prach_lane  global route     -44.0     -168.8      +5.0       0         n/a    6,526 / 10,079         r21_release_1_4_run31
-31     prach_lane  sign-off, clean  +15.7     0.0         +0.21      0         0      6,491 / 10,164         r21_release_1_4_run31
+31     prach_lane  sign-off, fail   +15.7     0.0         +0.21      0         0      6,491 / 10,164         r21_release_1_4_run31
 31     prach_top   ECO stage        +12.9     0.0         +2.8       0         0      5,885 / 101,337        r21_release_1_4_run31
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 
