@@ -241,6 +241,19 @@ The run was stopped at 09:04 in the fill stage, so that the work could land
 within the session. Its sign-off, scan shift, flat timing,
 measurements, views and power breakdown did not run.
 
+The pictures below were drawn by ``make pictures PICTURES_STAGE=eco`` from
+run 31's databases after the run was stopped (the top's ``eco.odb``, the
+partition's ``eco.odb``).
+
+.. image:: pictures/run31_prach_top_units.png
+   :alt: run 31's top after its ECO stage by unit
+
+.. image:: pictures/run31_prach_top_clock.png
+   :alt: run 31's top core clock tree
+
+.. image:: pictures/run31_prach_lane_units.png
+   :alt: run 31's partition by unit
+
 What failed or went unchecked
 -----------------------------
 
