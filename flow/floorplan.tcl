@@ -9,6 +9,10 @@ read_verilog $build/synth.v
 link_design $block
 read_constraints
 
+# Synthesis' fan-out buffers go before the outline is sized: placement
+# buffers by location instead, so they would only swell the start.
+remove_buffers
+
 # Scan flops go in first, so that the outline counts their area.
 replace_scan_flops
 

@@ -7,7 +7,6 @@ set_dont_use $dont_use_cells
 # Slow flavour first: SLVT is released only in the repair of the place stage.
 set_dont_use *_ASAP7_75t_SL
 
-remove_buffers
 buffer_ports -inputs -outputs
 # the inputs' loads are now their port buffers
 drive_inputs

@@ -29,10 +29,14 @@ foreach module $keep_modules {
   setattr -mod -set keep_hierarchy 1
   select -clear
 }
-# Booth multipliers, and Kogge-Stone carries in place of the ripple default
-set fast_carry $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Booth multipliers, and parallel-prefix carries in place of the ripple
+# default: Kogge-Stone, or Han-Carlson where setup asks for it (half the
+# prefix cells for one more level)
+set carry_maps [dict create \
+  kogge-stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v \
+  han-carlson +/choices/han-carlson.v]
 synth -top $block -flatten -booth -run coarse:fine
-synth -top $block -run fine: -noabc -extra-map $fast_carry
+synth -top $block -run fine: -noabc -extra-map [dict get $carry_maps $carry_map]
 opt -purge
 
 # Register cells take the name of the register they hold, which keeps

@@ -6,6 +6,7 @@ set primary_flavour L
 set black_boxes {prach_lane}
 set keep_modules {}
 set abc_target_ps 1000
+set carry_map kogge-stone
 
 # views of the placed partition
 set views [file normalize [file dirname [info script]]/../../build/flow/prach_lane/views]
