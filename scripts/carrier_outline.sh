@@ -35,14 +35,15 @@ for count in "${counts[@]}"; do
   wait "${jobs[$count]}" || flow_failed[$count]=1
 done
 
-# cells from synthesis, partition size from its LEF, top outline from the
-# floorplan's own line
-printf "%-9s %-16s %-20s %-18s %-12s %s\n" carriers "partition cells" "partition cell area" "partition die" \
+# cells from synthesis; the partition's cell area as its floorplan sized it
+# (scan flops in, synthesis' fan-out buffers out), its size from its LEF,
+# and the top outline from the floorplan's own line
+printf "%-9s %-16s %-20s %-18s %-12s %s\n" carriers "partition cells" "floorplan cell area" "partition die" \
   "top's cells" "top outline"
 for count in "${counts[@]}"; do
   flow=$out/carriers_$count/build/flow
   lane_cells=$(awk '$3 == "cells" {print $1; exit}' "$flow/prach_lane/synth_stat.txt" 2>/dev/null)
-  lane_area=$(awk '/Chip area for module/ {printf "%.0f um2", $NF; exit}' "$flow/prach_lane/synth_stat.txt" 2>/dev/null)
+  lane_area=$(awk '/IFP-0103/ {printf "%.0f um2", $(NF-1); exit}' "$flow/prach_lane/floorplan.log" 2>/dev/null)
   size=$(awk '/^ *SIZE/ {printf "%.2f x %.2f um", $2, $4; exit}' "$flow/prach_lane/views/prach_lane.lef" 2>/dev/null)
   top_cells=$(awk '$3 == "cells" {print $1; exit}' "$flow/prach_top/synth_stat.txt" 2>/dev/null)
   line=$(grep -h "^outline:" "$flow/prach_top/floorplan.log" 2>/dev/null)
