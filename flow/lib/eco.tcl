@@ -180,10 +180,57 @@ proc repair_with_buffers {partition_hold} {
     }
     repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 \
       -max_buffer_percent $hold_buffer_percent
+    buffer_hold_endpoints $hold_margin_ps
     if {[llength $held]} {
       release_partition_pins $held
     }
   }]
+}
+
+# Hold endpoints that repair_timing leaves below the margin (RSZ-0064) get
+# one buffer in front of the endpoint pin. The resizer left a scan input's
+# 81 um net to its chain's first SI pin at -2.8 ps with 57 ps of setup
+# slack. The buffers take the resizer's hold names, so that every count of
+# hold buffers finds them.
+proc buffer_hold_endpoints {margin_ps} {
+  set ends [find_timing_paths -path_delay min -slack_max $margin_ps \
+    -group_path_count 1000 -endpoint_path_count 1]
+  set endpoints {}
+  foreach end $ends {
+    lappend endpoints [get_full_name [$end pin]]
+  }
+
+  set block_db [ord::get_db_block]
+  set units [$block_db getDbUnitsPerMicron]
+  foreach endpoint $endpoints {
+    set pin [sta::find_pin $endpoint]
+    if {$pin eq "NULL" || $pin eq ""} {
+      puts "ECO: hold endpoint $endpoint is a port, no buffer"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      error "ECO: $endpoint has no shape to put a hold buffer at"
+    }
+    set number 0
+    while {[llength [get_cells -quiet eco_hold${number}_*]]} {
+      incr number
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -buffer_name eco_hold${number}_ -net_name eco_hold${number}_net \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
+      -filter "direction == output"]]
+    if {![string match eco_hold${number}_* [get_full_name $driver]]} {
+      error "ECO: after insert_buffer, $endpoint is not driven by the new buffer"
+    }
+    set name_number 0
+    while {[$block_db findInst hold$name_number] ne "NULL"} {
+      incr name_number
+    }
+    [sta::sta_to_db_inst $driver] rename hold$name_number
+    puts "ECO: hold buffer hold$name_number at $endpoint"
+  }
 }
 
 # An edit of the routed database (the body, run in the caller's frame),
