@@ -20,11 +20,13 @@ run 27. Release 1.3's figures below are release 1.2's unless a line names
 the ECO.
 
 Release 1.4 is not signed off, so these notes describe release 1.3. Its
-release run, run 31, grows the block to 395.28 by 263.52 um and each
-partition to 86.212 by 123.195 um, because the floorplan sizes both from
-their cell area and the partition gains the rotation's held branches and
-the NCO word registers (run record "Release 1.4: defect mends and
-run 31"). Its scan chains are given in that record; its pins and clocks were not read.
+release run, run 32, keeps the frozen outlines with new sizes inside them:
+the block is 390.528 by 260.550 um and each partition 85.010 by 121.464 um,
+since the floorplan sizes both from their cell area (run record "Release
+1.4: the outline held, and run 32"). In that run the top passed every
+group of its own sign-off and the partition failed hold by 1.5 ps at one
+scan input endpoint. Its scan chains are given in that record, and its
+pin map, clocks and views were not read for these notes.
 
 Figures below name their run. Run 26 is the release run of release 1.2,
 one ``make signoff`` from a clean checkout, and the hand-off views come
