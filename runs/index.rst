@@ -50,6 +50,8 @@ T      prach_top   gated, sign-off  +18.9     0.0         +3.97      0         n
 30     prach_lane  global route     -44.0     -168.8      +5.0       0         n/a    6,526 / 10,079         r21_release_1_4_run31
 31     prach_lane  sign-off, fail   +15.7     0.0         +0.21      0         0      6,491 / 10,164         r21_release_1_4_run31
 31     prach_top   ECO stage        +12.9     0.0         +2.8       0         0      5,885 / 101,337        r21_release_1_4_run31
+32     prach_lane  sign-off, fail   +22.0     0.0         -1.52      0         0      6,451 / 9,863          r22_release_1_4_run32
+32     prach_top   sign-off, fail   +15.2     0.0         +3.40      0         0      5,897 / 98,958         r22_release_1_4_run32
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs
@@ -93,3 +95,8 @@ partition's detailed routing after its global route read -44.0 ps; its
 figures are the flow's at global route. Run 31 is release 1.4's release
 run with the NCO word registers; the partition failed only its locked
 outline at sign-off.
+
+Run 32 is release 1.4's release run with the outlines held: the partition
+failed hold at one scan input endpoint at sign-off, and the top passed
+every group of its own and failed only ``levels``, which reads the
+partition's report.

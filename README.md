@@ -13,45 +13,42 @@ a symbol strobe starts occasions.
 
 ## Release 1.4, not signed off
 
-Release 1.4 is to be commit `3fdefdb`, a new implementation of both levels.
-Its RTL carries release 1.3's STATUS bit 8 and gates each SRAM's clock with
-its access, and it mends two defects found in simulation: a read in flight
-as the core entered reset could return zero, and at three carriers per lane
-the third carrier's first sample after a change of channel index could mix
-the old one. Each mend has a test in the top bench that fails on the RTL
-before it (`reset_core_read` in `make extra-runs`, `retune_sweep` in
-`make carrier-range`, both in CI). The partition also registers the NCO
-words at its pins, which its layout needed to close the phase add, and the
-flow's ECO and final stages drive the partition's inputs at their budgets
-once the parasitics are read (run record "Release 1.4: defect mends and
-run 31").
+Release 1.4 is to be a new implementation of both levels. Its RTL carries
+release 1.3's STATUS bit 8, gates each SRAM's clock with its access, and
+mends two defects found in simulation: a read in flight as the core
+entered reset could return zero, and at three carriers per lane the third
+carrier's first sample after a change of channel index could mix the old
+one. Each mend has a test in the top bench that fails on the RTL before it
+(`reset_core_read` in `make extra-runs`, `retune_sweep` in
+`make carrier-range`, both in CI). The partition registers the NCO words
+at its pins (run record "Release 1.4: defect mends and run 31").
 
-Its release run is run 31, one `make signoff` of that commit from a clean
-clone, with `build/` linked to an empty folder and an empty HOME, started
-as one command at 05:01:27 on 2026-12-24. It was stopped at 09:04 so that the work could land within the session: the partition's flow, sign-off and scan shift had finished, and the top's flow had finished its ECO stage (setup +12.9 ps at SS, hold +2.8 ps at FF on the flow's extraction, no router violation) and was filling, so the top's sign-off, its scan shift, the measurements, the views and the power breakdown did not run.
+Both levels are inside the outlines frozen with the RTL at the required
+starting utilization: the floorplan sizes each level from its cells without
+synthesis' fan-out buffers, and the partition's adders use Han-Carlson
+carries (run record "Release 1.4: the outline held, and run 32"). The
+partition's die is 85.010 x 121.464 um (10,326 um2 against 10,360) and the
+top's 390.528 x 260.550 um (101,752 um2 against 102,100).
 
-The partition's sign-off failed only its locked outline: SIGNOFF FAIL
-prach_lane with 26 passed, `goals` failing on `die_area_um2` (10,621 um2
-against 10,360). The floorplan sizes the partition at the 58% starting
-utilization that the statement of work sets, and the mends' registers took
-it past the outline frozen with the RTL. Everything else passed, setup
-+15.7 ps and hold +0.21 ps among it. The top was placed, clocked, routed and through its ECO stage, but its sign-off did not run. `signoff/pending` lists
-what failed. Release 1.3 at `da9edfd` stays the signed-off release. The
-commits after `3fdefdb` change documents, run records and CI's floorplan
-check (`8dcb187`, which the larger top needed), and none of them changes
-RTL, constraints, the flow or a sign-off configuration.
+Its release run is run 32, one `make signoff` of commit `759a72e` from a
+clean clone, with `build/` linked to an empty folder and an empty HOME,
+started as one command at 10:57:56 on 2026-12-24. The top passed every
+group of its own: SIGNOFF FAIL prach_top with 28 passed and only `levels`
+failing, because it reads the partition's failing report. The top's setup
+is +15.2 ps at SS and its hold +3.4 ps at FF, its workload power 103.35 mW
+against the 107.0 mW goal, and the scan shift passed every chain of both
+levels.
 
-| Figure, run 31 | Partition | Top |
-|---|---|---|
-| Sign-off | SIGNOFF FAIL prach_lane, 26 passed, `goals` failed | not run |
-| Die (locked limit) | 86.212 x 123.195 um, 10,621 um2 (10,360) | 395.28 x 263.52 um, 104,164 um2 (102,100), from the floorplan |
-| Setup at SS, hold at FF | +15.7 ps, +0.21 ps (sign-off) | +12.9 ps, +2.8 ps (flow, extracted, after the ECO) |
-| Cells at synthesis | 41,445 | 38,362 of the top's own (204,142 in all) |
-| Workload power (TT) | 13.66 mW (sign-off) | not run (trial top with run 27's partitions: 100.9 mW) |
-| Static IR drop | 0.12% (sign-off) | not run |
-| Mutants, coverage | 29 of 30, 19 of 20 in control; lines 99.6%, branches 98.8% (sign-off) | not run in run 31; a run by hand on the mends without the NCO word register passed (two survivors in control logic) |
-| Scan shift | 4 of 4 chains | not run |
-| Hold buffers | 755 (flow) | 1,373 at global routing (flow) |
+The partition's sign-off failed on one hold endpoint: `scan_in[0]` to
+the first flop of chain 0 reads -1.5 ps at FF in both modes, one endpoint of
+14,218, which the flow's ECO stage left at -2.8 ps (RSZ-0064). The ECO stage
+now buffers such endpoints (`flow/lib/eco.tcl`, commit `757e030`). On a
+copy of run 32's partition it put one buffer on that pin and one on a
+second endpoint inside the margin; that trial's route and timing had not
+ended when this was written.
+No release run has that change yet, so release 1.4 is not signed off and
+release 1.3 at `da9edfd` stays the signed-off release. `signoff/pending`
+lists what failed.
 
 ## Release 1.3
 
@@ -84,9 +81,9 @@ check (ports, pins, pin order, outline, placement, clock tree) and goals
 passed, setup +5.915 ps at SS and hold +2.865 ps at FF. Flat timing of the
 changed top passes in both modes at both corners with no electrical or
 boundary violation (func +5.9 ps setup, +2.2 ps hold), and the scan shift
-of its netlist passed all 20 chains, chain 16 at 1,633 flops. The table
-below gives release 1.2's levels, which run 27 rebuilt unchanged; the
-figures are run 26's and run 27's alike.
+of its netlist passed all 20 chains, chain 16 at 1,633 flops. Release
+1.2's levels, which run 27 rebuilt unchanged, have their figures in run
+record "Run 26".
 
 ![the turnaround-late ECO's window on run 27's top: new cells blue, the wires it routed red, held wires grey](runs/pictures/prach_top_eco_turnaround.png)
 
@@ -100,8 +97,8 @@ the command passed (`signoff: every step passed`). Both levels pass
 sign-off in both modes, SIGNOFF PASS prach_lane with 27 passed and SIGNOFF
 PASS prach_top with 29 passed, and every one of the project's own
 measurements passes, flat timing with its electrical read among them.
-`signoff/pending` is empty, so the block is signed off at this commit.
-Every figure in the table below comes from run 26.
+`signoff/pending` was empty, so the block is signed off at this commit.
+Its figures are in run record "Run 26".
 
 Release 1.2 closes the partition boundary electrically. Each partition pin
 has a slew or load budget (specification, "Pin electrical budgets"): 40 ps
@@ -134,40 +131,42 @@ SRAM timing is the kit's typical-only estimate, so every timing figure that
 involves an SRAM is an estimate too. "Flow" marks a figure of the flow's
 own report, and "measured" one of the project's scripts, on sign-off's
 parasitics where timing is concerned (`make signoff` runs both). Every
-figure comes from run 26; run 27, release 1.3's release run, rebuilt these
-levels byte for byte and its sign-off gives the same figures. The ECO's own
-figures are in the release 1.3 section above.
+figure comes from run 32 (commit `759a72e`, release 1.4's layout); the
+utilization, SLVT, hold-buffer and channel figures come from the same
+measurement targets run by hand on run 32's databases while its own
+measurement step was still waiting for the bad-input cases. Run record
+"Run 26" gives release 1.2's figures, which release 1.3 kept.
 
-| Target | Limit | Run 26, commit `ca8ba42` | Met |
+| Target | Limit | Run 32, commit `759a72e` | Met |
 |---|---|---|---|
-| Sign-off, lane partition | SIGNOFF PASS | SIGNOFF PASS prach_lane, 27 passed | yes |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS prach_top, 29 passed | yes |
-| Sign-off, turnaround-late ECO (release 1.3) | SIGNOFF PASS with its frozen check and goals | run 27, commit `da9edfd`: SIGNOFF PASS prach_top_turnaround_late, 30 passed; 24 cells added, none moved or resized, 92 nets rerouted against at most 101; setup +5.9 ps, hold +2.87 ps; flat timing func +5.9 ps setup, +2.2 ps hold (measured) | yes |
-| Core clock, routed partition | slack at least 0 | setup +12.1 ps, hold +1.86 ps (sign-off) | yes |
-| Core clock, routed top | slack at least 0 | setup +5.9 ps, hold +3.25 ps (sign-off) | yes |
-| Core clock, placed | WNS at least -50 ps | -6.8 ps partition, -5.4 ps top (flow) | yes |
+| Sign-off, lane partition | SIGNOFF PASS | SIGNOFF FAIL prach_lane, 25 passed; `slack` failed on one hold endpoint (-1.5 ps), `goals` on the outline's pending row, which no longer fails | no |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL prach_top, 28 passed; only `levels` failed, on the partition's report | no |
+| Core clock, routed partition | slack at least 0 | setup +22.0 ps, hold -1.5 ps (sign-off) | no |
+| Core clock, routed top | slack at least 0 | setup +15.2 ps, hold +3.4 ps (sign-off) | yes |
+| Core clock, placed | WNS at least -50 ps | -7.2 ps partition, -4.8 ps top (flow) | yes |
+| Partition outline | at most 10,360 um2 | 85.010 x 121.464 um, 10,326 um2 (sign-off) | yes |
+| Top outline | at most 102,100 um2 | 390.528 x 260.550 um, 101,752 um2 (sign-off) | yes |
 | Transform turnaround | at most 2,500 cycles | 2,263 cycles (bench `workload`, sign-off) | yes |
 | Lane samples dropped | 0 | 0 (bench `workload`, sign-off) | yes |
 | Occasion latency | recorded | 17,090 cycles (bench `workload`, sign-off) |  |
-| Mutants caught | 85% of all, 70% of control | 30 of 30 and 18 of 20 at the top, 29 of 30 and 18 of 20 in the partition (sign-off) | yes |
-| Line and branch coverage | 90% | 98.9% and 98.1% at the top, 99.5% and 98.7% in the partition (sign-off) | yes |
-| Utilization, partition | 58% at start | 58.5% floorplan, 61.7% placed (flow), 65.0% routed (measured) |  |
-| Utilization, top | 54% at start | 54.5% floorplan, 54.9% placed (flow), 55.3% routed (measured) |  |
-| SLVT share | at most 35% | 5.0% partition, 3.7% top (measured) | yes |
-| Channels between partitions | at most 12 um | 11.99 um (measured) | yes |
-| Core insertion, top registers | at most 350 ps | 288.0 to 344.5 ps at SS (measured) | yes |
-| Core insertion, partition registers | at most 595 ps | 319.7 to 342.5 ps at SS (measured) | yes |
-| Skew outside the schedule | at most 100 ps | 56.4 ps at SS (measured) | yes |
-| Scheduled offsets | within 20 ps, none over 150 ps | NCO group 32.5 ps at SS and 20.5 ps at FF against 34 and 23 ps written (measured) | yes |
-| Flat timing across the hierarchy | slack at least 0 | func: setup +5.9 ps at SS, hold +2.2 ps at FF; shift: setup +5,989.9 ps at SS, hold +3.3 ps at FF (measured) | yes |
-| Flat electrical read | no pin over its limit | no slew, capacitance, fanout or partition pin violation in either mode at SS or FF; worst partition input 29.9 ps against 40 ps, worst output 10.9 fF against 12.4 fF (measured) | yes |
-| Partition pin budgets at the top | every pin within its view's limit | every pin, with four ECO buffers at `u_lane0` outputs (sign-off) | yes |
-| Hold buffers | under 8% of cell area | 0.73% partition, 2.29% top (measured) | yes |
-| Static IR drop | 1.4% top, 0.5% partition | 1.04% VDD and 1.07% VSS at the top, 0.13% and 0.14% in the partition (sign-off) | yes |
-| Power (workload, TT) | recorded | 13.03 mW a partition, 125.95 mW an instance (sign-off) |  |
+| Mutants caught | 85% of all, 70% of control | 30 of 30 and 18 of 20 at the top, 29 of 30 and 19 of 20 in the partition (sign-off) | yes |
+| Line and branch coverage | 90% | 99.1% and 98.3% at the top, 99.6% and 98.8% in the partition (sign-off) | yes |
+| Utilization, partition | 58% at start | 58.1% floorplan (58.6% with taps), 62.2% placed (flow), 65.9% routed (sign-off) |  |
+| Utilization, top | 54% at start | 54.2% floorplan, 54.8% placed (flow), 55.1% routed (sign-off) |  |
+| SLVT share | at most 35% | 4.6% partition, 5.1% top (measured) | yes |
+| Channels between partitions | at most 12 um | 11.758 um (measured) | yes |
+| Core insertion, top registers | at most 350 ps | 271.4 to 329.0 ps at SS (measured) | yes |
+| Core insertion, partition registers | at most 595 ps | 323.2 to 349.5 ps at SS (measured) | yes |
+| Skew outside the schedule | at most 100 ps | 78.2 ps at SS (measured) | yes |
+| Scheduled offsets | within 20 ps of the schedule, none over 150 ps | NCO group 31.6 ps at SS and 17.1 ps at FF against 43 and 26 ps written (measured) | yes |
+| Flat timing across the hierarchy | slack at least 0 | func: setup +15.2 ps at SS, hold +3.4 ps at FF; shift: setup +5,986.6 ps at SS, hold +4.3 ps at FF (measured) | yes |
+| Flat electrical read | no pin over its limit | no slew, capacitance, fanout or partition pin violation in either mode at SS or FF; worst partition input `u_lane1/cfg_nco_word[44]` 28.6 ps against 40 ps at SS, worst output `u_lane0/car_data[23]` 10.7 fF against 12.4 fF at FF (measured) | yes |
+| Hold buffers | under 8% of cell area | 0.88% partition, 1.66% top (measured) | yes |
+| Static IR drop | 1.4% top, 0.5% partition | 1.14% at the top, 0.15% in the partition (sign-off) | yes |
+| Workload power (TT) | at most 107.0 mW an instance | 103.35 mW an instance, 13.62 mW a partition (sign-off) | yes |
 | Scan chains flushed | every chain | all 4 of the partition and all 20 of the top, routed netlists (scan shift) | yes |
-| Hand-off views | built and read back | both levels built with their pin limits, read back, seven planted faults caught, top model compared (`views` step) | yes |
-| Cells at synthesis | 198,746 planned in the specification: run 01's count at two carriers per lane, which replaced the statement of work's estimate of about 121,000 (run record "Run 01") | 40,087 a partition and 38,384 of the top's own, 198,732 in all (sign-off) | yes; 64% over the statement of work's estimate |
+| Hand-off views | built and read back | both levels built with their pin limits, read back, planted faults caught, top model compared (`views` step) | yes |
+| Cells at synthesis | 198,746 planned in the specification (run 01's count at two carriers per lane; the statement of work estimated about 121,000) | 40,660 a partition and 38,348 of the top's own, 200,988 in all (sign-off) | no, 1.1% over the plan |
 
 The RTL is frozen at commit `5a09203` (run record "RTL freeze"); release
 1.3's one change was the ECO's patch, and release 1.4 carries it in `rtl/`
@@ -192,7 +191,7 @@ idle machine.
 Closed:
 
 - specification, interface, design review and integration notes in `doc/`,
-  with the delivered skew schedule and the achieved offsets of run 26
+  with the delivered skew schedule and the achieved offsets of run 32
   (`doc/skew_schedule.rst`, generated by `make skew-schedule-doc`)
 - bit-accurate reference model with its own check against floating point
 - the whole RTL at two carriers per lane (ten SRAMs), frozen since commit
@@ -223,6 +222,8 @@ Closed:
   and its bad-input cases, the scan shift and the hand-off views, all from
   one clean `make signoff` with `signoff/pending` empty (run 26, release
   1.2)
+- both levels inside the outlines frozen with the RTL at the required
+  58% and 54% starts, with the mended RTL (run 32)
 - `make signoff` as one command from a clean checkout, its steps side by
   side within about 15 threads (3 h 7 min in run 27, with the ECO)
 - the turnaround-late ECO (STATUS bit 8) on release 1.2's routed top as a
@@ -236,19 +237,15 @@ Closed:
 
 Open:
 
-- release 1.4 is not signed off. Run 31's partition fails its locked
-  outline (10,621 um2 against 10,360), since the mends' registers grow it
-  at the required 58% starting utilization; holding the outline would need
-  about 60% at the start, which no run has tried. The top's outline (104,164 um2 against the locked 102,100) follows, since its floorplan sizes it from the partitions' area at 54%, and run 31 did not reach the top's sign-off. The power
-  goal (107.0 mW) has been met only on a trial top (100.9 mW)
+- release 1.4 is not signed off. Run 32's partition fails hold by 1.5 ps at
+  one scan input endpoint, which the ECO stage now buffers; no release run
+  has that change yet, and the top's `levels` group fails with it
 - the 845 hold buffers named as the top's since run 25 are one round's log
   line; the routed top of run 27 holds 1,978 (`make hold-buffer-endpoints`).
   The SRAM inputs' share (990) came from SRAMs clocked after their
   neighbours and is cut by the gates' tap; the 576 at partition inputs and
   395 at scan inputs follow from the input delays and the flow's margins
   and stay
-- the written NCO offsets (43 ps at SS, 26 ps at FF) are sta estimates on
-  run 27's partition, and the skew schedule document still shows run 26's
 - the rotation takes each carrier's channel index when branch 2 arrives,
   about 18 cycles after the third carrier's output leaves at the lane rate.
   Frames started back to back from a FIFO backlog (after a restart) could
@@ -261,11 +258,10 @@ Open:
   reads the scan inputs' paths to SI pins at the core period: in the flow
   trial, `scan_in[1]` to `u_nco.table_index[0]` was the worst path after
   the clock tree repair (-2.0 ps) and closed at global route
-- the measured size is 64% above the statement of work's estimate at two
-  carriers per lane; the specification's planned size is run 01's count
-  (198,746), which release 1.2 met (198,732) and run 31 exceeds by 2.7%
-  (41,445 a partition and 38,362 of the top's own, 204,142 in all, at
-  synthesis)
+- the measured size is 66% above the statement of work's estimate at two
+  carriers per lane, and 1.1% above the specification's planned size, run
+  01's count (198,746): run 32 has 40,660 cells a partition and 38,348 of
+  the top's own at synthesis, 200,988 in all, where release 1.2 had 198,732
 - the ECO's load step reads loads on the flow's extraction with a 10%
   margin for sign-off's; the two extractions have not been compared pin by
   pin (`car_data[27]`: 12.37 fF by the flow on run 26's routed top, 12.27
