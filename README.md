@@ -48,7 +48,9 @@ second endpoint inside the margin; that trial's route and timing had not
 ended when this was written.
 No release run has that change yet, so release 1.4 is not signed off and
 release 1.3 at `da9edfd` stays the signed-off release. `signoff/pending`
-lists what failed.
+lists what failed. After `759a72e`, commit `8046144` changes the carrier
+outline table's script and `757e030` the ECO stage; the rest change
+documents, records and the skew schedule's reason text.
 
 ## Release 1.3
 
