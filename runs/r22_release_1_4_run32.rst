@@ -245,6 +245,18 @@ compared). The utilization, SLVT, hold-buffer and channel rows come from
 measure-channels`` run by hand on run 32's databases, because the run's own
 measure-layout step had not started when this record was written.
 
+The pictures below were drawn by ``make pictures`` from run 32's final
+databases after its flows and sign-off runs had ended.
+
+.. image:: pictures/run32_prach_top_units.png
+   :alt: run 32's top by unit
+
+.. image:: pictures/run32_prach_top_clock.png
+   :alt: run 32's top core clock tree
+
+.. image:: pictures/run32_prach_lane_units.png
+   :alt: run 32's partition by unit
+
 What failed or went unchecked
 -----------------------------
 
@@ -260,7 +272,5 @@ What failed or went unchecked
 - The integration notes' pin map, clocks and chain table still give
   release 1.2's and 1.3's figures; run 32's pins and clocks were not read
   for them.
-- The README's layout picture is still run 26's; run 32's pictures were
-  not drawn.
 - The design is 1.1% over the specification's planned cell count at
   synthesis (200,988 against 198,746).

@@ -9,7 +9,7 @@ carrier, transforms each occasion with one shared 256-point FFT and sends 139
 bins per occasion to the fronthaul formatter. AHB-Lite sets the carriers, and
 a symbol strobe starts occasions.
 
-![prach_top by unit, run 26: the four lane partitions along the south edge, the ten SRAMs along the north, the transform and formatter output under them](runs/pictures/prach_top_units.png)
+![prach_top by unit, run 32: the four lane partitions along the south edge, the ten SRAMs along the north, the transform and formatter output under them](runs/pictures/run32_prach_top_units.png)
 
 ## Release 1.4, not signed off
 
