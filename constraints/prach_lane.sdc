@@ -159,10 +159,10 @@ drive_inputs_at_budget
 # 100 ps of clock offset. A top flop launches the settings (45 ps
 # clock-to-output at SS) over up to 150 um of top wire (150 ps with its
 # repeaters), 300 ps with the offset. We give the top 350 ps, and the
-# partition keeps 620 ps for the NCO accumulators that add the settings
-# straight from its pins. The carrier
-# samples and status go over up to 100 um of top wire (100 ps) into a top flop
-# (30 ps setup), 230 ps with the offset. They leave registers at the
+# partition keeps 620 ps, in which it registers the NCO word at the pin and
+# takes the other settings through a few gates. The carrier samples and
+# status go over up to 100 um of top wire (100 ps) into a top flop (30 ps
+# setup), 230 ps with the offset. They leave registers at the
 # partition pins, which need about 100 ps, so the top gets 600 ps and both
 # sides keep a margin.
 set core_ref [at_mean_arrival core]
