@@ -53,10 +53,8 @@ estimate_parasitics -placement
 # the pins about 205 ps after the port, so the top's own tree starts later
 # by a short chain at its root: two BUFx4 in RVT (about 35 ps each at SS) and
 # two BUFx12f in SLVT (about 10 ps each) to drive the tree's first buffer.
-# With three BUFx12f (run 14) the routed top's latest registers, the
-# transform's gated ones, read 351.5 ps against the 350 ps insertion limit,
-# while the partition registers ended at 342.9 ps and the window at 53.2 ps,
-# so one BUFx12f less keeps the window and leaves room under the limit.
+# A third BUFx12f takes the top's latest registers, the transform's gated
+# ones, to about the 350 ps insertion limit.
 # Each insert_buffer goes between the net and its loads, so the chain is
 # built from the tree back to the port.
 set port_box [[$chip_block findBTerm core_clk] getBBox]
@@ -145,10 +143,10 @@ foreach arm [list [lrange $pins_by_x 0 1] [lrange $pins_by_x 2 3]] arm_x $arm_xs
 # Each SRAM gate sits beside its SRAM's clock pin and drives the pin (25 fF)
 # through a buffer of its own. The gate is fed from the tree two levels
 # above the leaf buffer of the nearest free register. One level up, gate and
-# buffer take about the leaf's place, and the SRAM was clocked about 20 ps
-# after the registers that feed it, which with the macro's 50 ps hold
-# called for about 990 hold buffers at its inputs (run 27). One level more
-# clocks it about one buffer earlier.
+# buffer take about the leaf's place, and the SRAM is clocked about 20 ps
+# after the registers that feed it, which with the macro's 50 ps hold calls
+# for close to a thousand hold buffers at its inputs. One level more clocks
+# it about one buffer earlier.
 set free_registers {}
 foreach inst [$chip_block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {

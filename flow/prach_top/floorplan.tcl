@@ -61,12 +61,12 @@ set m7_width 0.544
 set m7_spacing 0.128
 set m7_pair [expr {2 * $m7_width + $m7_spacing}]
 
-# Every SRAM lies under two M7 strap pairs. In run 11 the SRAMs under one
-# pair dropped 3.5 mV more than those under two, because their current
-# crossed the M6 straps sideways to reach M7. The pairs of SRAMs repeat at a
-# whole number of M7 pitches, and the west SRAM's first strap pair starts
-# sram_inset in from its edge, chosen in the middle of the range that leaves
-# both SRAMs of a pair under two strap pairs, 0.3 um clear of each edge.
+# Every SRAM lies under two M7 strap pairs, because an SRAM under one pair
+# drops about 3.5 mV more, its current crossing the M6 straps sideways to
+# reach M7. The pairs of SRAMs repeat at a whole number of M7 pitches, and
+# the west SRAM's first strap pair starts sram_inset in from its edge,
+# chosen in the middle of the range that leaves both SRAMs of a pair under
+# two strap pairs, 0.3 um clear of each edge.
 set pair_pitch [expr {ceil(($pair_width + $sram_pair_gap) / $m7_pitch) * $m7_pitch}]
 set sram_row [expr {$pairs * $pair_width + ($pairs - 1) * ($pair_pitch - $pair_width)}]
 set inset_low 0.3
