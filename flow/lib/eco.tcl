@@ -586,16 +586,14 @@ proc swap_slew_drivers {margin_pct hold_target_ps} {
 
 # partition outputs against their load limit
 # The view's max_capacitance on a partition output is the top's load budget
-# plus the partition's own wire to the pin. Design repair can leave such a
-# net over it once routed (run 25: u_lane0/sts_lane_reset at 27.4 fF against
-# 25.5 fF at sign-off, one AND2 about 90 um away), so the ECO puts a buffer
-# at the pin and the partition then drives only the buffer. Each partition
-# output's load is read on its own net (report_check_types -net, every
-# corner loaded), and a pin whose row is missing stops the ECO: the
-# violators report (-violators) did not list u_lane0/car_data[27] on run
-# 25's routed top, which the flow reads at 12.37 fF against 11.97 fF, and on
-# a test netlist it left out small overloads that -net shows. Only instances
-# of the named masters are read (the SRAMs are blocks too). Returns
+# plus the partition's own wire to the pin. Design repair can leave such a net
+# over it once routed, for example where one distant gate loads the pin, so
+# the ECO puts a buffer at the pin and the partition then drives only the
+# buffer. Each partition output's load is read on its own net
+# (report_check_types -net, every corner loaded), and a pin whose row is
+# missing stops the ECO, because the violators report (-violators) leaves out
+# some small overloads that -net shows. Only instances of the named masters
+# are read (the SRAMs are blocks too). Returns
 # {pin cap limit slack}
 # for every partition output above the given share of its limit, where
 # slack is the pin's setup slack in ps (1e30 where no path is timed).

@@ -2,8 +2,7 @@
 #
 # The detailed router, run on the routed database, rips up and reroutes
 # neighbours of the changed nets, and clock trunks far from them, whatever
-# their wire type or dont_touch: in the STATUS bit 8 trial on the release
-# 1.2 top it rewired 52 nets that kept their pins, 26 of them clock nets.
+# their wire type or dont_touch.
 # Here the changed nets are routed in a scratch session read from the DEF,
 # where every other net is made special and its wires become special wires,
 # which the router keeps as they are. The scratch session's wiring of the
@@ -221,13 +220,12 @@ proc eco_route_region {block names margin_um} {
 }
 
 # The router in the scratch session misses some rules between its wires and
-# special wiring: on the release 1.2 top it left corner-spacing misses and
-# one short against held nets that it did not count, and that sign-off found.
-# Each held shape in the routing region is therefore also written as a
-# routing obstruction, which the router keeps clear of like any other
-# metal. The held shapes there are kept in ::eco_held_shapes (net, layer,
-# box) to name the net behind an obstruction in a violation. Returns the
-# number of obstructions.
+# special wiring (corner spacing, even shorts against held nets) and does not
+# count them, though sign-off does. Each held shape in the routing region is
+# therefore also written as a routing obstruction, which the router keeps
+# clear of like any other metal. The held shapes there are kept in
+# ::eco_held_shapes (net, layer, box) to name the net behind an obstruction in
+# a violation. Returns the number of obstructions.
 proc eco_obstruct_held_shapes {block region} {
   lassign $region x1 y1 x2 y2
   set ::eco_held_shapes {}
@@ -482,11 +480,10 @@ proc eco_check_database {db box report_path} {
 
 # DRT's checker on the ECO's database over the routing region, against the
 # same check on the frozen database, each in a session of its own
-# (flow/eco_drc_check.tcl): the checker reports some markers on the frozen
-# top that sign-off does not (83 in the region on the release 1.2 top), so
-# only markers that the frozen database lacks count, and of those only the
-# ones between two sources. Returns the new markers, which are written to
-# new_path with the uncounted ones after them.
+# (flow/eco_drc_check.tcl): the checker reports some markers on the frozen top
+# that sign-off does not, so only markers that the frozen database lacks
+# count, and of those only the ones between two sources. Returns the new
+# markers, which are written to new_path with the uncounted ones after them.
 proc eco_new_markers {region frozen_db report_path baseline_path new_path} {
   if {![file exists $baseline_path]} {
     eco_check_database $frozen_db $region $baseline_path
@@ -556,8 +553,8 @@ proc eco_route_held {names frozen_db {attempts 6}} {
     puts $file [join [lsort $routed] \n]
     close $file
     file delete -force $build/eco_held_routed.odb
-    # An attempt before the last stops after a few iterations: on the
-    # release 1.2 top the count stood still from the fifth on.
+    # An attempt before the last stops after a few iterations, because
+    # the violation count has stopped falling by then.
     set ::env(ECO_ROUTE_ITERATIONS) [expr {$attempt < $attempts ? 10 : $::route_iterations}]
     set ::env(ECO_DRC_REPORT) $build/eco_held_drc_$attempt.rpt
     set ::env(ECO_BLOCKING) $build/eco_held_blocking_$attempt.txt

@@ -84,8 +84,8 @@ proc read_constraints {} {
 # wire estimate, with the inputs driven again at their budgets
 # The lane SDC drives every input so that its pin sees the slew budget, on
 # the loads known when it is read. Read before the wires are estimated, that
-# overshoots once they are (core_rst_n came to 670 ps for its 250 ps on run
-# 27's layout), so the stages estimate through this.
+# overshoots once they are (core_rst_n can reach more than twice its 250 ps),
+# so the stages estimate through this.
 proc estimate_wires {args} {
   estimate_parasitics {*}$args
   drive_inputs

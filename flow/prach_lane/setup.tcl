@@ -6,9 +6,8 @@ set primary_flavour L
 set black_boxes {}
 set keep_modules {}
 set abc_target_ps 1000
-# Han-Carlson carries keep the partition inside its outline at the start
-# utilization below (5,733 um2 of cells at the floorplan against 5,809 with
-# Kogge-Stone, whose die would be 10,459 um2)
+# Han-Carlson carries take fewer prefix cells than Kogge-Stone, which keeps
+# the partition inside its frozen outline at 58%.
 set carry_map han-carlson
 
 # views of instantiated blocks
