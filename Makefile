@@ -115,8 +115,9 @@ $(foreach pair,$(STAGE_FILES),$(eval $(patsubst %/,%-top,$(dir $(pair))): $(TOP)
 abstract-lane: $(LANE)/views/prach_lane.lef
 
 # Views for the top, one session each, so that every Liberty keeps its own
-# corner's clock-to-output. LANE_VIEW_STAGE=cts gives early views from the
-# unrouted tree, so that the top can be placed before the lane is routed.
+# corner's clock-to-output. LANE_VIEW_STAGE=floorplan gives early views from
+# the partition's floorplan, with its ports buffered, so that the top can be
+# placed beside the partition's own flow.
 LANE_VIEW_STAGE ?= final
 
 $(LANE)/abstract.sum: $(LANE)/$(LANE_VIEW_STAGE).sum flow/abstract.tcl flow/lib/views.tcl FORCE
@@ -149,9 +150,9 @@ $(LANE)/views/libs.digest: $(LANE)/views/prach_lane.lef FORCE
 $(eval $(call block_stages,prach_top,$(TOP),$(LANE)/views/prach_lane.lef,$(LANE)/views/libs.digest,$(LANE)/final.gds))
 
 
-# CI: the lane partition from RTL through global placement, held to its
-# constraints, macros and supplies. ci-checks takes the placed database as it
-# stands, so that CI can hold it to them beside the partition's next stages.
+# the partition through global placement, then its CI checks
+# ci-checks holds the placed database to its constraints, macros and
+# supplies as it stands, so ci.sh runs it beside the partition's next stages.
 .PHONY: ci-checks
 ci-flow: $(LANE)/global_place.odb
 	$(MAKE) --no-print-directory ci-checks

@@ -61,7 +61,7 @@ $(foreach block,prach_lane prach_top,\
     VIEW=sdc MODE=$(mode) SPEF=$(call views_spef,$(block),SS)))))
 
 # The partition's LEF and Liberty are those written for the top, which must
-# come from its routed database and not from the clock tree (LANE_VIEW_STAGE).
+# come from its routed database and not from an earlier stage (LANE_VIEW_STAGE).
 VIEWS_LANE_SOURCE := $(VIEWS_FLOW)/prach_lane/views
 VIEWS_LANE_LIBS := $(foreach corner,ss tt ff,$(VIEWS_OUT)/prach_lane/prach_lane_$(corner).lib)
 views_lane_routed = grep -q '/final\.sum$$' $(VIEWS_FLOW)/prach_lane/abstract.sum \
