@@ -104,10 +104,7 @@ Address     Name          Type  Fields
                                 acceptance of its 139th bin, saturating; a
                                 write clears it
 0x010       STATUS        W1C   3:0 lane FIFO drop, 7:4 merge queue overflow,
-                                8 TURNAROUND_LATE (as of release 1.3, an ECO
-                                on the routed top; in the RTL from release
-                                1.4; reads zero in release 1.2): an
-                                occasion's turnaround,
+                                8 TURNAROUND_LATE: an occasion's turnaround,
                                 counted as in TURNAROUND, exceeded 2,500
                                 core cycles
 0x014       MISSED        W1C   one bit per carrier: occasion rejected or dropped
@@ -131,8 +128,7 @@ As for every STATUS bit, an event in the same cycle as a write that clears
 TURNAROUND_LATE leaves it set. With ``fmt_ready`` held high an occasion
 takes about 2,261 cycles, so the bit stays clear; it is set when the
 formatter holds ``fmt_ready`` low long enough to push an occasion past the
-budget. Release 1.3 is release 1.2 with this bit added as an ECO on the
-routed top; from release 1.4 the bit is in the RTL. No port changes.
+budget.
 
 Where requests meet
 -------------------
