@@ -6,53 +6,66 @@ with 5% OCV and 30 ps setup uncertainty, with ideal clocks before the tree and
 estimated wires until routing, and hold at FF (0.77 V, 0 C) once a tree is
 built. Area is standard-cell area over core area.
 
-=====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
+=====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ============================================================
 Run    Level       Stage reached    WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)             Record
-=====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
-01     both        synthesis        n/a       n/a         n/a        n/a       n/a    5,203 and 4,827        r01_first_synthesis
-02     prach_lane  placement        -5.6      -53.1       n/a        n/a       n/a    6,050 / 9,815          r02_placement
-03     prach_top   placement        -4.9      -27.5       n/a        n/a       n/a    5,871 / 98,369         r02_placement
-04     prach_lane  clock tree       -36.9     n/a         -2.8       n/a       n/a    6,050 / 9,815          r03_clock_trees
-05     prach_top   trial tree       -152.2    n/a         -63.9      n/a       n/a    5,871 / 98,369         r03_clock_trees
-06     prach_top   bench, mutants   n/a       n/a         n/a        n/a       n/a    n/a                    r04_bench_and_mutants
-07     prach_top   second trial     -220.6    n/a         -157.9     n/a       n/a    5,871 / 98,369         r03_clock_trees
-08     prach_lane  sign-off         +3.7      0.0         +0.47      0         0      6,335 / 9,815          r05_lane_route_signoff
-09     prach_lane  sign-off         +8.5      0.0         +0.37      0         0      6,308 / 9,815          r06_slvt_trees_and_eco
-10     prach_top   third trial      +4.9      0.0         +4.6       0         n/a    5,942 / 98,369         r07_top_route_signoff
-11     prach_top   sign-off groups  +16.7     0.0         -8.2       0         0      5,871 / 98,369         r07_top_route_signoff
-12     prach_lane  sign-off         +8.5      0.0         +2.85      0         0      6,308 / 9,815          r09_sram_straps_and_full_signoff
-13     prach_top   sign-off         +10.8     0.0         +2.06      0         0      5,889 / 98,369         r09_sram_straps_and_full_signoff
-14     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r11_clock_window
-14     prach_top   routed, ECO      +16.7     0.0         -0.4       0         n/a    5,835 / 98,369         r11_clock_window
-15     prach_top   trial tree, GR   +5.1      0.0         +5.0       0         n/a    5,848 / 98,369         r11_clock_window
-16     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r13_release_run
-16     prach_top   sign-off, cut    +8.5      0.0         +3.1       0         0      5,893 / 98,369         r13_release_run
-17     prach_top   trial tree, GR   +5.1      0.0         +9.7       0         n/a    n/a                    r13_release_run
-18     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r13_release_run
-18     prach_top   sign-off, clean  +8.5      0.0         +3.11      0         0      5,893 / 98,369         r13_release_run
-19     prach_lane  sign-off, reuse  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r14_formatter_port
-19     prach_top   sign-off         +14.1     0.0         +3.34      0         0      5,894 / 98,369         r14_formatter_port
-20     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r15_release_1_1
-20     prach_top   sign-off, clean  +14.1     0.0         +3.34      0         0      5,894 / 98,369         r15_release_1_1
-21     prach_top   trial, routed    +11.9     0.0         +3.24      0         n/a    5,905 / 98,369         r15_release_1_1
-22     prach_top   trial, GR        +5.1      0.0         +9.7       0         n/a    5,912 / 98,369         r15_release_1_1
-24     prach_top   sign-off groups  +13.7     0.0         +0.1       0         n/a    5,959 / 98,369         r16_release_1_2
-25     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r16_release_1_2
-25     prach_top   sign-off, fail   +6.0      0.0         +3.75      0         0      5,955 / 98,369         r16_release_1_2
-26     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r18_release_1_2_run26
-26     prach_top   sign-off, clean  +5.9      0.0         +3.25      0         0      5,955 / 98,369         r18_release_1_2_run26
-27     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          r19_release_1_3
-27     prach_top   sign-off, clean  +5.9      0.0         +3.25      0         0      5,955 / 98,369         r19_release_1_3
-27     ECO top     sign-off, clean  +5.9      0.0         +2.87      0         0      5,957 / 98,369         r19_release_1_3
-28     prach_top   sign-off, fold   +18.3     0.0         +4.02      0         0      5,969 / 98,369         r20_release_1_4
-T      prach_top   gated, sign-off  +18.9     0.0         +3.97      0         n/a    5,787 / 98,369         r20_release_1_4
-29     prach_lane  ECO stage, fail  +12.1     0.0         -1.9       0         460    6,356 / 9,815          r20_release_1_4
-30     prach_lane  global route     -44.0     -168.8      +5.0       0         n/a    6,526 / 10,079         r21_release_1_4_run31
-31     prach_lane  sign-off, fail   +15.7     0.0         +0.21      0         0      6,491 / 10,164         r21_release_1_4_run31
-31     prach_top   ECO stage        +12.9     0.0         +2.8       0         0      5,885 / 101,337        r21_release_1_4_run31
-32     prach_lane  sign-off, fail   +22.0     0.0         -1.52      0         0      6,451 / 9,863          r22_release_1_4_run32
-32     prach_top   sign-off, fail   +15.2     0.0         +3.40      0         0      5,897 / 98,958         r22_release_1_4_run32
-=====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ======================
+=====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ============================================================
+01     both        synthesis        n/a       n/a         n/a        n/a       n/a    5,203 and 4,827        Run 01: first synthesis and the carriers-per-lane choice
+02     prach_lane  placement        -5.6      -53.1       n/a        n/a       n/a    6,050 / 9,815          Run 02 and 03: placement of both levels at 1.0 GHz
+03     prach_top   placement        -4.9      -27.5       n/a        n/a       n/a    5,871 / 98,369         Run 02 and 03: placement of both levels at 1.0 GHz
+04     prach_lane  clock tree       -36.9     n/a         -2.8       n/a       n/a    6,050 / 9,815          Run 04 and 05: the partition's tree and the trial core tree
+                                                                                                             at the top
+05     prach_top   trial tree       -152.2    n/a         -63.9      n/a       n/a    5,871 / 98,369         Run 04 and 05: the partition's tree and the trial core tree
+                                                                                                             at the top
+06     prach_top   bench, mutants   n/a       n/a         n/a        n/a       n/a    n/a                    Run 06: bench, coverage and mutants on the RTL
+07     prach_top   second trial     -220.6    n/a         -157.9     n/a       n/a    5,871 / 98,369         Run 04 and 05: the partition's tree and the trial core tree
+                                                                                                             at the top
+08     prach_lane  sign-off         +3.7      0.0         +0.47      0         0      6,335 / 9,815          Run 08: the lane partition routed, streamed and signed off
+09     prach_lane  sign-off         +8.5      0.0         +0.37      0         0      6,308 / 9,815          Run 09: SLVT clock trees, the partition rebuilt, and its ECO
+10     prach_top   third trial      +4.9      0.0         +4.6       0         n/a    5,942 / 98,369         Runs 10 and 11: the top's third tree, and the top routed
+11     prach_top   sign-off groups  +16.7     0.0         -8.2       0         0      5,871 / 98,369         Runs 10 and 11: the top's third tree, and the top routed
+12     prach_lane  sign-off         +8.5      0.0         +2.85      0         0      6,308 / 9,815          Runs 12 and 13: the partition's ECO corrected, the top
+                                                                                                             rebuilt with its SRAMs under two strap pairs
+13     prach_top   sign-off         +10.8     0.0         +2.06      0         0      5,889 / 98,369         Runs 12 and 13: the partition's ECO corrected, the top
+                                                                                                             rebuilt with its SRAMs under two strap pairs
+14     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          Runs 14 and 15: one core clock window, and the first clean
+                                                                                                             make signoff
+14     prach_top   routed, ECO      +16.7     0.0         -0.4       0         n/a    5,835 / 98,369         Runs 14 and 15: one core clock window, and the first clean
+                                                                                                             make signoff
+15     prach_top   trial tree, GR   +5.1      0.0         +5.0       0         n/a    5,848 / 98,369         Runs 14 and 15: one core clock window, and the first clean
+                                                                                                             make signoff
+16     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          Runs 16 to 18: the top's tree with a shorter root delay, a
+                                                                                                             slew ECO, and the release run
+16     prach_top   sign-off, cut    +8.5      0.0         +3.1       0         0      5,893 / 98,369         Runs 16 to 18: the top's tree with a shorter root delay, a
+                                                                                                             slew ECO, and the release run
+17     prach_top   trial tree, GR   +5.1      0.0         +9.7       0         n/a    n/a                    Runs 16 to 18: the top's tree with a shorter root delay, a
+                                                                                                             slew ECO, and the release run
+18     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          Runs 16 to 18: the top's tree with a shorter root delay, a
+                                                                                                             slew ECO, and the release run
+18     prach_top   sign-off, clean  +8.5      0.0         +3.11      0         0      5,893 / 98,369         Runs 16 to 18: the top's tree with a shorter root delay, a
+                                                                                                             slew ECO, and the release run
+19     prach_lane  sign-off, reuse  +12.1     0.0         +1.86      0         0      6,339 / 9,815          Run 19: fmt_ready timed from the block's mean
+19     prach_top   sign-off         +14.1     0.0         +3.34      0         0      5,894 / 98,369         Run 19: fmt_ready timed from the block's mean
+20     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          Run 20: the clean release run of release 1.1
+20     prach_top   sign-off, clean  +14.1     0.0         +3.34      0         0      5,894 / 98,369         Run 20: the clean release run of release 1.1
+21     prach_top   trial, routed    +11.9     0.0         +3.24      0         n/a    5,905 / 98,369         Run 20: the clean release run of release 1.1
+22     prach_top   trial, GR        +5.1      0.0         +9.7       0         n/a    5,912 / 98,369         Run 20: the clean release run of release 1.1
+24     prach_top   sign-off groups  +13.7     0.0         +0.1       0         n/a    5,959 / 98,369         Runs 23 to 25: release 1.2's boundary budgets
+25     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          Runs 23 to 25: release 1.2's boundary budgets
+25     prach_top   sign-off, fail   +6.0      0.0         +3.75      0         0      5,955 / 98,369         Runs 23 to 25: release 1.2's boundary budgets
+26     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          Run 26: the clean release run of release 1.2
+26     prach_top   sign-off, clean  +5.9      0.0         +3.25      0         0      5,955 / 98,369         Run 26: the clean release run of release 1.2
+27     prach_lane  sign-off, clean  +12.1     0.0         +1.86      0         0      6,339 / 9,815          Release 1.3: the turnaround-late ECO routed on its own nets
+27     prach_top   sign-off, clean  +5.9      0.0         +3.25      0         0      5,955 / 98,369         Release 1.3: the turnaround-late ECO routed on its own nets
+27     ECO top     sign-off, clean  +5.9      0.0         +2.87      0         0      5,957 / 98,369         Release 1.3: the turnaround-late ECO routed on its own nets
+28     prach_top   sign-off, fold   +18.3     0.0         +4.02      0         0      5,969 / 98,369         Release 1.4: power recovery at 1.0 GHz
+T      prach_top   gated, sign-off  +18.9     0.0         +3.97      0         n/a    5,787 / 98,369         Release 1.4: power recovery at 1.0 GHz
+29     prach_lane  ECO stage, fail  +12.1     0.0         -1.9       0         460    6,356 / 9,815          Release 1.4: power recovery at 1.0 GHz
+30     prach_lane  global route     -44.0     -168.8      +5.0       0         n/a    6,526 / 10,079         Release 1.4: defect mends and run 31
+31     prach_lane  sign-off, fail   +15.7     0.0         +0.21      0         0      6,491 / 10,164         Release 1.4: defect mends and run 31
+31     prach_top   ECO stage        +12.9     0.0         +2.8       0         0      5,885 / 101,337        Release 1.4: defect mends and run 31
+32     prach_lane  sign-off, fail   +22.0     0.0         -1.52      0         0      6,451 / 9,863          Release 1.4: the outline held, and run 32
+32     prach_top   sign-off, fail   +15.2     0.0         +3.40      0         0      5,897 / 98,958         Release 1.4: the outline held, and run 32
+=====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ============================================================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs
 and the four partitions.
@@ -78,8 +91,8 @@ clocks groups, and its DRC was not checked by sign-off (detailed routing
 ended with no violations). Run 22 adds a load limit on the partition's
 outputs to run 21 and stops at global routing.
 
-The RTL freeze, declared after runs 09 to 11, is recorded in
-``r08_rtl_freeze``.
+The RTL freeze, declared after runs 09 to 11, is recorded in run record
+"RTL freeze".
 
 Run 28 is the first routed run of release 1.4's RTL before any power
 change: the top from synthesis, the partition taken over from run 27, and

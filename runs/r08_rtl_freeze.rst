@@ -28,13 +28,13 @@ Changes after the freeze
 Release 1.3 added STATUS bit 8 (``TURNAROUND_LATE``, interface document,
 "Registers") as an ECO on release 1.2's routed top, from a patch to
 ``rtl/top/regs_file.sv`` that was applied only to a copy of the sources
-(run record "Release 1.3"). Release 1.4 applies that patch to ``rtl/``
-itself, with the ECO's bench, specification, integration and design review
-changes, so that a new implementation starts from RTL that carries every
-released change. Its reason is the released ECO: the register and its
-logic are the ones that release 1.3 signed off, and the bench is release
-1.3's, which reads its cases from ``tests/cases/turnaround_late/`` at two
-carriers per lane.
+(run record "Release 1.3: the turnaround-late ECO routed on its own nets").
+Release 1.4 applies that patch to ``rtl/`` itself, with the ECO's bench,
+specification, integration and design review changes, so that a new
+implementation starts from RTL that carries every released change. Its
+reason is the released ECO: the register and its logic are the ones that
+release 1.3 signed off, and the bench is release 1.3's, which reads its
+cases from ``tests/cases/turnaround_late/`` at two carriers per lane.
 
 Release 1.4 also gates each SRAM's clock with its access (design review,
 row R19). Its reason is the workload power of release 1.3 at sign-off: each
@@ -44,7 +44,7 @@ workload's time at the banks and in 32 to 34% at the transform's working
 pair (sign-off's power table and activity of run 27).
 
 Two defects found in simulation after release 1.4's SRAM gates are mended
-at their cause (run record "Release 1.4: defect mends and run 30"):
+at their cause (run record "Release 1.4: defect mends and run 31"):
 
 - the register file's read data (``acknowledge_data`` in
   ``rtl/top/regs_file.sv``) no longer has a reset, so a read whose
