@@ -177,18 +177,18 @@ power-breakdown`` on its outputs:
 
 .. include:: power/trial_gated_prach_top.rst
 
-=====================================  ============  ===============
-Figure                                 Run 28        Gated trial
-=====================================  ============  ===============
-Workload power (sign-off, TT)          125.93 mW     100.90 mW
-SRAM Liberty power                     28.21 mW      3.43 mW
-Clock network                          8.09 mW       7.95 mW
-Setup at SS (sign-off)                 +18.3 ps      +18.9 ps
-Hold at FF (sign-off)                  +4.0 ps       +4.0 ps
-Hold buffers (flow, final)             2,254         1,364
-SRAM ``wd_in`` hold buffers            (926, run 27) 259
-Cell area (flow, final)                5,969 um2     5,787 um2
-=====================================  ============  ===============
+=====================================  ==============  ===============
+Figure                                 Run 28          Gated trial
+=====================================  ==============  ===============
+Workload power (sign-off, TT)          125.93 mW       100.90 mW
+SRAM Liberty power                     28.21 mW        3.43 mW
+Clock network                          8.09 mW         7.95 mW
+Setup at SS (sign-off)                 +18.3 ps        +18.9 ps
+Hold at FF (sign-off)                  +4.0 ps         +4.0 ps
+Hold buffers (flow, final)             2,254           1,364
+SRAM ``wd_in`` hold buffers            (926, run 27)   259
+Cell area (flow, final)                5,969 um2       5,787 um2
+=====================================  ==============  ===============
 
 The gates save 24.8 mW of the SRAMs' 28.2 mW and cost no setup slack at
 sign-off. The banks' gates are open 1.1 to 2.0% of the workload's cycles
