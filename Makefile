@@ -214,30 +214,28 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 	$(call scan_shift,top)
 
 # make signoff runs its steps side by side where their inputs allow, with
-# every step's threads pinned, so that at most 15 run at once. The times are
-# those of run 26, the release run of release 1.2, which had the same steps
-# (run 27 added the turnaround-late ECO's steps, which release 1.4 carries
-# in its RTL instead). Since run 26 the views wait for measure-timing and
-# the bad cases for the views.
+# every step's threads pinned, so that at most 15 run at once. The release
+# run's record gives each step's times.
 #
-#   step               waits for                              threads   time
-#   lane-flow          -                                      8         44 min
-#   top-flow           lane-flow                              8         63 min
-#   lane-signoff       lane-flow                              6         19 min
-#   lane-scan-shift    lane-flow                              1         4 min
-#   top-signoff        top-flow, lane-scan-shift              14        18 min
-#   top-scan-shift     top-flow                               1         18 min
-#   measure-timing     top-signoff, lane-signoff              6         5 min
-#   views              top-signoff, lane-signoff, timing      4         5 min
-#   measure-bad-cases  top-signoff, lane-signoff, views       4         7 min
-#   measure-layout     top-flow, lane-signoff, bad cases      4         1 min
+#   step               waits for                              threads
+#   lane-flow          -                                      8
+#   top-flow           lane-flow                              8
+#   lane-signoff       lane-flow                              6
+#   lane-scan-shift    lane-flow                              1
+#   top-signoff        top-flow, lane-scan-shift              14
+#   top-scan-shift     top-flow                               1
+#   measure-timing     top-signoff, lane-signoff              6
+#   power-breakdown    top-signoff, lane-signoff              2
+#   views              top-signoff, lane-signoff, timing      4
+#   measure-bad-cases  top-signoff, lane-signoff, views       4
+#   measure-layout     top-flow, lane-signoff, bad cases      4
 #
-# The partition's flow runs alone, so it takes eight threads, as in run 09;
-# on four (run 14) its detailed routing took 1 h 59 min against 46 minutes.
-# At most 15 threads run together: top-flow, lane-signoff and
-# lane-scan-shift; then top-signoff and top-scan-shift; then the
-# measurements and the views, which run one after another. The top's
-# sign-off spends most of its time on the DRC windows, which share its
+# The partition's flow runs alone, so it takes eight threads; its detailed
+# routing takes more than twice as long on four. At most 15 threads run
+# together: top-flow, lane-signoff and lane-scan-shift; then top-signoff and
+# top-scan-shift; then measure-timing and power-breakdown, and after them
+# the views, the bad cases and the layout figures one after another. The
+# top's sign-off spends most of its time on the DRC windows, which share its
 # jobs. measure-timing runs its seven sessions three at a time on two
 # threads each. The top's sign-off waits for the lane scan shift, and the
 # views, bad cases and layout figures for each other, only to hold that
@@ -245,8 +243,7 @@ scan-shift: $(LANE)/final.odb $(TOP)/final.odb
 # hand-off views (built, read back and set against the routed top) read the
 # netlists and parasitics that the two sign-off runs write, so they wait for
 # both. The longest chain is lane-flow, top-flow, top-signoff,
-# measure-timing, views, measure-bad-cases and measure-layout: 2 h 12 min
-# in run 26.
+# measure-timing, views, measure-bad-cases and measure-layout.
 #
 # Both sign-off runs take --record, so that runs/signoff.csv gains the
 # release's figures (commit it afterwards); without it the record check
