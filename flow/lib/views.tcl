@@ -10,8 +10,8 @@
 # The model gives an output the block's own wire to it as pin capacitance,
 # and sta counts that capacitance in the load that it holds to
 # max_capacitance, so an output's limit is its budget plus that capacitance.
-# With the budget alone, sts_lane_reset (15.5 fF of the partition's own wire)
-# could never be met at the top.
+# With the budget alone, an output with a long wire inside the partition
+# could leave the top no load at all.
 proc write_liberty_view {library_name path} {
   foreach name {input_slew_budget output_load_budget} {
     if {![info exists ::$name]} {

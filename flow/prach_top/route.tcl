@@ -28,7 +28,7 @@ set partition_clock_pins {u_lane*/core_clk u_lane*/lane_clk}
 # routing takes.
 set formatter_ready_margin_ps 40
 
-# no deliberate clock offsets at the top yet
+# no deliberate clock offsets at the top
 set late_clock_registers {}
 set late_clock_buffer BUFx4_ASAP7_75t_L
 
