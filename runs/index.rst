@@ -65,6 +65,8 @@ T      prach_top   gated, sign-off  +18.9     0.0         +3.97      0         n
 31     prach_top   ECO stage        +12.9     0.0         +2.8       0         0      5,885 / 101,337        Release 1.4: defect mends and run 31
 32     prach_lane  sign-off, fail   +22.0     0.0         -1.52      0         0      6,451 / 9,863          Release 1.4: the outline held, and run 32
 32     prach_top   sign-off, fail   +15.2     0.0         +3.40      0         0      5,897 / 98,958         Release 1.4: the outline held, and run 32
+33     prach_lane  sign-off, clean  +1.5      0.0         +3.47      0         0      6,451 / 9,863          Release 1.4: the last hold endpoint buffered, and run 33
+33     prach_top   sign-off, clean  +13.8     0.0         +4.84      0         0      5,893 / 98,958         Release 1.4: the last hold endpoint buffered, and run 33
 =====  ==========  ===============  ========  ==========  =========  ========  =====  =====================  ============================================================
 
 The top's area counts its own cells only; its core also holds the ten SRAMs
