@@ -9,11 +9,11 @@ own clocks, resets, register slave, formatter port and scan ports. Ports and
 registers are in the interface document, and the function behind them in the
 specification.
 
-These notes describe release 1.4. Every figure comes from run 33, its
-release run, one ``make signoff`` of commit ``0122946`` from a clean
-checkout (run record "Release 1.4: the last hold endpoint buffered, and run 33"), and the hand-off views are built from
-its routed databases. Figures that involve an SRAM rest on the kit's
-typical-only SRAM model and are estimates.
+These notes describe release 1.4. Every figure comes from run 33, its release
+run, one ``make signoff`` of commit ``0122946`` from a clean checkout (run
+record "Release 1.4: the last hold endpoint buffered, and run 33"), and the
+hand-off views are built from its routed databases. Figures that involve an
+SRAM rest on the kit's typical-only SRAM model and are estimates.
 
 Two instances
 -------------

@@ -81,7 +81,9 @@ comments and documents, ran beside the partition's flow at low priority.
    top-signoff        2026-12-24T22:22:26  2026-12-24T23:07:59  pass
    top-scan-shift     2026-12-24T22:22:26  2026-12-24T23:09:34  pass
    power-breakdown    2026-12-24T23:07:59  2026-12-24T23:10:19  pass
-   (measure-timing was running, and views, measure-bad-cases and measure-layout waiting, at 23:21, when this record was written; the session's end stops them)
+   measure-timing     2026-12-24T23:07:59  2026-12-24T23:22:52  pass
+   (views was running, and measure-bad-cases and measure-layout waiting, when this record was
+   written; the session's end stops them)
 
 The partition
 ~~~~~~~~~~~~~
@@ -164,16 +166,18 @@ The project's measurements
 ``make signoff`` runs the project's measurements after both sign-off runs,
 one step after another (measure-timing, views, bad cases, layout figures).
 So that the figures were in hand when the top's sign-off ended, we ran the
-same make targets by hand on the run's outputs while its sign-off was
-still running, each into a folder of its own (``MEASURE_OUT`` and
-``VIEWS_OUT`` set on the command line): measure-timing's targets from
-22:24, the hand-off views from 22:25, the layout figures from 22:21 and
-the bad-input cases from 22:58. The figures below are theirs. When this record was
-written, at 23:25, the bad-input targets had reported every case up to
+same make targets by hand on the run's outputs while its sign-off was still
+running, each into a folder of its own (``MEASURE_OUT`` and ``VIEWS_OUT``
+set on the command line): measure-timing's targets from 22:24, the hand-off
+views from 22:25, the layout figures from 22:21 and the bad-input cases
+from 22:58. The figures below are theirs. When this record was written, at
+23:25, the bad-input targets had reported every case up to
 ``flat_boundary`` failing as it must (a missing partition, SLVT, skew,
 clock root, a missing and a bad schedule at both levels, hold buffers,
-channels, missing parasitics and tight boundary limits), and the last
-case, ``flat_boundary_wire``, was still running. The run's own steps for them had not ended when this record was written.
+channels, missing parasitics and tight boundary limits), and the last case,
+``flat_boundary_wire``, was still running. The run's own measure-timing
+step then passed at 23:22:52 with the same figures; its views, bad-case and
+layout steps had not ended when this record was written.
 
 .. code-block:: text
 

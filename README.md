@@ -45,12 +45,13 @@ reads setup +13.8 ps at SS and hold +4.8 ps at FF, 103.36 mW of workload
 power against the 107.0 mW goal and 1.14% of static IR drop. Flat timing
 across the hierarchy passes in both modes at both corners, the scan shift
 passed every chain of both levels' routed netlists, and the hand-off views
-were built and read back. The run's own measurement, view and bad-input
-steps, which follow the top's sign-off one after another, had not ended
-when this release was written up, and the session's end stops them; their
-measurement and view targets, run by hand on the run's outputs, passed,
-and the run record says how far the bad-input cases got. `signoff/pending` is empty. The commits
-after `0122946` change comments, documents, records and pictures only.
+were built and read back. The run's own measure-timing step passed.
+Its views, bad-input and layout steps, which follow one after another, had
+not ended when this release was written up, and the session's end stops
+them. Their targets, run by hand on the run's outputs, passed, and the run
+record says how far the bad-input cases got. `signoff/pending` is empty.
+The commits after `0122946` change comments, documents, records and
+pictures only.
 
 ## Earlier releases
 
@@ -75,7 +76,12 @@ SRAM timing is the kit's typical-only estimate, so every timing figure that
 involves an SRAM is an estimate too. "Flow" marks a figure of the flow's
 own report, and "measured" one of the project's scripts, on sign-off's
 parasitics where timing is concerned (`make signoff` runs both). Every
-figure comes from run 33 (commit `0122946`). The measured figures come from `make signoff`'s own measurement and view targets, run by hand on run 33's outputs while its top sign-off was running, so that they were in hand at its end (run record "Release 1.4: the last hold endpoint buffered, and run 33"). Run record "Run 26: the clean release run of release 1.2" gives release 1.2's figures, which release 1.3 kept.
+figure comes from run 33 (commit `0122946`). The measured figures come from
+`make signoff`'s own measurement and view targets, run by hand on run 33's
+outputs while its top sign-off was running, so that they were in hand at
+its end (run record "Release 1.4: the last hold endpoint buffered, and run
+33"). Run record "Run 26: the clean release run of release 1.2" gives
+release 1.2's figures, which release 1.3 kept.
 
 | Target | Limit | Run 33, commit `0122946` | Met |
 |---|---|---|---|
@@ -109,7 +115,11 @@ figure comes from run 33 (commit `0122946`). The measured figures come from `mak
 | Cells | about 121,000 as placed (statement of work's estimate) | 46,020 a partition and 45,419 of the top's own as placed, 229,499 in all; 200,988 at synthesis (sign-off) | no, 90% over the estimate |
 
 The RTL was frozen at commit `5a09203`; run record "RTL freeze" lists the
-changes after it ("Changes after the freeze"). Clean-clone CI with an empty HOME (`make ci`, 21 steps) passed on commit `0262e05`, the last that changes a script or a comment in one, in 28 min 16 s beside the release run's partition flow, and on commit `984c6ab`, whose code run 33 built, in 24 min 39 s.
+changes after it ("Changes after the freeze"). Clean-clone CI with an empty
+HOME (`make ci`, 21 steps) passed on commit `0262e05`, the last that
+changes a script or a comment in one, in 28 min 16 s beside the release
+run's partition flow, and on commit `984c6ab`, whose code run 33 built, in
+24 min 39 s.
 
 ## What is closed and what is open
 
@@ -147,14 +157,15 @@ Closed:
   the scan shift of every chain and the hand-off views, from one clean
   `make signoff` with `signoff/pending` empty (run 33, release 1.4)
 - `make signoff` as one command from a clean checkout, its steps side by
-  side within about 15 threads (6 h 10 min from the start to the top's sign-off verdict in run 33, beside CI in run 33)
+  side within about 15 threads (6 h 10 min from the start to
+  the top's sign-off verdict in run 33, beside CI)
 
 Open:
 
-- `make signoff` of run 33 was stopped with the session after the top's
-  sign-off, scan shift and power breakdown: its measure-timing, views,
-  bad-input and layout steps did not end under it. Their targets passed
-  when run by hand on the run's outputs
+- `make signoff` of run 33 was stopped with the session after its
+  measure-timing step: its views, bad-input and layout steps did not end
+  under it. Their targets passed when run by hand on the run's outputs,
+  except one bad-input case whose result the run record gives
 - the rotation takes each carrier's channel index when branch 2 arrives,
   about 18 cycles after the third carrier's output leaves at the lane rate.
   Frames started back to back from a FIFO backlog (after a restart) could
@@ -162,11 +173,14 @@ Open:
   `retune_sweep` accepts each occasion at one of three neighbouring starts
 - `func` timing reads the scan inputs' paths to SI pins at the core
   period, with 0.6 ns of input delay. The partition's window there is
-  narrow: in run 33 the partition's worst setup path at SS is `scan_in[1]` to `u_halfband.product[27]$_DFF_P_/SI` at +1.5 ps, through one of the hold buffers that the ECO stage put on two SI pins for hold at FF (+3.5 ps)
+  narrow: in run 33 the partition's worst setup path at SS is `scan_in[1]`
+  to `u_halfband.product[27]$_DFF_P_/SI` at +1.5 ps, through one of the
+  hold buffers that the ECO stage put on two SI pins for hold at FF (+3.5
+  ps)
 - the driving cells that bring the 300 ps inputs to their budget run
   beyond the kit's tables and add their own load delay at the pin
-- the design is larger than the statement of work's estimate of about
-  121,000 cells as placed: 46,020 a partition and 45,419 of the top's own as placed, 229,499 in all, and 200,988 at synthesis (run 33)
+- the design is 90% larger than the statement of work's estimate of
+  about 121,000 cells as placed (the targets table's last row)
 - the ECO's load step reads loads on the flow's extraction with a 10%
   margin for sign-off's; the two extractions have not been compared pin by
   pin
